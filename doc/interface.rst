@@ -11,8 +11,11 @@ value sampled at edge t.
 Ports
 -----
 
-All ports except the APB and scan groups belong to ``clk``. Every input is
-registered before any logic, and every output comes straight from a flop.
+All ports except the APB and scan groups belong to ``clk``. Every output
+comes straight from a flop. Every ``clk`` input is registered before any
+logic, except the ``disp_uop`` fields ``thread``, ``load`` and ``pc``, which
+also address the predictor banks in the cycle in which they arrive. The APB
+inputs reach the ``pclk`` flops through one level of access decoding.
 
 .. list-table::
    :header-rows: 1
@@ -426,8 +429,9 @@ with ``apb_pslverr`` = 1 and no effect. Later accesses complete normally and
 see reset values. The minimum length lets the APB side see the reset and
 withdraw any request before the ``clk`` side leaves it.
 
-``preset_n`` alone. ``apb_pready`` is 0 while ``preset_n`` is low and for up
-to 3 ``pclk`` cycles after it rises; an access whose access phase is still
+``preset_n`` alone. From the third ``pclk`` edge after ``preset_n`` falls,
+``apb_pready`` is 0, and it stays 0 while ``preset_n`` is low and for up to 3
+``pclk`` cycles after it rises; an access whose access phase is still
 held then is served normally. A write in flight when ``preset_n`` falls may or
 may not take effect, and a read in flight is dropped. The queue, ``CONFIG``
 and the counters are not touched.
