@@ -1,0 +1,212 @@
+// Dispatch pipeline from the north-edge input register to ALLOC. Each lane's op
+// moves through the RT, ROW and ALLOC registers and loses its valid bit in the
+// cycle that a flush of its thread is seen. In RT every source is compared with
+// the older destinations of its own group and with the destinations of the group
+// in ROW, and the youngest match of each kind is registered for ROW.
+module iq_dispatch (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic [5:0]   disp_valid,
+  input  logic [767:0] disp_uop,
+  input  logic         disp_ready,
+
+  input  logic         fl_valid,
+  input  logic         fl_thread,
+  output logic         flush_valid,
+  output logic         flush_thread,
+
+  output logic [5:0]   rt_valid,
+  output logic [767:0] rt_uop,
+  output logic [5:0]   row_valid,
+  output logic [767:0] row_uop,
+  output logic [11:0]  row_ig_hit,
+  output logic [35:0]  row_ig_lane,
+  output logic [11:0]  row_gg_hit,
+  output logic [35:0]  row_gg_lane,
+  output logic [5:0]   alloc_valid,
+  output logic [767:0] alloc_uop,
+
+  output logic [2:0]   ev_dispatched,
+  output logic         ev_flush
+);
+
+  // Flush register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_valid <= 1'b0;
+    end else begin
+      flush_valid <= fl_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_thread <= fl_thread;
+  end
+
+  assign ev_flush = flush_valid;
+
+  // Stage valid bits
+  logic [5:0] transfer;
+  logic [5:0] rt_valid_q;
+  logic [5:0] row_valid_q;
+  logic [5:0] alloc_valid_q;
+  logic [5:0] rt_flushed;
+  logic [5:0] row_flushed;
+  logic [5:0] alloc_flushed;
+
+  assign transfer = disp_valid & {6{disp_ready}};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rt_valid_q    <= '0;
+      row_valid_q   <= '0;
+      alloc_valid_q <= '0;
+    end else begin
+      rt_valid_q    <= transfer;
+      row_valid_q   <= rt_valid;
+      alloc_valid_q <= row_valid;
+    end
+  end
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_flush
+    assign rt_flushed[lane]    = flush_valid & (rt_uop[128*lane] == flush_thread);
+    assign row_flushed[lane]   = flush_valid & (row_uop[128*lane] == flush_thread);
+    assign alloc_flushed[lane] = flush_valid & (alloc_uop[128*lane] == flush_thread);
+  end
+
+  assign rt_valid    = rt_valid_q & ~rt_flushed;
+  assign row_valid   = row_valid_q & ~row_flushed;
+  assign alloc_valid = alloc_valid_q & ~alloc_flushed;
+
+  // Ops accepted, counted from the RT valid bits before the flush mask
+  always_comb begin
+    ev_dispatched = '0;
+    for (int lane = 0; lane < 6; lane++) begin
+      ev_dispatched = ev_dispatched + {2'b00, rt_valid_q[lane]};
+    end
+  end
+
+  // Destinations seen by the compares (lane 5 is never older than another)
+  logic [4:0]      rt_dst_valid;
+  logic [4:0][7:0] rt_dst;
+  logic [5:0]      row_dst_valid;
+  logic [5:0][7:0] row_dst;
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_dst
+    if (lane < 5) begin : g_rt
+      assign rt_dst_valid[lane] = rt_valid[lane] & rt_uop[128*lane+19];
+      assign rt_dst[lane]       = rt_uop[128*lane+20 +: 8];
+    end
+    assign row_dst_valid[lane] = row_valid[lane] & row_uop[128*lane+19];
+    assign row_dst[lane]       = row_uop[128*lane+20 +: 8];
+  end
+
+  // Source compares in RT
+  logic [11:0]      ig_hit;
+  logic [11:0][2:0] ig_lane;
+  logic [11:0]      gg_hit;
+  logic [11:0][2:0] gg_lane;
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_lane
+    for (genvar src = 0; src < 2; src++) begin : g_src
+      localparam int K = 2*lane + src;
+      localparam int VALID_BIT = 128*lane + 1 + 9*src;
+
+      logic [7:0] preg;
+      logic       reads;
+      logic [5:0] ig_match;
+      logic [5:0] gg_match;
+
+      // Registers above 191 are never tracked, so they take no bypass.
+      assign preg  = rt_uop[VALID_BIT+1 +: 8];
+      assign reads = rt_valid[lane] & rt_uop[VALID_BIT] & ~(preg[7] & preg[6]);
+
+      for (genvar other = 0; other < 6; other++) begin : g_other
+        if (other < lane) begin : g_older
+          assign ig_match[other] = reads & rt_dst_valid[other] & (rt_dst[other] == preg);
+        end else begin : g_younger
+          assign ig_match[other] = 1'b0;
+        end
+        assign gg_match[other] = reads & row_dst_valid[other] & (row_dst[other] == preg);
+      end
+
+      assign ig_hit[K] = |ig_match;
+      assign gg_hit[K] = |gg_match;
+
+      always_comb begin
+        ig_lane[K] = '0;
+        gg_lane[K] = '0;
+        for (int other = 0; other < 6; other++) begin
+          if (ig_match[other]) begin
+            ig_lane[K] = 3'(other);
+          end
+          if (gg_match[other]) begin
+            gg_lane[K] = 3'(other);
+          end
+        end
+      end
+    end
+  end
+
+  // Payload registers, gated per lane
+  for (genvar lane = 0; lane < 6; lane++) begin : g_payload
+    logic         rt_clk;
+    logic         row_clk;
+    logic         alloc_clk;
+    logic [127:0] rt_op;
+    logic [127:0] row_op;
+    logic [127:0] alloc_op;
+    logic [1:0]   ig_hit_q;
+    logic [5:0]   ig_lane_q;
+    logic [1:0]   gg_hit_q;
+    logic [5:0]   gg_lane_q;
+
+    iq_icg u_rt_gate (
+      .clk     (clk),
+      .en      (transfer[lane]),
+      .test_en (scan_en),
+      .gclk    (rt_clk)
+    );
+
+    iq_icg u_row_gate (
+      .clk     (clk),
+      .en      (rt_valid[lane]),
+      .test_en (scan_en),
+      .gclk    (row_clk)
+    );
+
+    iq_icg u_alloc_gate (
+      .clk     (clk),
+      .en      (row_valid[lane]),
+      .test_en (scan_en),
+      .gclk    (alloc_clk)
+    );
+
+    always_ff @(posedge rt_clk) begin
+      rt_op <= disp_uop[128*lane +: 128];
+    end
+
+    always_ff @(posedge row_clk) begin
+      row_op    <= rt_op;
+      ig_hit_q  <= ig_hit[2*lane +: 2];
+      ig_lane_q <= {ig_lane[2*lane+1], ig_lane[2*lane]};
+      gg_hit_q  <= gg_hit[2*lane +: 2];
+      gg_lane_q <= {gg_lane[2*lane+1], gg_lane[2*lane]};
+    end
+
+    always_ff @(posedge alloc_clk) begin
+      alloc_op <= row_op;
+    end
+
+    assign rt_uop[128*lane +: 128]    = rt_op;
+    assign row_uop[128*lane +: 128]   = row_op;
+    assign alloc_uop[128*lane +: 128] = alloc_op;
+    assign row_ig_hit[2*lane +: 2]    = ig_hit_q;
+    assign row_ig_lane[6*lane +: 6]   = ig_lane_q;
+    assign row_gg_hit[2*lane +: 2]    = gg_hit_q;
+    assign row_gg_lane[6*lane +: 6]   = gg_lane_q;
+  end
+
+endmodule
