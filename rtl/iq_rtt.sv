@@ -1,6 +1,6 @@
 // Ready-time table: one 6-bit expected-ready row, a pending bit and a missed bit
 // for each of the 192 physical registers, in flops. RT reads the two sources of
-// every lane for ROW, and a pending stamp expires when the head advances past
+// every lane for ROW, and a pending stamp expires once the head row has passed
 // it. A missed register reads as the head plus the miss distance until its tag
 // arrives. The ROW writes are registered here so that ROW ends at flops, and
 // reach the entries a cycle later, with that cycle's reads taking them from the
@@ -35,6 +35,13 @@ module iq_rtt (
   localparam int GROUP   = 8;
 
   logic [7:0] entry [ENTRIES];
+
+  // The head row is compared as a flop, not through this cycle's advance, which
+  // arrives late from the east edge. A stamp one row behind the head has been
+  // passed: it clears a cycle after the advance and reads as ready meanwhile.
+  logic [5:0] head_passed;
+
+  assign head_passed = head_row - 6'd1;
 
   // Registered ROW writes
   logic [5:0]      write_valid;
@@ -98,7 +105,7 @@ module iq_rtt (
 
       assign miss_write = lm_valid_q & lm_miss_q & (lm_preg_q == 8'(E));
       assign tag_clear  = |tag_match;
-      assign passed     = head_advance & (stamp == head_row);
+      assign passed     = pending & (stamp == head_passed);
 
       // Two lanes of one group never write one register, so the ports are ORed.
       always_comb begin
@@ -129,7 +136,7 @@ module iq_rtt (
         end
       end
 
-      assign entry[E] = {missed, pending, stamp};
+      assign entry[E] = {missed, pending & ~passed, stamp};
     end
   end
 
@@ -189,6 +196,6 @@ module iq_rtt (
     assign unused_fields[lane] = ^{rt_uop[128*lane], rt_uop[128*lane+19 +: 109]};
   end
 
-  assign unused_uop_bits = ^unused_fields;
+  assign unused_uop_bits = ^{unused_fields, head_advance};
 
 endmodule
