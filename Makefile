@@ -1,0 +1,124 @@
+# Synthesis and layout of cuatrix_iq
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := cuatrix_iq
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+NUM_CORES ?= 4
+
+RESULTS := $(FLOW_BUILD)/results
+REPORTS := $(FLOW_BUILD)/reports
+LOGS := $(FLOW_BUILD)/logs
+STAMPS := $(FLOW_BUILD)/stamps
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := constraints/flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# Cells the flow never uses: the platform's own list, and DFFHQx4, which has
+# no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Layout adds no SLVT cell, so that the SLVT share stays the one that synthesis
+# chose for its critical paths, below the 32% that the design allows.
+LAYOUT_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+include tools/tools.mk
+
+# For the one-off layout scripts
+export FLOW_RESULTS := $(abspath $(RESULTS))
+export FLOW_REPORTS := $(abspath $(REPORTS))
+export FLOW_SDC_PATH := $(CURDIR)/$(FLOW_SDC)
+export FLOW_PLATFORM_DIR := $(PLATFORM_DIR)
+export FLOW_SLOW_LIBS := $(SYNTH_LIBS)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    FLOW_DIR=$(CURDIR)/flow \
+    FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \
+    WORK_HOME=$(abspath $(FLOW_BUILD)) \
+    RESULTS_DIR=$(abspath $(RESULTS)) \
+    REPORTS_DIR=$(abspath $(REPORTS)) \
+    LOG_DIR=$(abspath $(LOGS)) \
+    OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
+    NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+    $(LAYOUT_VARS)
+
+.PHONY: all synth floorplan place clean check-floorplan cut-budget early tool-versions FORCE
+all: place
+
+# Stamps
+# A stage starts from the database of the stage before and runs again only
+# when the content of one of its inputs changes. Its stamp holds the hashes of
+# those inputs and is rewritten only when one of them differs, so a file that
+# is rewritten unchanged (a netlist from an edit of a comment) starts nothing.
+# $(1) stage, $(2) input files, $(3) settings that count as inputs too
+# $(4) targets that must be up to date before the hashes are taken
+define stamp
+$(STAMPS)/$(1): FORCE | $(4)
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2) /dev/null; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(RESULTS)/1_synth.v $(SDC_FILES) flow/config.mk \
+    flow/scripts/floorplan_setup.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
+    flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/pdn_done.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/scripts/scan_stitch.tcl \
+    flow/scripts/report_place.tcl
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(DESIGN) $(RTL_FILES) $(DONT_USE),))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_DONT_USE),$(RESULTS)/1_synth.v))
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(LAYOUT_DONT_USE),$(RESULTS)/2_floorplan.odb))
+
+# Synthesis
+synth: $(RESULTS)/1_synth.v
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth
+	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	$(synth_run)
+	python3 flow/scripts/count_cells.py $@ > $(REPORTS)/synth_units.txt
+	cat $(REPORTS)/synth_units.txt
+
+# Floorplan: pins, scan flops, macros, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	cp $(RESULTS)/1_synth.v $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan POST_PDN_TCL=$(CURDIR)/flow/scripts/pdn_done.tcl
+
+# Placement, with the scan chains stitched after global placement
+place: $(RESULTS)/3_place.def
+
+$(RESULTS)/3_place.def: $(STAMPS)/place
+	$(ORFS) do-place
+	$(call layout_run,flow/scripts/report_place.tcl,$(LOGS)/3_report.log)
+	cat $(REPORTS)/3_timing_summary.txt
+
+# Own checks of the placed design
+check-floorplan: $(RESULTS)/3_place.def
+	CHECK_DEF=$(RESULTS)/3_place.def $(call layout_run,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
+	grep -E '^(ok|MISS|note|check_)' $(LOGS)/check_floorplan.log
+
+cut-budget: $(RESULTS)/3_place.def
+	$(call layout_run,flow/scripts/cut_budget.tcl,$(LOGS)/cut_budget.log)
+	cat $(REPORTS)/cut_budget.txt
+
+# Constraints and taps of the placed design, by the sign-off command
+early: $(RESULTS)/3_place.def
+	nice signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(FLOW_BUILD)/early
+
+clean:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs \
+	    $(FLOW_BUILD)/objects $(FLOW_BUILD)/stamps
+
+FORCE:
+
+tool-versions:
+	@$(TOOL_VERSIONS)

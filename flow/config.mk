@@ -1,0 +1,79 @@
+# Layout settings of cuatrix_iq for the stock flow, by stage
+
+export DESIGN_NAME = cuatrix_iq
+export DESIGN_NICKNAME = cuatrix_iq
+export PLATFORM = asap7
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+export SDC_FILE = $(FLOW_SDC)
+
+# Macros
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Repair at the slow and the fast corner, with the macros' only view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Floorplan
+# Outline from the first synthesis of the full design (SLOTS = 6): 11,934 um2
+# of cells, 746 um2 more once the 10,228 flops become scan flops (0.073 um2
+# each), and 5,618 um2 of macros (12 arrays, 8 predictors) give 18,298 um2,
+# which at 56% needs 32,675 um2 of core. At 2:1 with the long side east-west
+# that is 255.9 x 127.7 um, here 4738 sites (0.054 um) by 473 rows (0.27 um).
+# The core sits 2.16 um (eight rows) inside the die.
+export DIE_AREA = 0 0 260.172 132.03
+export CORE_AREA = 2.16 2.16 258.012 129.87
+
+# Macro positions are lower-left corners in um, on multiples of 2.16 um in y
+# (rows of 0.27 and M4 tracks of 0.048, so that the macro pins sit on track)
+# and of 0.432 um in x (sites of 0.054 and M5 tracks of 0.048).
+# Array field: three rows of macros (28 um each) with a 6.48 um channel of
+# cell rows between each two, 96.96 um in all, with 15.12 um of rows below and
+# 15.47 um above. The arrays fill the rows in name order from west to east, a
+# slot's two macros side by side. A column is an 8.36 um macro behind an
+# 8.06 um pin channel, 16.416 um in all. With 12 arrays (four columns) the
+# field ends at 198.01, which leaves 60.0 um of east band.
+# The channels carry east-west wires on M2 and M4 across the field, where
+# only M6 crosses the macros. With no channel the global route overflowed M6
+# over the field by up to 114 tracks at a cut, and with one of 8.64 um still
+# by 2,246 tracks in all.
+export FIELD_ROWS_Y = 17.28 51.84 86.4
+export FIELD_X = 140.4
+export FIELD_PITCH = 16.416
+# Predictors: four columns at 14.256 um (8.36 um macro and a 5.9 um channel
+# to its east) against the west edge, in two rows at 43.2 um, top at 128.4.
+export PREDICTOR_X = 2.16
+export PREDICTOR_PITCH = 14.256
+export PREDICTOR_Y = 43.2
+export PREDICTOR_ROW_PITCH = 43.2
+
+# Rows keep this far from every macro edge, so the M4 pins stay reachable.
+export MACRO_HALO_X = 1.08
+export MACRO_HALO_Y = 0.54
+export MACRO_ROWS_HALO_X = $(MACRO_HALO_X)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO_Y)
+export TAP_DISTANCE = 20
+
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_setup.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CLK_CHAINS = 15
+export SCAN_PCLK_CHAIN = 15

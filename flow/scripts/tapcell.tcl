@@ -1,0 +1,8 @@
+# Rows around the macros, end caps and taps
+
+tapcell \
+    -distance $::env(TAP_DISTANCE) \
+    -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $::env(MACRO_HALO_X) \
+    -halo_width_y $::env(MACRO_HALO_Y)
