@@ -10,8 +10,8 @@ module iq_alloc #(
   input  logic             reset,
   input  logic             scan_en,
 
-  input  logic             flush_valid,
-  input  logic             flush_thread,
+  input  logic             fl_valid,
+  input  logic             fl_thread,
 
   input  logic [5:0]       head_row,
   input  logic             head_advance,
@@ -46,6 +46,24 @@ module iq_alloc #(
   localparam int NEAR = 5;
   localparam int FAR = 62;
   localparam int WINDOW = FAR - NEAR + 1;
+
+  // Flush register
+  // A copy of the west-edge flush register sits beside the occupancy flops,
+  // because one register across the die missed the clock by 175 ps.
+  logic flush_valid;
+  logic flush_thread;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_valid <= 1'b0;
+    end else begin
+      flush_valid <= fl_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_thread <= fl_thread;
+  end
 
   // Unless SLOTS is a multiple of 6, groups 0 to SPARE - 1 hold one column more than the others.
   // When a reinsertion takes a column of a short group, the last column of group 0 (MOVED) joins
