@@ -19,24 +19,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "preset_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "preset_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cuatrix_iq_tb",
-    "files": ["model/iq_model.sv", "tb/cuatrix_iq_tb.sv"],
+    "files": [
+      "model/iq_model.sv",
+      "tb/cuatrix_iq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +slots=6",
+      "+test=latency +slots=6",
+      "+test=chains +slots=6",
+      "+test=loads +slots=6",
+      "+test=flush +slots=6",
+      "+test=full +slots=6",
+      "+test=holds +slots=6",
+      "+test=wrap +slots=6",
+      "+test=apb +slots=6",
+      "+test=resets +slots=6",
+      "+test=random +seed=1 +slots=6",
+      "+test=random +seed=2 +slots=6"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/iq_model.sv",
-  "macros": ["fakeregfile_64x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "bench_issue_per_cycle", "claimed": 6.0},
-  "lineage": {"kind": "own", "documents": ["Dal Pizzol, Previsão de Desvios em Arquiteturas Multitarefa Simultâneas (UFRGS, 2005), Sections 4.3 and 5.2"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issue_per_cycle",
+    "claimed": 6.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Dal Pizzol, Previsão de Desvios em Arquiteturas Multitarefa Simultâneas (UFRGS, 2005), Sections 4.3 and 5.2"
+    ]
+  }
 }

@@ -288,6 +288,13 @@ ops of that column in rows H to H + 4 that may be reinserted, and the
 reinsertion register. An accepted op therefore always finds a slot and the
 queue never stalls after acceptance.
 
+With six slots a row (``SLOTS`` = 6, this build) each dispatch lane owns one
+column in a cycle, so a reinsertion waits for a cycle in which its column's
+lane brings no op. A reinsertion that has waited makes ``disp_ready`` fall for
+one cycle, unless a cycle with ``disp_ready`` low is already on its way, so
+``disp_ready`` can also be low for single cycles while every column has room.
+It is never low for more than one cycle in four for this reason.
+
 APB registers
 -------------
 
