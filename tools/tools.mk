@@ -40,9 +40,10 @@ endef
 # Layout runs the stock flow scripts with the layout tool in place of OpenROAD.
 LAYOUT_VARS := OPENROAD_EXE=$(LAYOUT_EXE)
 
-# One-off layout scripts outside the stock flow
+# One-off layout scripts outside the stock flow: script, log, and threads if
+# fewer than NUM_CORES
 define layout_run
-	nice $(LAYOUT_EXE) -threads $(NUM_CORES) -exit -no_splash $(1) > $(2) 2>&1 \
+	nice $(LAYOUT_EXE) -threads $(if $(3),$(3),$(NUM_CORES)) -exit -no_splash $(1) > $(2) 2>&1 \
 	  || { tail -20 $(2); exit 1; }
 endef
 
