@@ -34,6 +34,8 @@ export FLOW_REPORTS := $(abspath $(REPORTS))
 export FLOW_SDC_PATH := $(CURDIR)/$(FLOW_SDC)
 export FLOW_PLATFORM_DIR := $(PLATFORM_DIR)
 export FLOW_SLOW_LIBS := $(SYNTH_LIBS)
+FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SYNTH_LIBS))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -48,7 +50,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
     $(LAYOUT_VARS)
 
-.PHONY: all synth floorplan place clean check-floorplan cut-budget early tool-versions FORCE
+.PHONY: all synth floorplan place cts grt route gds picture clock-report ci-flow clean \
+    check-floorplan cut-budget early tool-versions FORCE
 all: place
 
 # Stamps
@@ -68,13 +71,20 @@ endef
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS := $(RESULTS)/1_synth.v $(SDC_FILES) flow/config.mk \
     flow/scripts/floorplan_setup.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
-    flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/pdn_done.tcl
+    flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/scripts/scan_stitch.tcl \
     flow/scripts/report_place.tcl
+CTS_INPUTS := $(STAMPS)/place flow/config.mk $(SDC_FILES) flow/scripts/cts_setup.tcl \
+    flow/scripts/cts_done.tcl
+ROUTE_INPUTS := $(STAMPS)/cts flow/config.mk flow/scripts/grt_setup.tcl
+FINAL_INPUTS := $(STAMPS)/route flow/config.mk flow/scripts/final_setup.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(DESIGN) $(RTL_FILES) $(DONT_USE),))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_DONT_USE),$(RESULTS)/1_synth.v))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(LAYOUT_DONT_USE),$(RESULTS)/2_floorplan.odb))
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(LAYOUT_DONT_USE),$(RESULTS)/3_place.def))
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(LAYOUT_DONT_USE),$(RESULTS)/4_cts.odb))
+$(eval $(call stamp,final,$(FINAL_INPUTS),$(LAYOUT_DONT_USE),$(RESULTS)/5_route.odb))
 
 # Synthesis
 synth: $(RESULTS)/1_synth.v
@@ -91,7 +101,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	cp $(RESULTS)/1_synth.v $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
-	$(ORFS) do-1_synth do-floorplan POST_PDN_TCL=$(CURDIR)/flow/scripts/pdn_done.tcl
+	$(ORFS) do-1_synth do-floorplan
 
 # Placement, with the scan chains stitched after global placement
 place: $(RESULTS)/3_place.def
@@ -101,12 +111,71 @@ $(RESULTS)/3_place.def: $(STAMPS)/place
 	$(call layout_run,flow/scripts/report_place.tcl,$(LOGS)/3_report.log)
 	cat $(REPORTS)/3_timing_summary.txt
 
+# Clock tree, with timing repair at both corners behind it
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+
+# Global route with repair, detailed route, filler
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-route
+	grep -E 'GRT-9038|GRT-9010|DRT-0199|Total wire length' $(LOGS)/5_1_grt.log $(LOGS)/5_2_route.log | tail -6 || true
+
+# Final database, extraction, drop analysis and the merged GDS
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	test -s $@
+
+# Picture of the final layout
+picture: $(REPORTS)/layout.png
+
+$(REPORTS)/layout.png: $(RESULTS)/6_final.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
+	    nice openroad -threads 4 -exit -no_splash flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/picture.log; exit 1; }
+	test -s $@
+
+# Insertion delay, skew and clock-pin slew at each corner and mode
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+clock-report:
+	rm -f $(REPORTS)/clock_*.txt
+	for corner in slow typical fast; do \
+	    case $$corner in slow) libs="$(SYNTH_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" \
+	        nice $(LAYOUT_EXE) -threads 2 -exit -no_splash flow/scripts/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 & \
+	done; wait
+	cat $(REPORTS)/clock_slow.txt $(REPORTS)/clock_typical.txt $(REPORTS)/clock_fast.txt
+	! grep -q -E ' (over|no tree)' $(REPORTS)/clock_slow.txt $(REPORTS)/clock_typical.txt $(REPORTS)/clock_fast.txt
+
+# The flow at full size through detailed routing, held to its checks
+# Each mode and corner is timed in a session of its own, on extracted wires.
+ci-flow: $(RESULTS)/5_route.odb
+	rm -f $(REPORTS)/check_*.txt
+	for run in func:SS func:FF shift:SS shift:FF; do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    libs="$(SYNTH_LIBS)"; if [ $$corner = FF ]; then libs="$(FAST_LIBS)"; fi; \
+	    layout=""; if [ $$run = func:SS ]; then layout=1; fi; \
+	    CHECK_DB=$(RESULTS)/5_route.odb CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	    CHECK_REPORT=$(REPORTS)/check_$${mode}_$$corner.txt CHECK_LAYOUT=$$layout \
+	        nice $(LAYOUT_EXE) -threads 2 -exit -no_splash flow/scripts/check_route.tcl \
+	        > $(LOGS)/check_$${mode}_$$corner.log 2>&1 & \
+	done; wait
+	python3 flow/scripts/flow_checks.py --design $(DESIGN) --pending signoff/pending \
+	    --logs $(LOGS)/check_func_SS.log $(LOGS)/check_func_FF.log $(LOGS)/check_shift_SS.log $(LOGS)/check_shift_FF.log \
+	    --reports $(REPORTS)/check_func_SS.txt $(REPORTS)/check_func_FF.txt $(REPORTS)/check_shift_SS.txt $(REPORTS)/check_shift_FF.txt
+
 # Own checks of the placed design
 check-floorplan: $(RESULTS)/3_place.def
 	CHECK_DEF=$(RESULTS)/3_place.def $(call layout_run,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
 	grep -E '^(ok|MISS|note|check_)' $(LOGS)/check_floorplan.log
 
-cut-budget: $(RESULTS)/3_place.def
+cut-budget: $(RESULTS)/3_place.def flow/scripts/grt_setup.tcl
 	$(call layout_run,flow/scripts/cut_budget.tcl,$(LOGS)/cut_budget.log)
 	cat $(REPORTS)/cut_budget.txt
 

@@ -12,3 +12,16 @@ source constraints/clk_interfaces.sdc
 source constraints/pclk_interfaces.sdc
 source constraints/scan_func.sdc
 source constraints/crossings.sdc
+
+# scan_en is timed here against clk, for its buffer tree. Its paths into the
+# pclk flops would be a crossing that the ratio of the two periods makes
+# 8 ps long, which no tree meets, so they are cut in layout only. Shift mode
+# times them at 10 ns.
+set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+
+# scan_en holds still in functional operation and changes only between shift
+# and capture, so its tree across the die gets four clk cycles here rather
+# than half of one. Shift mode times it at 10 ns, with hold.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]
+

@@ -27,7 +27,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # each), and 5,618 um2 of macros (12 arrays, 8 predictors) give 18,298 um2,
 # which at 56% needs 32,675 um2 of core. At 2:1 with the long side east-west
 # that is 255.9 x 127.7 um, here 4738 sites (0.054 um) by 473 rows (0.27 um).
-# The core sits 2.16 um (eight rows) inside the die.
+# The core sits 2.16 um (eight rows) inside the die. The synthesis of the
+# present RTL gives 12,395 um2 of cells and 10,249 flops, 18,761 um2 with
+# scan and macros, or 57.4% of this core.
 export DIE_AREA = 0 0 260.172 132.03
 export CORE_AREA = 2.16 2.16 258.012 129.87
 
@@ -40,10 +42,9 @@ export CORE_AREA = 2.16 2.16 258.012 129.87
 # slot's two macros side by side. A column is an 8.36 um macro behind an
 # 8.06 um pin channel, 16.416 um in all. With 12 arrays (four columns) the
 # field ends at 198.01, which leaves 60.0 um of east band.
-# The channels carry east-west wires on M2 and M4 across the field, where
-# only M6 crosses the macros. With no channel the global route overflowed M6
-# over the field by up to 114 tracks at a cut, and with one of 8.64 um still
-# by 2,246 tracks in all.
+# Two rows of six along the south edge, with all rows above them, overflowed
+# more (3,554 tracks against 2,393), because the array data then ran east
+# over 99 um of macros.
 export FIELD_ROWS_Y = 17.28 51.84 86.4
 export FIELD_X = 140.4
 export FIELD_PITCH = 16.416
@@ -53,6 +54,15 @@ export PREDICTOR_X = 2.16
 export PREDICTOR_PITCH = 14.256
 export PREDICTOR_Y = 43.2
 export PREDICTOR_ROW_PITCH = 43.2
+# Ready-time table region (um), which holds the table's cells and keeps all
+# others out. It stands between the predictors and the field, under the
+# dispatch pins of the register fields, its 31,000 cells (4,150 um2) 59%
+# full. Spread over the north of the die instead, the table's own wires
+# crossed the field and took most of the tracks over it. A region of the
+# same kind for the head and the issue registers in the east band overflowed
+# global routing by 24,000 tracks, because the head's select wiring is too
+# dense to be packed.
+export RTT_REGION = 59.4 30.24 130 129.87
 
 # Rows keep this far from every macro edge, so the M4 pins stay reachable.
 export MACRO_HALO_X = 1.08
@@ -77,3 +87,42 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CLK_CHAINS = 15
 export SCAN_PCLK_CHAIN = 15
+
+# Repair
+# Hold is repaired to a small margin at both corners, and port budgets follow
+# the tree, so repair after the tree runs in POST_CTS_TCL once the
+# constraints are read again.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Clock tree
+# A trunk from the southwest corner to the load centre, a balanced tree below
+# it, and the macros on the register tree. Limits in ps. The tree builder
+# keeps about 44 ps of its skew limit back for legalizing and routing, so a
+# limit of 40 left it no room and it gave up balancing (117 ps of skew).
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_done.tcl
+export CTS_MAX_SKEW = 56
+export TRUNK_STEP = 120
+export CTS_MAX_SLEW = 60
+export CTS_CLUSTER_SIZE = 16
+export CTS_OPTIONS = -clone_clock_gates
+export CTS_GATE_NETS = 0
+
+# Routing
+# Global routing goes on to detailed routing with what overflow is left,
+# which the detailed router judges. Its own repair is left out, because it
+# moves registers away from the leaves of the tree, and it gained 11 ps over
+# the repair behind the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_setup.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 30
+export SKIP_REPORT_METRICS = 1
+
+# Final report
+# M8 and M9 get a resistance for the drop analysis, and the macros their
+# power.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_setup.tcl
+export MACRO_POWER_MW = fakeregfile_64x64 3.0 fakeram7_256x32 1.5

@@ -3,8 +3,9 @@
 #
 # At north-south cuts through the field, the east-west signal wires (nets with
 # pins on both sides, and route guides on horizontal layers that cross the cut)
-# are held against 70% of the M6 tracks over the macros plus half the M4 and
-# M6 tracks of the cell rows above and below the field.
+# are held against 70% of the M6 tracks over the macros, half the M4 and M6
+# tracks of the cell rows beside the field, and a quarter of their M2 tracks,
+# of which the cells' own wiring and the rails take the rest.
 
 read_db $::env(FLOW_RESULTS)/3_place.odb
 foreach lib $::env(FLOW_SLOW_LIBS) {
@@ -14,7 +15,7 @@ read_sdc $::env(FLOW_SDC_PATH)
 source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/scripts/grt_setup.tcl
 global_route -allow_congestion -verbose \
     -congestion_report_file $::env(FLOW_REPORTS)/cut_congestion.rpt
 
@@ -48,7 +49,7 @@ foreach inst [$block getInsts] {
 }
 set over_field [tcl::mathop::+ {*}[dict values $macro_rows]]
 set rows [expr {[$core dy] - $over_field}]
-set capacity [expr {0.7 * [tracks M6 $over_field] + 0.5 * ([tracks M4 $rows] + [tracks M6 $rows])}]
+set capacity [expr {0.7 * [tracks M6 $over_field] + 0.5 * ([tracks M4 $rows] + [tracks M6 $rows]) + 0.25 * [tracks M2 $rows]}]
 
 # Cuts at every channel and macro middle, west to east
 set cuts {}
@@ -83,10 +84,10 @@ foreach net [$block getNets] {
 
 set out [open $::env(FLOW_REPORTS)/cut_budget.txt w]
 puts $out "# made by flow/scripts/cut_budget.tcl from 3_place.odb"
-puts $out [format "field %.2f..%.2f x %.2f..%.2f um; capacity per cut %.0f wires (0.7 x %d M6 over macros + 0.5 x (%d M4 + %d M6) in %.1f um of rows)" \
+puts $out [format "field %.2f..%.2f x %.2f..%.2f um; capacity per cut %.0f wires (0.7 x %d M6 over macros + 0.5 x (%d M4 + %d M6) + 0.25 x %d M2 in %.1f um of rows)" \
     [expr {$field_x0 / double($dbu)}] [expr {$field_x1 / double($dbu)}] \
     [expr {$field_y0 / double($dbu)}] [expr {$field_y1 / double($dbu)}] \
-    $capacity [tracks M6 $over_field] [tracks M4 $rows] [tracks M6 $rows] [expr {$rows / double($dbu)}]]
+    $capacity [tracks M6 $over_field] [tracks M4 $rows] [tracks M6 $rows] [tracks M2 $rows] [expr {$rows / double($dbu)}]]
 puts $out [format "%10s %10s %12s %12s %12s %12s %8s" cut_um spanning routed_M4 routed_M6 routed_M2 routed_all use]
 set worst 0.0
 foreach cut $cuts {

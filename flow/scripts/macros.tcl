@@ -1,4 +1,5 @@
-# Macro placement: the array field in the centre-east, the predictors at the north-west
+# Macro placement: the array field at the south edge west of the east band,
+# the predictors at the north-west
 
 set block [ord::get_db_block]
 
@@ -54,4 +55,62 @@ foreach inst $predictors {
     set y [expr {$::env(PREDICTOR_Y) + $row * $::env(PREDICTOR_ROW_PITCH)}]
     place_fixed $inst $x $y MY
     incr index
+}
+
+# Ready-time table region
+# The table's twelve read ports each select from all 1,152 stamp bits, so its
+# wiring is dense and local, while few wires leave it. Left to itself the
+# placer spread it along the whole north of the die, over the array field,
+# where its own wires took the tracks that the array data needs. Its cells
+# are held in RTT_REGION (um), which the placer keeps all other cells out of. A gate belongs to the unit of the nearest register or macro that
+# it feeds.
+proc unit_owners {} {
+    set block [ord::get_db_block]
+    set owner {}
+    set frontier {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match u_* $name]} {
+            dict set owner $name [lindex [split $name .] 0]
+            lappend frontier $inst
+        }
+    }
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            set from [dict get $owner [$inst getName]]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set gate [$driver getInst]
+                    if {[dict exists $owner [$gate getName]] || [[$gate getMaster] isBlock]} continue
+                    dict set owner [$gate getName] $from
+                    lappend next $gate
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $owner
+}
+
+set owner [unit_owners]
+set dbu [$block getDbUnitsPerMicron]
+foreach {setting units} {RTT_REGION {u_rtt}} {
+    lassign [lmap value $::env($setting) { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set name [string tolower $setting]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region ${name}_cells]
+    set count 0
+    dict for {cell unit} $owner {
+        if {$unit ni $units} continue
+        $group addInst [$block findInst $cell]
+        incr count
+    }
+    puts "macros: $count cells of [join $units { and }] held in $::env($setting)"
 }

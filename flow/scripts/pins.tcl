@@ -65,14 +65,19 @@ proc place_on_edge {edge ports from to layers} {
 
 # North: dispatch
 # Each lane's thread bit (0) and pc field (48:37) feed the predictor macros
-# directly, so they stand at the west end, over the predictors.
+# directly, so they stand at the west end, over the predictors. The register
+# fields (27:1) address the ready-time table, so those of all six lanes stand
+# next, over the table's region.
 set predictor_bits {}
+set register_bits {}
 set dispatch_bits [bus_bits disp_valid 6]
 for {set lane 0} {$lane < 6} {incr lane} {
     for {set bit 0} {$bit < 128} {incr bit} {
         set port "disp_uop\[[expr {128 * $lane + $bit}]\]"
         if {$bit == 0 || ($bit >= 37 && $bit <= 48)} {
             lappend predictor_bits $port
+        } elseif {$bit <= 27} {
+            lappend register_bits $port
         } else {
             lappend dispatch_bits $port
         }
@@ -80,8 +85,10 @@ for {set lane 0} {$lane < 6} {incr lane} {
 }
 lappend dispatch_bits disp_ready
 set predictor_east [expr {$::env(PREDICTOR_X) + 4 * $::env(PREDICTOR_PITCH)}]
+set table_east [lindex $::env(RTT_REGION) 2]
 place_on_edge north $predictor_bits 3.0 [expr {$predictor_east - 3.0}] {M5 M7}
-place_on_edge north $dispatch_bits [expr {$predictor_east + 2.0}] [expr {$die_width - 3.0}] {M5 M7}
+place_on_edge north $register_bits [expr {$predictor_east + 2.0}] [expr {$table_east - 2.0}] {M5 M7}
+place_on_edge north $dispatch_bits $table_east [expr {$die_width - 3.0}] {M5 M7}
 
 # East: issue ports 0 to 2, wakeup and load outcome, issue ports 3 to 5
 set east_ports {}
