@@ -103,7 +103,7 @@ inputs reach the ``pclk`` flops through one level of access decoding.
    * - ``apb_paddr``
      - in
      - 12
-     - Byte address; bits 1:0 are ignored
+     - Byte address of a word; bits 1:0 must be 0
    * - ``apb_pwdata``
      - in
      - 32
@@ -301,7 +301,9 @@ APB registers
 APB is a 32-bit APB3 slave on ``pclk``. The registers live in the ``clk``
 domain and are reached through a four-phase handshake, so every access has
 wait states, and its access phase lasts at most 10 ``pclk`` cycles. Unmapped
-addresses read 0, ignore writes and answer with ``apb_pslverr`` = 0.
+addresses read 0, ignore writes and answer with ``apb_pslverr`` = 0. An access
+whose ``apb_paddr`` bits 1:0 are not 0 has no effect and answers with
+``apb_pslverr`` = 1 after one wait state.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@
 // The clk side performs it once, on a rise of the request seen since its own
 // reset, and answers with an acknowledge that crosses back the same way. Both
 // return to zero before the next access, and an access that meets a clk reset
-// ends with apb_pslverr.
+// or is not word-aligned ends with apb_pslverr.
 module iq_regs (
   input  logic        pclk,
   input  logic        preset_n,
@@ -78,6 +78,7 @@ module iq_regs (
 
   // APB side
   logic        access;
+  logic        aligned;
   logic        idle;
   logic        start;
   logic        refuse;
@@ -88,10 +89,11 @@ module iq_regs (
   logic        held_write;
   logic [31:0] read_data;
 
-  assign access = apb_psel & apb_penable;
-  assign idle   = ~req & ~apb_pready;
-  assign start  = access & idle & ~ack_sync & ~clk_reset_sync;
-  assign refuse = access & idle & clk_reset_sync;
+  assign access  = apb_psel & apb_penable;
+  assign aligned = apb_paddr[1:0] == 2'b00;
+  assign idle    = ~req & ~apb_pready;
+  assign start   = access & idle & aligned & ~ack_sync & ~clk_reset_sync;
+  assign refuse  = access & idle & (clk_reset_sync | ~aligned);
   assign done   = req & ack_sync;
   assign abort  = req & ~ack_sync & clk_reset_sync;
 
@@ -121,11 +123,6 @@ module iq_regs (
       apb_prdata <= read_data;
     end
   end
-
-  // Byte offset is not decoded
-  logic unused_byte_offset;
-
-  assign unused_byte_offset = ^apb_paddr[1:0];
 
   // Request edge
   logic req_prev;
