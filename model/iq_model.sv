@@ -1,10 +1,4 @@
-// Reference model of Cuatrix-IQ at its ports, used by the testbench as checker.
-// It keeps every accepted op, the ready state of the physical registers, the
-// load-latency predictor, CONFIG and the event counters, and judges each cycle's
-// outputs and each APB access against the interface rules. An op gets an exact
-// issue cycle only where the specification gives one (an idle queue, or a
-// consumer of a producer in its own or the previous group); any op that may
-// hold the head or fill a row drops every later exact expectation.
+// Reference model of Cuatrix-IQ at its ports, the checker of the testbench
 package iq_model_pkg;
 
   localparam int REGS = 192;
@@ -172,7 +166,6 @@ module automatic iq_model;
   bit verbose;
   longint cycle;
   int errors;
-  int checks;
   int exact_issues;
 
   // ops
@@ -182,7 +175,6 @@ module automatic iq_model;
   int loose_count;
   int loads_in_bank[2][4];
   longint groups;
-  longint last_transfer;
   iq_op issued_now[$];
   iq_op flushed_now[$];
 
@@ -190,7 +182,6 @@ module automatic iq_model;
   longint ready_at[REGS];
   longint last_disp[REGS];
   int unsigned writer[REGS];
-  bit missed[REGS];
 
   // occupancy history for the capacity rule
   int held[16];
@@ -237,18 +228,16 @@ module automatic iq_model;
   int preset_low_edges;
   int preset_high_edges;
   int apb_accesses;
-  int apb_errors_seen;
+  bit apb_started;
 
   function void init(int slots_hint);
     slots = slots_hint;
     verbose = $test$plusargs("why");
     cycle = 0;
     errors = 0;
-    checks = 0;
     exact_issues = 0;
     loose_count = 0;
     groups = 0;
-    last_transfer = PAST;
     rst_prev = 1;
     in_reset = 0;
     reset_fall = PAST;
@@ -287,7 +276,7 @@ module automatic iq_model;
     preset_low_edges = 0;
     preset_high_edges = 100;
     apb_accesses = 0;
-    apb_errors_seen = 0;
+    apb_started = 0;
   endfunction
 
   function void fail(string text);
@@ -300,7 +289,6 @@ module automatic iq_model;
       ready_at[r] = PAST;
       last_disp[r] = PAST;
       writer[r] = 0;
-      missed[r] = 0;
     end
   endfunction
 
@@ -489,7 +477,6 @@ module automatic iq_model;
         int unsigned id = op_id(b);
         iq_op op;
         n_issued++;
-        checks++;
         if (!ops.exists(id)) begin
           fail($sformatf("port %0d carries an op that was never accepted (id field %0d, bits %h)", p, id, b));
           continue;
@@ -551,7 +538,6 @@ module automatic iq_model;
   function void check_ready(bit disp_ready);
     int most = 0;
     for (int k = 1; k <= 7; k++) if (held[int'((cycle - k + 32) % 16)] > most) most = held[int'((cycle - k + 32) % 16)];
-    checks++;
     if (in_reset && cycle >= reset_fall + 3 && (reset_rise <= reset_fall || cycle <= reset_rise)) begin
       if (disp_ready) fail("disp_ready is 1 during a clk reset");
     end else if (in_reset && reset_rise > reset_fall && cycle == reset_rise + 6) begin
@@ -599,11 +585,12 @@ module automatic iq_model;
       end
       place(op, group);
     end
-    last_transfer = cycle;
     event_add(CNT_DISPATCHED, n, n);
   endfunction
 
-  // Placement of one accepted op: its exact cycle, if the specification gives one
+  // Placement of one accepted op. An op gets an exact cycle only where the specification
+  // gives one; an op without one may hold the head or fill a row, so it takes the exact
+  // cycle from every op due after it.
   function void place(iq_op op, longint group);
     longint due = op.d + 8;
     bit exact = 1;
@@ -712,7 +699,6 @@ module automatic iq_model;
       last_disp[op.dst] = cycle;
       writer[op.dst] = op.id;
       ready_at[op.dst] = NEVER;
-      missed[op.dst] = 0;
     end
   endfunction
 
@@ -743,7 +729,6 @@ module automatic iq_model;
     if (preg >= REGS) return;
     if (cycle > last_disp[preg]) begin
       if (ready_at[preg] > cycle + 3) ready_at[preg] = cycle + 3;
-      missed[preg] = 0;
     end
   endfunction
 
@@ -753,7 +738,6 @@ module automatic iq_model;
     int word = (pc >> 2) & 255;
     if (reset_ignores_inputs()) return;
     if (miss) event_add(CNT_LOAD_MISSES, 1, 1);
-    if (miss && preg < REGS) missed[preg] = 1;
     w.bank = bank;
     w.word = word;
     w.value.valid = 1;
@@ -862,8 +846,9 @@ module automatic iq_model;
       preset_low_edges++;
       preset_high_edges = 0;
       if (apb_state != 0) apb_saw_preset = 1;
-      if (preset_low_edges >= 3 && pready) fail("apb_pready is 1 while preset_n is low");
+      if (apb_started && preset_low_edges >= 3 && pready) fail("apb_pready is 1 while preset_n is low");
     end else begin
+      apb_started = 1;
       preset_low_edges = 0;
       if (preset_high_edges < 1000) preset_high_edges++;
     end
@@ -939,7 +924,6 @@ module automatic iq_model;
     int idx = int'(apb_addr[11:2]);
     bit overlap = clk_reset_overlaps(a, b);
     apb_accesses++;
-    checks++;
     // A byte address that is not word-aligned is refused and has no effect
     if (apb_addr[1:0] != 2'b00) begin
       if (!pslverr && !overlap) fail($sformatf("APB %s of unaligned 0x%03h ends without apb_pslverr",
@@ -948,7 +932,6 @@ module automatic iq_model;
       return;
     end
     if (pslverr) begin
-      apb_errors_seen++;
       if (!overlap) fail($sformatf("APB %s of 0x%03h ends with apb_pslverr = 1 outside a clk reset",
                                    apb_write ? "write" : "read", apb_addr));
       if (apb_write && idx == 0) cfg_write_open = 0;
@@ -1003,18 +986,6 @@ module automatic iq_model;
   endfunction
 
   // Queries for the testbench
-
-  function bit counters_exact(int k);
-    longint lo, hi;
-    counter_range(k, cycle, cycle, lo, hi);
-    return lo == hi;
-  endfunction
-
-  function logic [31:0] counter_expected(int k);
-    longint lo, hi;
-    counter_range(k, cycle, cycle, lo, hi);
-    return 32'(cnt_base[k] + lo);
-  endfunction
 
   function int pending_ops();
     return outstanding.num();

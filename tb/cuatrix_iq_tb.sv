@@ -143,7 +143,7 @@ module automatic cuatrix_iq_tb;
   string test_name = "random";
   int seed = 1;
   int slots_hint = 12;
-  longint watchdog = 60000;
+  longint watchdog = 40000;
   longint trace_from = -1;
   int bench_errors = 0;
 
@@ -262,7 +262,6 @@ module automatic cuatrix_iq_tb;
   longint win_dispatched = 0;
   longint win_issued = 0;
   longint ready_low_cycles = 0;
-  longint transfers = 0;
 
   function automatic lane_t lane_none();
     lane_t l;
@@ -910,7 +909,6 @@ module automatic cuatrix_iq_tb;
     if (transferred && cycle >= win_from && cycle < win_to) win_dispatched += $countones(offer_valid);
     if (transferred) begin
       model.dispatch(offer_valid, offer_bits, fl_now, fl_thread_now);
-      transfers++;
     end
     if (fl_now) model.flush(fl_thread_now);
     for (int j = 0; j < 6; j++) if (wk_now[j]) model.tag(int'(wk_preg_now[8*j +: 8]));
@@ -958,8 +956,6 @@ module automatic cuatrix_iq_tb;
   apb_req_t apb_cur;
   int apb_done = 0;
   logic [31:0] apb_last_data = '0;
-  bit apb_last_err = 0;
-  bit apb_last_dropped = 0;
 
   always @(negedge pclk) begin
     if (apb_state == 0) begin
@@ -984,7 +980,6 @@ module automatic cuatrix_iq_tb;
       apb_state = 0;
       apb_psel = 0;
       apb_penable = 0;
-      apb_last_dropped = 1;
       apb_done++;
     end else begin
       apb_state = 2;
@@ -999,8 +994,6 @@ module automatic cuatrix_iq_tb;
     model.apb_cycle(preset_n, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pready, apb_pslverr, apb_prdata);
     if (apb_state == 2 && apb_pready) begin
       apb_last_data = apb_prdata;
-      apb_last_err = apb_pslverr;
-      apb_last_dropped = 0;
       apb_state = 0;
       apb_done++;
     end
@@ -1635,6 +1628,39 @@ module automatic cuatrix_iq_tb;
     end
     wait_directed();
     drain(500);
+
+    // A miss sends its waiting dependents out of the head rows at once, so with HEAD_WAIT 15
+    // an independent op behind them is not held
+    set_config(32'h0001_4F18);
+    for (int n = 0; n < 6; n++) begin
+      bit t = below(2);
+      iq_op behind;
+      clear_lanes();
+      L[0] = lane_op(t, 0, 1);
+      L[0].ext = 1;
+      L[0].load = 1;
+      L[0].pc = 12'h900 + 4 * n;
+      L[0].outcome = 1;
+      L[0].lm_delay = 1;
+      L[0].tag_delay = 60;
+      L[1] = lane_op(t, 1, 2);
+      L[1].src0_kind = S_LANE;
+      L[1].src0_arg = 0;
+      push_group(-1);
+      push_gap(5);
+      clear_lanes();
+      L[3] = lane_op(!t, 3, 1);
+      L[3].label = 850;
+      push_group(-1);
+      push_gap(90);
+      wait_directed();
+      behind = model.ops[label_id[850]];
+      if (behind.i > behind.d + 10) begin
+        bench_fail($sformatf("%s appeared %0d cycles after acceptance behind the dependent of a missed load",
+                             behind.name(), behind.i - behind.d));
+      end
+    end
+    set_config(CONFIG_RESET);
 
     // A miss of 200 cycles with dependents waiting
     apb_read(12'h048, reinserted_start);
