@@ -83,7 +83,10 @@ export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+# At 0.62 one netlist routed clean and the next, after a change of a few
+# gates, left 9,418 router violations at the west edge of the array field;
+# a lower target spreads the write muxes and read returns there.
+export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CLK_CHAINS = 15
 export SCAN_PCLK_CHAIN = 15

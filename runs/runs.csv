@@ -5,3 +5,12 @@ p03,pre-dd9cc5d,6,place,-242.3,-188.6,-9.8,2832,,14657,115202,15.8,synthesis Vt 
 p04,pre-dd9cc5d,6,place,-235.3,-216.2,-9.1,2246,,14320,112615,,one 8.64 um channel across the field
 p05,pre-dd9cc5d,6,place,-222.7,-250.3,-9.7,1467,,14363,112250,,two 6.48 um channels
 p06,dd9cc5d,6,place,-175.5,-135.1,-10.2,2393,,14218,110128,13.8,ready-time expiry from the head flop; same floorplan
+p07,dd9cc5d,6,place,-133.4,-97.6,-8.9,3369,,14168,109604,13.8,array as two rows of six at the south edge (rejected)
+p08,dd9cc5d,6,place,-309.1,-144.0,-9.1,3554,,14495,113432,12.1,south rows plus table region (rejected)
+p09,dd9cc5d,6,place,-523.2,-122.4,-9.3,1200,0,14540,113900,11.9,original field plus table region; trial route clean
+p10,3f5357a,6,place,-304.2,-110.3,-10.2,24288,,14689,115746,10.7,head and issue region (rejected)
+r01,3f5357a,6,route,-156,-98.7,1.4,91,0,,,11.0,first full run to GDS
+r02,3f5357a,6,route,-39.2,,-85.3,241,0,14577,114781,8.9,final table-region floorplan; skew 161 ps; IR 4.3/5.0 %
+r03,3f5357a,6,route,,,,118,0,,,,build/flow_final_prev: routed clean in 2 min of detailed routing; full sign-off record of this session (RTL before db5b2b8)
+r04,db5b2b8,6,route,,,,9621,9418,,,,same settings after a change of a few gates; detailed routing left 9418 violations and unrouted nets
+r05,db5b2b8,6,route,-17.2,,-135.6,330,0,,,10.3,PLACE_DENSITY 0.62 to 0.58; routed clean; clock SS insertion 417 ps skew 217 ps slew 381 ps

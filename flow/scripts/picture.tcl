@@ -18,4 +18,4 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbSWire_destroy $wire
     }
 }
-save_image -width 1200 $::env(PICTURE_FILE)
+save_image -width 640 $::env(PICTURE_FILE)
