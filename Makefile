@@ -191,3 +191,15 @@ FORCE:
 
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# Own checks of the design and the test command
+include checks.mk
+include test.mk
+
+# Sign-off: every result rebuilt from the checkout, then the sign-off command
+# and the own checks. Its failures are the next work.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds picture
+	$(MAKE) --no-print-directory clock-report checks check-floorplan || true
+	nice signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --out build/signoff/$(DESIGN)

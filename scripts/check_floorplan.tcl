@@ -174,6 +174,9 @@ foreach net [$block getNets] {
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+            # The M5 to M8 via stacks leave square landing pads on M6; only a
+            # long shape is a strap.
+            if {[$box dx] < 4 * [$box dy]} continue
             lassign $field x0 y0 x1 y1
             if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
                 incr straps

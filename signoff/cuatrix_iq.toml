@@ -1,10 +1,13 @@
 include = "signoff/cuatrix_iq.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$flow/results/1_synth.v"
+def = "$flow/results/6_final.def"
+gds = "$flow/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -41,3 +44,14 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.476]
 output_ns = [0.0, 0.476]
+
+# APB handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req", "u_regs.ack", "u_regs.reset_q"]
+reason = "four-phase request and acknowledge, and the clk domain's reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_addr", "u_regs.held_wdata", "u_regs.held_write", "u_regs.read_data"]
+reason = "held stable from before the request rises until the acknowledge has fallen, and read only behind the synchronized request or acknowledge"
