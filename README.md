@@ -11,8 +11,10 @@ flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 
 ![Routed layout](doc/layout.png)
 
-**Not signed off.** The last sign-off run ends SIGNOFF FAIL; what is open is
-listed in `signoff/pending` and below.
+**Not signed off.** The one whole sign-off run so far (on r03, see
+`runs/s01-first-signoff.rst`) fails slack, electrical, ir, structure, rtl and
+crossings; what is open is listed in `signoff/pending` and below. Where the
+sign-off command cannot serve, no item is open yet.
 
 ## Targets and results
 
@@ -24,15 +26,15 @@ Liberty are estimates.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Clock `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | setup WNS -17.2 ps (r05, flow check) | open |
-| Hold | 8 ps uncertainty, every corner and mode | -135.6 ps SS, -60.2 ps FF (r05, flow check) | open |
+| Clock `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | setup WNS -17.2 ps (r05, flow check); -102 ps by sign-off on r03, on the predictor's port-to-macro address | open |
+| Hold | 8 ps uncertainty, every corner and mode | -135.6 ps SS, -60.2 ps FF (r05, flow check); -11 ps FF, -3 ps TT by sign-off on r03 | open |
 | Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6.000 and 6.000 (workload run) | met |
 | Dispatch to issue, independent op, idle queue | 8 cycles | 8 cycles for all 18,600 ops of the workload | met |
 | Clock insertion delay | at most 380 ps | 417 ps SS, 283 TT, 208 FF (r05) | open |
 | Clock skew | at most 60 ps | 217 ps SS, 138 TT, 94 FF (r05) | open |
 | SLVT share | at most 32% of instances | 10.3% (r05) | met |
 | Routing | M2 to M7 signals, 0 violations | 0 router violations, 0 unrouted (r05) | met |
-| Static IR drop | 3% per rail | 4.3% VDD, 5.0% VSS in the flow's bump model (r02) | open |
+| Static IR drop | 3% per rail | 4.59% VDD, 4.80% VSS by sign-off on r03 | open |
 | Outline | about 2:1, 56% starting utilization | 260 x 132 um die, 56% at the floorplan | met |
 | Pin sides | as specified | floorplan check: 0 misses | met |
 | Size | about 80,000 instances, below 110,000 synthesized cells | 97,081 synthesized cells, SLOTS = 6 | met |
