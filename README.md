@@ -13,8 +13,7 @@ flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 
 **Not signed off.** The one whole sign-off run so far (on r03, see
 `runs/s01-first-signoff.rst`) fails slack, electrical, ir, structure, rtl and
-crossings; what is open is listed in `signoff/pending` and below. Where the
-sign-off command cannot serve, no item is open yet.
+crossings; what is open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
