@@ -38,7 +38,7 @@ Liberty are estimates.
 | Pin sides | as specified | floorplan check: 0 misses | met |
 | Size | about 80,000 instances, below 110,000 synthesized cells | 97,081 synthesized cells, SLOTS = 6 | met |
 | Coverage | 90% lines and branches | passes (sign-off, r03 run) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 20 of 30; control logic passes | open |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30; control logic passes (CI run of 959391e) | open |
 | Equivalence, layout to synthesis | proved | passes (sign-off, r03) | met |
 
 What is open is listed with its figure in `signoff/pending`. The next fixes,
