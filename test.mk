@@ -24,7 +24,8 @@ test:
 	@for result in $(TEST_OUT)/*.result; do \
 	    if grep -q '^FAIL' $$result; then tail -25 $(TEST_OUT)/$$(basename $$result .result).log; fi; \
 	done
-	@passed=$$(grep -l '^PASS' $(TEST_OUT)/*.result | wc -l); failed=$$(grep -l '^FAIL' $(TEST_OUT)/*.result | wc -l); \
+	@passed=$$(cat $(TEST_OUT)/*.result | grep -c '^PASS' || true); \
+	    failed=$$(cat $(TEST_OUT)/*.result | grep -c '^FAIL' || true); \
 	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Lock, design, bench and mutants by the sign-off command
