@@ -22,8 +22,12 @@ set dbu [$block getDbUnitsPerMicron]
 # Timing on extracted wires
 # The constraints are read after extraction, as sign-off does, because the
 # port budgets count from the mean clock arrival that the wires give.
+# The extraction reaches the timer only through a SPEF file.
 source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(FLOW_REPORTS)/check_${mode}_${corner}.spef
+write_spef $spef
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]

@@ -38,7 +38,11 @@ foreach mode {func shift} {
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
     if {$routed} {
+        # The extraction reaches the timer only through a SPEF file.
         extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+        set spef $::env(FLOW_REPORTS)/clock_$corner.spef
+        write_spef $spef
+        read_spef $spef
     } else {
         estimate_parasitics -placement
     }
