@@ -21,7 +21,10 @@ set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 
 # scan_en holds still in functional operation and changes only between shift
 # and capture, so its tree across the die gets four clk cycles here rather
-# than half of one. Shift mode times it at 10 ns, with hold.
+# than half of one. These two exceptions stand in this file alone: sign-off's
+# func mode holds scan_en at 0 by case analysis, and its shift mode times
+# every path from scan_en at 10 ns, setup and hold, without them. That timing
+# is the proof that the relaxed paths are safe.
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
 

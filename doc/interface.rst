@@ -237,7 +237,7 @@ given for debugging.
 Queue structure seen from outside
 ---------------------------------
 
-The array has 64 rows of ``SLOTS`` slots (12 in this build). An op is written
+The array has 64 rows of ``SLOTS`` slots (6 in this build). An op is written
 to a row at least five rows ahead of the head row H. The head advances by one
 row in every cycle in which row H holds no op after that cycle's selection and
 reinsertion. An op that is still not ready after ``HEAD_WAIT`` cycles in row
