@@ -22,9 +22,9 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# Layout adds no SLVT cell, so that the SLVT share stays the one that synthesis
-# chose for its critical paths, below the 32% that the design allows.
-LAYOUT_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+# Layout may use SLVT cells too. The flow's check holds their share to the
+# 32% that the design allows.
+LAYOUT_DONT_USE := $(DONT_USE)
 
 include tools/tools.mk
 

@@ -107,18 +107,25 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_done.tcl
 export CTS_MAX_SKEW = 56
-export TRUNK_STEP = 120
 export CTS_MAX_SLEW = 60
+# SLVT buffers take about a fifth off each level's delay at the slow corner,
+# where insertion delay is short of its limit.
+export CTS_CELLS = BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_CELL = BUFx24_ASAP7_75t_SL
+export CTS_MACRO_CELL = BUFx16f_ASAP7_75t_SL
+# Two trunk buffers, one at the clock pin and one at the load centre, since
+# the wide M6 and M7 wire between them costs less than a third buffer did.
+export TRUNK_STEP = 240
 export CTS_CLUSTER_SIZE = 16
 export CTS_OPTIONS = -clone_clock_gates
 export CTS_GATE_NETS = 0
 
 # Routing
 # Global routing goes on to detailed routing with what overflow is left,
-# which the detailed router judges. Its own repair is left out, because it
-# moves registers away from the leaves of the tree, and it gained 11 ps over
-# the repair behind the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# which the detailed router judges. Repair runs again on the global routes,
+# because the placement estimate behind the tree read setup about 125 ps
+# better than the extracted layout did (r05).
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -40,28 +40,48 @@ proc driver_of {net} {
 }
 
 # Macro clock pins
-# Each macro goes on the leaf net, below the net that it was on, whose driver
-# stands nearest its clock pin, so that it is clocked with the flops around it.
+# A macro clock pin loads 25 fF, as much as 40 flops, so a leaf net that took
+# one on slowed its flops by up to 170 ps. Each macro gets a leaf buffer of its
+# own instead, beside its clock pins and fed from the net that feeds the leaf
+# buffer nearest to it, so that it is clocked with the flops around it.
+set macro_master [[ord::get_db] findMaster $::env(CTS_MACRO_CELL)]
+set macro_pins [dict create]
 foreach {inst_name pin_name net_name} $::macro_clocks {
+    dict lappend macro_pins $inst_name $pin_name $net_name
+}
+dict for {inst_name pins} $macro_pins {
     set inst [$block findInst $inst_name]
-    set pin [$inst findITerm $pin_name]
-    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign $pins pin_name net_name
+    lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
     set net [$block findNet $net_name]
-    set best $net
+    set feed $net
     set best_distance -1
     foreach leaf [leaf_nets $net] {
         set driver [driver_of $leaf]
         if {$driver eq ""} continue
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
         lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best_distance < 0 || $distance < $best_distance} {
-            set best $leaf
+            set feed [$input getNet]
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts "cts: $inst_name/$pin_name on [$best getName]"
+    set buffer [odb::dbInst_create $block $macro_master "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"]
+    set west [expr {[[$inst getBBox] xMin] - round(3.0 * [$block getDbUnitsPerMicron])}]
+    $buffer setLocation $west [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set macro_net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm Y] connect $macro_net
+    foreach {pin_name net_name} $pins {
+        [$inst findITerm $pin_name] connect $macro_net
+    }
+    puts "cts: $inst_name clock pins on [$buffer getName], fed from [$feed getName]"
 }
+global_connect
 
 # Timing repair
 # The port budgets count from the mean clock arrival at the registers, which

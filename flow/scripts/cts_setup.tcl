@@ -84,7 +84,7 @@ for {set i 0} {$i <= $count} {incr i} {
     }
 }
 
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster $::env(CTS_ROOT_CELL)]
 set net $port_net
 set sink_iterms [$port_net getITerms]
 set index 0
@@ -133,7 +133,8 @@ unset_dont_use [get_lib_cells */ICG*]
 # With 0 the tree builder starts below the trunk, whose buffers it keeps, and
 # balances the gated branches itself.
 set tree_options [list -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SLEW) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_OPTIONS)]
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_CELLS) \
+    -root_buf $::env(CTS_ROOT_CELL) {*}$::env(CTS_OPTIONS)]
 if {$::env(CTS_GATE_NETS)} {
     set tree_nets [list $::clock_root_net [[[$block findBTerm pclk] getNet] getName]]
     foreach inst [$block getInsts] {
