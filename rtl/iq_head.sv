@@ -335,23 +335,32 @@ module iq_head #(
   logic              miss_now;
 
   // Clears are left out of what the entries see, because rename reuses a
-  // register only once no op in the queue reads it.
-  assign board_view = {64'hFFFF_FFFF_FFFF_FFFF, board_seen};
+  // register only once no op in the queue reads it. This cycle's tags and
+  // timed sets are compared with each source directly instead of going
+  // through the decoded board and its 192-way select, which was the slowest
+  // path of the layout (-69 ps at SS).
+  assign board_view = {64'hFFFF_FFFF_FFFF_FFFF, board | timer_fire};
   assign miss_now   = lm_valid_q & lm_miss_q;
 
   always_comb begin
     logic [7:0] preg;
     logic       now_match;
+    logic       tag_match;
     logic       miss_match;
     for (int k = 0; k < VIEWS; k++) begin
       miss_match = 1'b0;
       for (int s = 0; s < 2; s++) begin
         preg      = view_src[k][s];
         now_match = 1'b0;
+        tag_match = 1'b0;
+        for (int i = 0; i < 6; i++) begin
+          tag_match = tag_match | (wk_valid_q[i] & (wk_preg_q[8*i +: 8] == preg));
+        end
         for (int p = 0; p < PORTS; p++) begin
           now_match = now_match | (wake_now[p] & (wake_dst[p] == preg));
+          tag_match = tag_match | (stage_valid[p] & (stage_count[p] == 4'd0) & (stage_dst[p] == preg));
         end
-        view_ready[k][s] = ~view_src_valid[k][s] | board_view[preg] | now_match;
+        view_ready[k][s] = ~view_src_valid[k][s] | board_view[preg] | tag_match | now_match;
         miss_match       = miss_match | (view_src_valid[k][s] & tracked(preg[7:6]) & (preg == lm_preg_q));
       end
       view_mark[k] = miss_now & miss_match;

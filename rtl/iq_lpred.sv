@@ -40,18 +40,27 @@ module iq_lpred (
   end
 
   // Bank arbitration, lowest lane first
+  // The grant of a lane looks at the requests of the lanes below it in
+  // parallel, since these bits come straight from the ports.
   logic [7:0][5:0] request;
   logic [7:0][5:0] grant;
   logic [7:0]      read;
   logic [5:0]      reader;
 
   always_comb begin
+    logic lower;
     for (int b = 0; b < 8; b++) begin
       for (int lane = 0; lane < 6; lane++) begin
         request[b][lane] = load[lane] & (bank[lane] == 3'(b));
       end
-      grant[b] = request[b] & ~(request[b] - 6'd1);
-      read[b]  = |request[b];
+      for (int lane = 0; lane < 6; lane++) begin
+        lower = 1'b0;
+        for (int below = 0; below < lane; below++) begin
+          lower = lower | request[b][below];
+        end
+        grant[b][lane] = request[b][lane] & ~lower;
+      end
+      read[b] = |request[b];
     end
   end
 
