@@ -143,7 +143,7 @@ module automatic cuatrix_iq_tb;
   string test_name = "random";
   int seed = 1;
   int slots_hint = 12;
-  longint watchdog = 40000;
+  longint watchdog = 100000;
   longint trace_from = -1;
   int bench_errors = 0;
 
@@ -598,7 +598,11 @@ module automatic cuatrix_iq_tb;
     offer_flush_with = -1;
   endfunction
 
+  // With spin_phase set, directed groups turn by one lane a cycle
+  int spin_phase = -1;
+
   function void build_directed();
+    int turn = (spin_phase >= 0) ? int'((cycle + spin_phase) % 6) : 0;
     for (int k = 0; k < 6; k++) begin
       grp_dst[k] = -1;
       grp_thread[k] = 0;
@@ -607,7 +611,7 @@ module automatic cuatrix_iq_tb;
     offer_flush_with = dir_arg.pop_front();
     for (int k = 0; k < 6; k++) begin
       lane_t l = dir_lanes.pop_front();
-      if (l.valid) build_lane(k, l);
+      if (l.valid) build_lane((k + turn) % 6, l);
     end
     offer_active = offer_valid != 0;
     offer_directed = 1;
@@ -1229,14 +1233,15 @@ module automatic cuatrix_iq_tb;
   // A producer held in the head by a late tag delays its consumer by exactly the hold
   task automatic late_producers();
     set_config(32'h0001_4F18);
-    for (int n = 0; n < 24; n++) begin
+    for (int n = 0; n < 48; n++) begin
       int hold = between(1, 10);
-      int lat = between(1, 15);
+      int lat = (n % 2 == 0) ? 1 : between(1, 15);
+      int port = n % 6;
       bit t = below(2);
       iq_op load;
       iq_op producer;
       clear_lanes();
-      L[0] = lane_op(t, 0, 1);
+      L[0] = lane_op(t, (port + 3) % 6, 1);
       L[0].ext = 1;
       L[0].load = 1;
       L[0].pc = 12'h800 + n;
@@ -1244,16 +1249,16 @@ module automatic cuatrix_iq_tb;
       L[0].lm_delay = 1;
       L[0].tag_delay = hold;
       L[0].label = 800;
-      L[2] = lane_op(t, 2, lat);
-      L[2].src0_kind = S_LANE;
-      L[2].src0_arg = 0;
-      L[2].label = 801;
-      L[4] = lane_op(t, 4, between(1, 15));
+      L[1 + n / 6 % 3] = lane_op(t, port, lat);
+      L[1 + n / 6 % 3].src0_kind = S_LANE;
+      L[1 + n / 6 % 3].src0_arg = 0;
+      L[1 + n / 6 % 3].label = 801;
+      L[4] = lane_op(t, (port + 1 + below(5)) % 6, between(1, 15));
       L[4].src1_kind = S_LANE;
-      L[4].src1_arg = 2;
+      L[4].src1_arg = 1 + n / 6 % 3;
       L[4].label = 802;
       push_group(-1);
-      push_gap(70);
+      push_gap(lat + hold + 30);
       wait_directed();
       load = model.ops[label_id[800]];
       producer = model.ops[label_id[801]];
@@ -1261,6 +1266,217 @@ module automatic cuatrix_iq_tb;
       expect_at(802, producer.i + lat, "the consumer of a producer that was held in the head");
     end
     set_config(CONFIG_RESET);
+  endtask
+
+  // Every register written by a timed producer on every port, selected in the same cycle as
+  // latency-2 ops on all other ports, and read by a consumer in the next group
+  task automatic timed_beside_short();
+    for (int sweep = 0; sweep < 6; sweep++) begin
+      int lat = 3 + 2 * ((sweep + below(2) * 3) % 7);
+      for (int r = 0; r < REGS; r++) begin
+        int port = (r + sweep) % 6;
+        int lane = below(6);
+        bit t = below(2);
+        clear_lanes();
+        for (int k = 0; k < 6; k++) begin
+          L[k] = lane_op(t, (port + 6 + k - lane) % 6, 2);
+          L[k].dst_kind = D_NONE;
+        end
+        L[lane].lat = lat;
+        L[lane].dst_kind = D_REG;
+        L[lane].dst_arg = r;
+        push_group(-1);
+        clear_lanes();
+        L[below(6)] = lane_op(t, below(6), between(1, 15));
+        for (int k = 0; k < 6; k++) if (L[k].valid) begin
+          L[k].src0_kind = S_REG;
+          L[k].src0_arg = r;
+          L[k].dst_kind = D_NONE;
+        end
+        push_group(-1);
+      end
+      push_gap(lat + 12);
+      wait_directed();
+    end
+  endtask
+
+  // Latency-1 producers on every port from every lane, each read in the next cycle, at six
+  // ops a cycle
+  task automatic short_stream();
+    for (int n = 0; n < 96; n++) begin
+      bit t = below(2);
+      int shift = n % 6;
+      int pick = below(6);
+      clear_lanes();
+      for (int k = 0; k < 6; k++) L[k] = lane_op(t, (k + shift + n / 6) % 6, chance(100) ? 0 : 1);
+      push_group(-1);
+      clear_lanes();
+      for (int k = 0; k < 6; k++) begin
+        L[k] = lane_op(t, (k + pick) % 6, between(1, 15));
+        L[k].src0_kind = S_PREV;
+        L[k].src0_arg = (k + n) % 6;
+        L[k].src1_kind = chance(500) ? S_PREV : S_NONE;
+        L[k].src1_arg = (k + n + 1) % 6;
+        L[k].dst_kind = D_NONE;
+      end
+      push_group(-1);
+    end
+    push_gap(30);
+    wait_directed();
+  endtask
+
+  // Random trees of in-group producers, two levels deep, one group at a time
+  task automatic ingroup_trees(int count);
+    for (int n = 0; n < count; n++) begin
+      int depth[6];
+      int start[6];
+      int last = 0;
+      int shift = below(6);
+      bit t = below(2);
+      clear_lanes();
+      for (int k = 0; k < 6; k++) begin
+        depth[k] = 0;
+        start[k] = 0;
+        L[k] = lane_op(t, (k + shift) % 6, between(1, 15));
+        for (int s = 0; s < 2; s++) begin
+          int kind = S_READY;
+          int arg = 0;
+          if (k > 0 && chance(800)) begin
+            int j = below(k);
+            if (depth[j] < 2) begin
+              kind = S_LANE;
+              arg = j;
+              if (depth[j] + 1 > depth[k]) depth[k] = depth[j] + 1;
+              if (start[j] + L[j].lat > start[k]) start[k] = start[j] + L[j].lat;
+            end
+          end else if (chance(300)) begin
+            kind = S_NONE;
+          end
+          if (s == 0) begin
+            L[k].src0_kind = kind;
+            L[k].src0_arg = arg;
+          end else begin
+            L[k].src1_kind = kind;
+            L[k].src1_arg = arg;
+          end
+        end
+        if (start[k] > last) last = start[k];
+      end
+      push_group(-1);
+
+      // A reader of one lane in the next group, on that lane's own port
+      if (chance(500)) begin
+        int j = below(6);
+        int port = L[j].port;
+        clear_lanes();
+        L[below(6)] = lane_op(t, port, between(1, 15));
+        for (int k = 0; k < 6; k++) if (L[k].valid) begin
+          L[k].src0_kind = S_PREV;
+          L[k].src0_arg = j;
+          L[k].dst_kind = D_NONE;
+        end
+        push_group(-1);
+        last += 16;
+      end
+      push_gap(last + 12);
+    end
+    wait_directed();
+  endtask
+
+  // Every shape of two-level in-group trees under both sources of one lane, each shape with
+  // the latencies of its two middle producers in both orders. A group of six independent ops
+  // goes one cycle ahead, and in every third pair one source of the root reads one of them,
+  // ready close to the end of the in-group path under the other source.
+  task automatic twin_trees(int count);
+    int lats[6];
+    int early[6];
+    for (int n = 0; n < count; n++) begin
+      int pair = n / 2;
+      int shape = pair % 64;
+      int root = 3 + (pair / 64) % 3;
+      int leaves = (root == 3) ? 1 : 2;
+      int mids = root - leaves;
+      int first = leaves + (shape & 3) % mids;
+      int second = leaves + ((shape >> 2) & 3) % mids;
+      int outside = (pair % 3 == 2) ? (pair / 3) % 2 : -1;
+      int leaf_of[6];
+      int start_of[6];
+      int shift = below(6);
+      int last = 0;
+      bit t = below(2);
+      if (n % 2 == 0) begin
+        for (int k = 0; k < 6; k++) begin
+          lats[k] = (k < leaves) ? between(1, 12) : between(1, 8);
+          early[k] = between(1, 15);
+        end
+      end else begin
+        int keep = lats[first];
+        lats[first] = lats[second];
+        lats[second] = keep;
+      end
+
+      // Middle producers read one leaf on one source
+      for (int k = 0; k < 6; k++) leaf_of[k] = below(leaves);
+      if (outside >= 0) begin
+        int path = lats[leaf_of[outside == 0 ? second : first]] + lats[outside == 0 ? second : first];
+        early[5] = path + 1 + between(-2, 2);
+        if (early[5] < 1) early[5] = 1;
+        if (early[5] > 15) early[5] = 15;
+      end
+      clear_lanes();
+      for (int k = 0; k < 6; k++) begin
+        L[k] = lane_op(t, (k + shift) % 6, early[k]);
+        L[k].src0_kind = S_READY;
+      end
+      push_group(-1);
+
+      clear_lanes();
+      for (int k = 0; k < 6; k++) begin
+        L[k] = lane_op(t, (k + shift + 3) % 6, lats[k]);
+        L[k].src0_kind = chance(500) ? S_PREV : S_READY;
+        L[k].src0_arg = below(5);
+        L[k].src1_kind = chance(500) ? S_READY : S_NONE;
+      end
+      for (int k = leaves; k < root; k++) begin
+        int slot = below(2);
+        if (k == second) slot = (shape >> 5) & 1;
+        if (k == first) slot = (shape >> 4) & 1;
+        if (slot == 0) begin
+          L[k].src0_kind = S_LANE;
+          L[k].src0_arg = leaf_of[k];
+        end else begin
+          L[k].src1_kind = S_LANE;
+          L[k].src1_arg = leaf_of[k];
+        end
+      end
+      L[root].src0_kind = S_LANE;
+      L[root].src0_arg = first;
+      L[root].src1_kind = S_LANE;
+      L[root].src1_arg = second;
+      if (outside == 0) begin
+        L[root].src0_kind = S_PREV;
+        L[root].src0_arg = 5;
+      end else if (outside == 1) begin
+        L[root].src1_kind = S_PREV;
+        L[root].src1_arg = 5;
+      end
+      push_group(-1);
+
+      // Cycles from d + 8 to the last issue
+      for (int k = 0; k < 6; k++) begin
+        int ready = 0;
+        for (int slot = 0; slot < 2; slot++) begin
+          int kind = slot ? L[k].src1_kind : L[k].src0_kind;
+          int arg = slot ? L[k].src1_arg : L[k].src0_arg;
+          if (kind == S_PREV && early[arg] - 1 > ready) ready = early[arg] - 1;
+          if (kind == S_LANE && start_of[arg] + lats[arg] > ready) ready = start_of[arg] + lats[arg];
+        end
+        start_of[k] = ready;
+        if (ready > last) last = ready;
+      end
+      push_gap(last + 12);
+    end
+    wait_directed();
   endtask
 
   task automatic run_latency();
@@ -1374,6 +1590,10 @@ module automatic cuatrix_iq_tb;
 
     wait_directed();
     late_producers();
+    timed_beside_short();
+    short_stream();
+    ingroup_trees(200);
+    twin_trees(384);
 
     // A consumer accepted around the cycle its producer's stamp meets the head row
     for (int l = 3; l <= 15; l += 6) begin
@@ -1467,6 +1687,41 @@ module automatic cuatrix_iq_tb;
     wait_directed();
   endtask
 
+  // Loads with a consumer each, in one group or in two groups in a row
+  int probe_pc[$];
+  bit probe_thread[$];
+
+  function void probe_add(bit t, int pc);
+    probe_thread.push_back(t);
+    probe_pc.push_back(pc & 12'hFFF);
+  endfunction
+
+  task automatic probe_loads(bit twice, int gap);
+    for (int round = 0; round <= int'(twice); round++) begin
+      int shift = below(6);
+      clear_lanes();
+      foreach (probe_pc[k]) begin
+        L[k] = lane_op(probe_thread[k], (k + shift) % 6, 1);
+        L[k].ext = 1;
+        L[k].load = 1;
+        L[k].pc = probe_pc[k];
+        L[k].outcome = 0;
+        L[k].lm_delay = 1;
+        L[k].tag_delay = 1;
+        L[k].src0_kind = S_READY;
+        L[k + 3] = lane_op(probe_thread[k], (k + 3 + shift) % 6, between(1, 15));
+        L[k + 3].src0_kind = S_LANE;
+        L[k + 3].src0_arg = k;
+        L[k + 3].dst_kind = D_NONE;
+      end
+      push_group(-1);
+    end
+    push_gap(gap);
+    wait_directed();
+    probe_pc.delete();
+    probe_thread.delete();
+  endtask
+
   task automatic train_miss(bit t, int pc);
     load_group(t, pc, 1, 1, 30, 0);
   endtask
@@ -1477,6 +1732,7 @@ module automatic cuatrix_iq_tb;
     logic [31:0] stalls_start;
     logic [31:0] stalls_end;
     int deps;
+    int worst;
     prof = profile_quiet();
 
     // Predictor clearing after reset has finished
@@ -1537,8 +1793,23 @@ module automatic cuatrix_iq_tb;
       for (int bank = 0; bank < 4; bank++) begin
         int pc = (below(1024) << 2) | bank;
         train_miss(t, pc);
-        for (int j = 0; j < 10; j++) load_group(t, pc ^ (4 << j), 0, 1, 1, 1 + below(2));
+
+        // The same word and tag in the other banks and in the other thread, read twice
+        for (int b = 1; b < 4; b++) probe_add(t, pc ^ b);
+        probe_loads(1, 20);
+        probe_add(!t, pc);
+        probe_loads(1, 20);
+
+        // Each word bit, read twice, then the trained entry, then each tag bit
+        for (int j = 0; j < 8; j++) begin
+          probe_add(t, pc ^ (4 << j));
+          probe_loads(1, 20);
+        end
         load_group(t, pc, 0, 1, 3, 1 + below(2));
+        for (int j = 8; j < 10; j++) begin
+          probe_add(t, pc ^ (4 << j));
+          probe_loads(1, 20);
+        end
       end
     end
     load_gap = 80;
@@ -1575,6 +1846,38 @@ module automatic cuatrix_iq_tb;
       push_gap(12);
     end
     wait_directed();
+
+    // Every register waits for a late tag while its consumers reach the head rows
+    set_config(32'h0000_7218);
+    for (int base = 0; base < REGS; base += 6) begin
+      bit t = below(2);
+      int shift = below(6);
+      clear_lanes();
+      for (int k = 0; k < 6; k++) begin
+        L[k] = lane_op(t, (k + shift) % 6, 1);
+        L[k].ext = 1;
+        L[k].load = 1;
+        L[k].pc = below(4096);
+        L[k].outcome = 0;
+        L[k].lm_delay = 1;
+        L[k].tag_delay = 16 + k;
+        L[k].dst_kind = D_REG;
+        L[k].dst_arg = base + k;
+      end
+      push_group(-1);
+      clear_lanes();
+      for (int k = 0; k < 6; k++) begin
+        L[k] = lane_op(t, (k + shift + 1 + below(5)) % 6, between(1, 15));
+        L[k].src1_kind = S_REG;
+        L[k].src1_arg = base + (k + 1) % 6;
+        L[k].dst_kind = D_NONE;
+      end
+      push_group(-1);
+      push_gap(between(4, 12));
+    end
+    wait_directed();
+    drain(300);
+    set_config(32'h0001_7218);
 
     // A tag that came early clears a miss: consumers accepted after it wait 8 cycles
     for (int n = 0; n < 24; n++) begin
@@ -1630,36 +1933,56 @@ module automatic cuatrix_iq_tb;
     drain(500);
 
     // A miss sends its waiting dependents out of the head rows at once, so with HEAD_WAIT 15
-    // an independent op behind them is not held
+    // an independent op behind them is not held. The message comes while the dependents are
+    // in each of the rows it reaches.
     set_config(32'h0001_4F18);
-    for (int n = 0; n < 6; n++) begin
+    worst = 0;
+    for (int n = 0; n < 48; n++) begin
       bit t = below(2);
+      int first = 1 + n % 5;
+      int second = 1 + (n + 1 + n / 5) % 5;
+      int port = below(6);
       iq_op behind;
       clear_lanes();
-      L[0] = lane_op(t, 0, 1);
+      L[0] = lane_op(t, port, 1);
       L[0].ext = 1;
       L[0].load = 1;
       L[0].pc = 12'h900 + 4 * n;
       L[0].outcome = 1;
-      L[0].lm_delay = 1;
-      L[0].tag_delay = 60;
-      L[1] = lane_op(t, 1, 2);
-      L[1].src0_kind = S_LANE;
-      L[1].src0_arg = 0;
+      L[0].lm_delay = 1 + n / 12;
+      L[0].tag_delay = 40;
+      L[first] = lane_op(t, (port + 1) % 6, 2);
+      L[first].src0_kind = S_LANE;
+      L[first].src0_arg = 0;
+      if (second != first) begin
+        L[second] = lane_op(t, (port + 2) % 6, 2);
+        L[second].src1_kind = S_LANE;
+        L[second].src1_arg = 0;
+      end
+      if (n % 2 == 1) begin
+        for (int k = 1; k < 6; k++) if (L[k].valid) begin
+          int kind = L[k].src0_kind;
+          L[k].src0_kind = L[k].src1_kind;
+          L[k].src1_kind = kind;
+          L[k].src1_arg = 0;
+        end
+      end
       push_group(-1);
       push_gap(5);
       clear_lanes();
-      L[3] = lane_op(!t, 3, 1);
-      L[3].label = 850;
+      L[below(6)] = lane_op(!t, (port + 3) % 6, 1);
+      for (int k = 0; k < 6; k++) if (L[k].valid) L[k].label = 850;
       push_group(-1);
-      push_gap(90);
+      push_gap(between(50, 55));
       wait_directed();
       behind = model.ops[label_id[850]];
-      if (behind.i > behind.d + 10) begin
-        bench_fail($sformatf("%s appeared %0d cycles after acceptance behind the dependent of a missed load",
+      if (behind.i - behind.d > worst) worst = int'(behind.i - behind.d);
+      if (behind.i > behind.d + 14) begin
+        bench_fail($sformatf("%s appeared %0d cycles after acceptance behind the dependents of a missed load",
                              behind.name(), behind.i - behind.d));
       end
     end
+    $display("an op behind the dependents of a missed load appeared at most %0d cycles after acceptance", worst);
     set_config(CONFIG_RESET);
 
     // A miss of 200 cycles with dependents waiting
@@ -1847,8 +2170,41 @@ module automatic cuatrix_iq_tb;
     traffic_on = 0;
   endtask
 
+  // Single ops behind a withheld load, one a cycle, on a lane that turns with the cycle so
+  // that the ops can land in one slot column. Even in one column, 42 ops leave more free
+  // slots than the reserve, so disp_ready may only fall for single cycles.
+  task automatic fill_columns();
+    for (int phase = 0; phase < 6; phase++) begin
+      clear_lanes();
+      L[0] = lane_op(1, below(6), 1);
+      L[0].ext = 1;
+      L[0].load = 1;
+      L[0].outcome = 1;
+      L[0].withhold = 1;
+      L[0].label = 510;
+      push_group(-1);
+      push_gap(12);
+      wait_directed();
+      spin_phase = phase;
+      for (int n = 0; n < 42; n++) begin
+        clear_lanes();
+        L[0] = lane_op(1, below(6), between(1, 4));
+        L[0].src0_kind = S_LABEL;
+        L[0].src0_arg = 510;
+        L[0].dst_kind = D_NONE;
+        push_group(-1);
+      end
+      wait_directed();
+      spin_phase = -1;
+      wait_cycles(80);
+      release_withheld();
+      drain(600);
+    end
+  endtask
+
   task automatic run_full();
     prof = profile_quiet();
+    fill_columns();
 
     // Fill the array behind a load whose tag is withheld
     for (int n = 0; n < 2; n++) begin
