@@ -51,6 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     $(LAYOUT_VARS)
 
 .PHONY: all synth floorplan place cts grt route gds picture clock-report ci-flow clean \
+    selftest-clock-report selftest-floorplan \
     check-floorplan cut-budget early tool-versions FORCE
 all: place
 
@@ -74,7 +75,7 @@ FLOORPLAN_INPUTS := $(RESULTS)/1_synth.v $(SDC_FILES) flow/config.mk \
     flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/scripts/scan_stitch.tcl \
     flow/scripts/report_place.tcl
-CTS_INPUTS := $(STAMPS)/place flow/config.mk $(SDC_FILES) flow/scripts/cts_setup.tcl \
+CTS_INPUTS := $(STAMPS)/place flow/config.mk $(SDC_FILES) flow/scripts/cts_setup.tcl tools/clock_balance.tcl \
     flow/scripts/cts_done.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/config.mk flow/scripts/grt_setup.tcl
 FINAL_INPUTS := $(STAMPS)/route flow/config.mk flow/scripts/final_setup.tcl
@@ -153,6 +154,31 @@ clock-report:
 	cat $(REPORTS)/clock_slow.txt $(REPORTS)/clock_typical.txt $(REPORTS)/clock_fast.txt
 	! grep -q -E ' (over|no tree)' $(REPORTS)/clock_slow.txt $(REPORTS)/clock_typical.txt $(REPORTS)/clock_fast.txt
 
+# Self-test of the clock report: one register of the clock tree's database
+# clocked straight from the port must show as skew
+CLOCK_SELFTEST := $(FLOW_BUILD)/selftest
+selftest-clock-report: $(RESULTS)/4_cts.odb
+	mkdir -p $(CLOCK_SELFTEST)
+	CLOCK_DB=$(RESULTS)/4_cts.odb BAD_CLOCK_DB=$(CLOCK_SELFTEST)/port_clocked.odb \
+	    $(call layout_run,flow/scripts/bad_clock.tcl,$(CLOCK_SELFTEST)/bad_clock.log,2)
+	CLOCK_DB=$(CLOCK_SELFTEST)/port_clocked.odb CLOCK_CORNER=slow CLOCK_LIBS="$(SYNTH_LIBS)" FLOW_REPORTS=$(abspath $(CLOCK_SELFTEST)) \
+	    nice $(LAYOUT_EXE) -threads 2 -exit -no_splash flow/scripts/clock_report.tcl > $(CLOCK_SELFTEST)/clock_slow.log 2>&1 \
+	    && { echo "FAIL selftest-clock-report the report passed a register clocked from the port"; exit 1; } || true
+	grep -q 'over: .*skew' $(CLOCK_SELFTEST)/clock_slow.txt \
+	    || { echo "FAIL selftest-clock-report no skew miss on a register clocked from the port"; cat $(CLOCK_SELFTEST)/clock_slow.txt; exit 1; }
+	echo "PASS selftest-clock-report on $$(grep -o 'bad_clock: .*' $(CLOCK_SELFTEST)/bad_clock.log): $$(grep -m1 over $(CLOCK_SELFTEST)/clock_slow.txt)"
+
+# Self-test of the floorplan check: the clock pin moved to the north edge
+selftest-floorplan: $(RESULTS)/3_place.def
+	mkdir -p $(CLOCK_SELFTEST)
+	python3 scripts/bad_inputs.py pin $(RESULTS)/3_place.def $(CLOCK_SELFTEST)/moved_pin.def --port clk
+	CHECK_DEF=$(CLOCK_SELFTEST)/moved_pin.def nice $(LAYOUT_EXE) -threads 2 -exit -no_splash scripts/check_floorplan.tcl \
+	    > $(CLOCK_SELFTEST)/check_floorplan.log 2>&1 \
+	    && { echo "FAIL selftest-floorplan the check passed a clock pin on the north edge"; exit 1; } || true
+	grep -q '^MISS  port clk on the north edge' $(CLOCK_SELFTEST)/check_floorplan.log \
+	    || { echo "FAIL selftest-floorplan the moved clock pin was not named"; tail -5 $(CLOCK_SELFTEST)/check_floorplan.log; exit 1; }
+	echo "PASS selftest-floorplan on the clock pin moved to the north edge: $$(grep -m1 '^MISS  port clk' $(CLOCK_SELFTEST)/check_floorplan.log)"
+
 # The flow at full size through detailed routing, held to its checks
 # Each mode and corner is timed in a session of its own, on extracted wires.
 ci-flow: $(RESULTS)/5_route.odb
@@ -199,7 +225,13 @@ include test.mk
 # Sign-off: every result rebuilt from the checkout, then the sign-off command
 # and the own checks. Its failures are the next work.
 .PHONY: signoff
+# The own checks all run, and any that fails fails the target once the
+# sign-off command has run too.
+OWN_CHECKS := clock-report checks check-floorplan selftest selftest-clock-report selftest-floorplan
 signoff:
 	$(MAKE) --no-print-directory gds picture
-	$(MAKE) --no-print-directory clock-report checks check-floorplan || true
-	nice signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --out build/signoff/$(DESIGN)
+	@mkdir -p build/signoff
+	own=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) > build/signoff/own_checks.log 2>&1 || own=1; \
+	    grep -E '^(PASS|FAIL|ok|MISS|mode|func|shift) ' build/signoff/own_checks.log || true; \
+	    nice signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --out build/signoff/$(DESIGN); \
+	    if [ $$own -ne 0 ]; then echo "FAIL own checks: see build/signoff/own_checks.log"; exit 1; fi

@@ -48,10 +48,10 @@ fi
 @echo "PASS selftest-$(1) on $(4): $$(grep -m1 '^FAIL $(1) ' $(3) | cut -c1-300)"
 endef
 
-.PHONY: checks equivalence scan-shift vt-mix banned-cells banned-cells-report \
-    selftest selftest-equivalence selftest-scan-shift selftest-vt-mix selftest-banned-cells
+.PHONY: checks equivalence scan-shift xcheck vt-mix banned-cells banned-cells-report \
+    selftest selftest-equivalence selftest-scan-shift selftest-xcheck selftest-vt-mix selftest-banned-cells
 
-checks: equivalence scan-shift vt-mix banned-cells-report
+checks: equivalence scan-shift xcheck vt-mix banned-cells-report
 
 # Equivalence of the newest netlist with the RTL, through the synthesized one
 # (11 minutes at 4 threads when the RTL or the synthesis changed, else about 1;
@@ -64,6 +64,16 @@ equivalence:
 scan-shift:
 	@$(call snapshot_or_fail,scan-shift)
 	@$(call check_shift,$(CHECK_LAYOUT)/netlist.v,$(CHECKS_BUILD)/scan_shift,scan-shift,$(check_source))
+
+# Four-state simulation of the RTL from reset: no control output unknown
+# (about a minute)
+xcheck:
+	@mkdir -p $(CHECKS_BUILD)
+	@if tools/xcheck.sh > $(CHECKS_BUILD)/xcheck.log 2>&1; then \
+	    echo "PASS xcheck no control output unknown after reset in the four-state simulation of the RTL"; \
+	else \
+	    tail -8 $(CHECKS_BUILD)/xcheck.log; echo "FAIL xcheck a control output unknown after reset, or the simulation failed"; exit 1; \
+	fi
 
 # SLVT share of the newest layout (seconds)
 vt-mix:
@@ -83,7 +93,7 @@ banned-cells-report:
 # Self-tests
 # Each runs its check on a copy of the real build with one fault put in by
 # scripts/bad_inputs.py.
-selftest: selftest-equivalence selftest-scan-shift selftest-vt-mix selftest-banned-cells
+selftest: selftest-equivalence selftest-scan-shift selftest-xcheck selftest-vt-mix selftest-banned-cells
 
 # One gate before an output register turned (about a minute). The check must
 # name that register.
@@ -107,6 +117,15 @@ selftest-scan-shift:
 	@grep -q 'SHIFT FAIL' $(CHECK_SELFTEST)/scan_shift/sim.log \
 	    || { echo "FAIL selftest-scan-shift the simulation did not see the broken link"; exit 1; }
 	$(call expect_failure,scan-shift,chains are not whole,$(CHECK_SELFTEST)/scan_shift.log,$$(head -1 $(CHECK_SELFTEST)/broken_chain.txt | cut -d' ' -f2-))
+
+# iss_valid taken through a flop without reset (about a minute)
+selftest-xcheck:
+	@mkdir -p $(CHECK_SELFTEST)
+	@if tools/xcheck.sh --unreset-flop > $(CHECK_SELFTEST)/xcheck.log 2>&1; then \
+	    echo "PASS selftest-xcheck on iss_valid through a flop without reset: $$(grep -m1 -i 'iss_valid' build/tb/xcheck_bad/sim.log | cut -c1-200)"; \
+	else \
+	    tail -8 $(CHECK_SELFTEST)/xcheck.log; echo "FAIL selftest-xcheck the check did not fail on iss_valid through a flop without reset"; exit 1; \
+	fi
 
 # Cells made SLVT up to 40% of the logic (seconds)
 selftest-vt-mix:

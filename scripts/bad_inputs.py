@@ -152,6 +152,30 @@ def banned_swap(args):
     sys.exit("bad_inputs: no buffer to turn into a BUFx2")
 
 
+def moved_pin(args):
+    """Moves one port's pin to the middle of the north edge."""
+    with open(args.def_file) as handle:
+        text = handle.read()
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not die or not pins:
+        sys.exit("bad_inputs: no DIEAREA or PINS section")
+    port = re.search(r"^\s*- " + re.escape(args.port) + r" \+ NET .*?;\s*$", pins.group(1), re.M | re.S)
+    if not port:
+        sys.exit(f"bad_inputs: no pin {args.port}")
+    body = port.group(0)
+    placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", body)
+    if not placed:
+        sys.exit(f"bad_inputs: pin {args.port} is not placed")
+    x = (int(die.group(1)) + int(die.group(3))) // 2
+    y = int(die.group(4))
+    moved = body.replace(placed.group(0), f"+ {placed.group(1)} ( {x} {y} ) S")
+    start = pins.start(1) + port.start()
+    text = text[:start] + moved + text[start + len(body):]
+    print(f"bad_inputs: pin {args.port} moved from ( {placed.group(2)} {placed.group(3)} ) to ( {x} {y} )")
+    write(args.output, text, args.def_file)
+
+
 parser = argparse.ArgumentParser(description=__doc__)
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("gate", help="one gate before an output register takes the opposite function")
@@ -175,5 +199,10 @@ command.add_argument("def_file")
 command.add_argument("clean")
 command.add_argument("one")
 command.set_defaults(run=banned_swap)
+command = commands.add_parser("pin", help="one port's pin moves to the middle of the north edge")
+command.add_argument("def_file")
+command.add_argument("output")
+command.add_argument("--port", default="clk")
+command.set_defaults(run=moved_pin)
 args = parser.parse_args()
 args.run(args)
