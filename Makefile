@@ -77,7 +77,8 @@ PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/scripts/scan_stitch.tcl 
     flow/scripts/report_place.tcl
 CTS_INPUTS := $(STAMPS)/place flow/config.mk $(SDC_FILES) flow/scripts/cts_setup.tcl tools/clock_balance.tcl \
     flow/scripts/cts_done.tcl
-ROUTE_INPUTS := $(STAMPS)/cts flow/config.mk flow/scripts/grt_setup.tcl
+ROUTE_INPUTS := $(STAMPS)/cts flow/config.mk flow/scripts/grt_setup.tcl flow/scripts/route_done.tcl \
+    tools/routed_repair.tcl
 FINAL_INPUTS := $(STAMPS)/route flow/config.mk flow/scripts/final_setup.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(DESIGN) $(RTL_FILES) $(DONT_USE),))
@@ -226,12 +227,13 @@ include test.mk
 # and the own checks. Its failures are the next work.
 .PHONY: signoff
 # The own checks all run, and any that fails fails the target once the
-# sign-off command has run too.
+# sign-off command has run too. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
 OWN_CHECKS := clock-report checks check-floorplan selftest selftest-clock-report selftest-floorplan
 signoff:
 	$(MAKE) --no-print-directory gds picture
 	@mkdir -p build/signoff
 	own=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) > build/signoff/own_checks.log 2>&1 || own=1; \
 	    grep -E '^(PASS|FAIL|ok|MISS|mode|func|shift) ' build/signoff/own_checks.log || true; \
-	    nice signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --out build/signoff/$(DESIGN); \
+	    nice signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS); \
 	    if [ $$own -ne 0 ]; then echo "FAIL own checks: see build/signoff/own_checks.log"; exit 1; fi

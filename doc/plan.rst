@@ -871,17 +871,37 @@ the macro read times line up with the flops around them.
 
 The targets are an insertion delay of at most 380 ps and a skew of at most
 60 ps, to balance with rename and register read on the same spine. The
-clock report of the finished layout gives insertion, skew and clock-pin slew at
-each corner and mode. ``pclk`` drives a small tree in the west band and has no
-balance target against ``clk``.
+clock report of the finished layout gives insertion, skew and the slew at the
+clock pins of every register and macro, at each corner and mode. ``pclk``
+drives a small tree in the west band and has no balance target against
+``clk``.
+
+As built, the trunk and the tree use SLVT buffers, which take about a fifth
+off each level at SS, where the insertion delay is closest to its limit. The
+trunk is about 240 um long, and the tree builder adds a buffer in its middle.
+A macro clock pin loads 25 fF, as much as 40 flops, so each macro gets a leaf
+buffer of its own, fed from the net above the leaf buffer nearest to it,
+rather than a place on a leaf net of flops (which slowed those flops by up to
+170 ps in r05). The placer keeps the tree's buffers out of the ready-time
+table's region, so the leaf buffers and gate copies that drive only the
+table's flops are moved to the centre of their loads and join the region.
+The tree is then evened by skew. Measured figures are in ``runs/``.
 
 Power grid
 ----------
 
 The grid uses M1 and M2 rails, M5 straps crossing each macro to reach its M4
-power pins, M6 straps outside the macro field only, and M8 and M9 as the main
-grid, with the block's power pins on M9. The M5 straps over the field are
-reached by via stacks from M8.
+power pins, and M8 and M9 as the main grid, with the block's power pins on
+M9. The M5 straps over the field are reached by via stacks from M8.
+
+As built there are no M6 straps. M6 is the only layer on which signals cross
+the field east-west, and a keep-out for M6 straps over the field, tried
+first, also kept out the M5 to M8 stacks there. The M5 straps are 0.216 um
+wide every 4.32 um, the M8 straps 0.576 um every 10.8 um and the M9 straps
+1.6 um every 10.8 um. Each M5 to M8 stack leaves an M6 pad as tall as the M8
+strap is wide, which the rules limit to 0.64 um, and which blocks M6 tracks
+across the field, so M8 uses more and narrower straps. Sign-off read 4.6% of
+drop with 0.12 um M5 and 1.6 um M8 every 21.6 um.
 
 The static IR drop is budgeted at 3% of 0.63 V, 18.9 mV, on each rail. The
 macros are counted at 3 mW for each array macro and 1.5 mW for each predictor
@@ -1086,7 +1106,8 @@ The project's scripts cover what the sign-off command does not measure.
        ``apb_pslverr``, ``scan_out``) is unknown after reset
    * - Clock report
      - Insertion delay and skew of ``clk`` against 380 ps and 60 ps, and the
-       slew at every clock-tree pin, at each corner and mode
+       slew at the clock pins of registers and macros (60 ps at TT), at each
+       corner and mode
    * - Vt mix
      - The SLVT share of instances against 32%
    * - Floorplan check

@@ -90,6 +90,7 @@ export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CLK_CHAINS = 15
 export SCAN_PCLK_CHAIN = 15
+export SCAN_OUT_CELL = BUFx4f_ASAP7_75t_R
 
 # Repair
 # Hold is repaired to a small margin at both corners, and port budgets follow
@@ -129,6 +130,14 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# Repair on the routed design
+# The last misses after detailed routing come from a few weak cells on
+# wires that routing made long (r08: -131 ps through three x1 gates of
+# 170 ps each), which repair on extracted wires mends.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_done.tcl
+export ROUTED_SETUP_MARGIN = 20
+export ROUTED_HOLD_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
 
 # Final report

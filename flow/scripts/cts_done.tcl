@@ -32,6 +32,13 @@ proc leaf_nets {net} {
     return $leaves
 }
 
+proc driver_of_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -82,6 +89,49 @@ dict for {inst_name pins} $macro_pins {
     puts "cts: $inst_name clock pins on [$buffer getName], fed from [$feed getName]"
 }
 global_connect
+
+# Leaf buffers of the table region
+# The placer keeps the tree's buffers out of the ready-time table's region,
+# so r07 hung the table's flops on leaf buffers at its edges, up to 70 um
+# away, and clocked them up to 60 ps after the rest. Each leaf buffer or
+# gate copy whose loads all belong to the region moves to the centre of its
+# loads and joins the region's cells, where legalizing keeps it.
+set table_group [$block findGroup rtt_region_cells]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|clone)_} [$inst getName]] || [$inst isDoNotTouch]} continue
+    set driver [driver_of_inst $inst]
+    if {$driver eq "" || [$driver getNet] eq "NULL"} continue
+    set net [$driver getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {![llength $loads]} continue
+    set inside 1
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+        if {[$load getGroup] eq "NULL" || [[$load getGroup] getName] ne [$table_group getName]} {
+            set inside 0
+            break
+        }
+        lassign [$load getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    if {!$inside} continue
+    $inst setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+    $table_group addInst $inst
+    incr moved
+}
+detailed_placement
+puts "cts: $moved leaf buffers and gate copies moved into the table region"
+
+# Tree evening, where the layout tool has a step of its own for it
+if {[info exists ::env(CLOCK_TREE_HOOK)] && $::env(CLOCK_TREE_HOOK) ne ""} {
+    source $::env(CLOCK_TREE_HOOK)
+}
 
 # Timing repair
 # The port budgets count from the mean clock arrival at the registers, which

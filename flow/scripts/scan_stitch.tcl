@@ -142,29 +142,46 @@ proc chain_input_net {port} {
     return $net
 }
 
-# Hangs the port (or its port buffer) on the chain's last net, and removes the
-# tie cell that held the port low before.
+# Hangs the port's buffer on the chain's last net, and removes the tie cell
+# that held the port low before. A port that the tie drove straight gets a
+# buffer of its own beside it, so that no port meets a flop directly.
 proc connect_chain_output {port net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
-    set old [$bterm getNet]
-    set target $bterm
-    if {$old ne "NULL"} {
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                set target [$inst findITerm A]
-                set old [$target getNet]
-            }
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "${port}_net"]
+        $bterm connect $port_net
+    }
+    set buffer ""
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set buffer $inst
+        } elseif {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
         }
     }
-    $target disconnect
-    $target connect $net
+    if {$buffer eq ""} {
+        set name "scan_out_buffer_[regsub -all {[^0-9]} $port {}]"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_CELL)] $name]
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm Y] connect $port_net
+        puts "scan: $port gets its own buffer [$buffer getName]"
+    }
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
     if {$old eq "NULL"} return
-    if {[llength [$old getITerms]] + [llength [$old getBTerms]] > 1} return
     foreach iterm [$old getITerms] {
         set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
+        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
             odb::dbInst_destroy $inst
         }
     }
@@ -207,3 +224,4 @@ foreach unit $units {
     }
 }
 stitch $chain [serpentine $strip]
+global_connect

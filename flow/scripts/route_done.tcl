@@ -1,0 +1,9 @@
+# Repair of the last timing misses on the routed design
+
+# The routed database before the repair is kept for comparison.
+write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+
+# The layout tool's own repair on extracted wires, where it has one
+if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
+    source $::env(ROUTED_REPAIR_HOOK)
+}
