@@ -38,7 +38,8 @@ define synth_run
 endef
 
 # Layout runs the stock flow scripts with the layout tool in place of OpenROAD.
-LAYOUT_VARS := OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_TREE_HOOK=$(CURDIR)/tools/clock_balance.tcl
+LAYOUT_VARS := OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_TREE_HOOK=$(CURDIR)/tools/clock_balance.tcl \
+    ROUTED_REPAIR_HOOK=$(CURDIR)/tools/routed_repair.tcl
 
 # One-off layout scripts outside the stock flow: script, log, and threads if
 # fewer than NUM_CORES
