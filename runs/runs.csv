@@ -14,3 +14,7 @@ r02,3f5357a,6,route,-39.2,,-85.3,241,0,14577,114781,8.9,final table-region floor
 r03,3f5357a,6,route,,,,118,0,,,,build/flow_final_prev: routed clean in 2 min of detailed routing; full sign-off record of this session (RTL before db5b2b8)
 r04,db5b2b8,6,route,,,,9621,9418,,,,same settings after a change of a few gates; detailed routing left 9418 violations and unrouted nets
 r05,db5b2b8,6,route,-17.2,,-135.6,330,0,,,10.3,PLACE_DENSITY 0.62 to 0.58; routed clean; clock SS insertion 417 ps skew 217 ps slew 381 ps
+r05x,db5b2b8,6,route,-142.7,,-23.6,330,0,,,10.3,r05 timed again with the extraction read back as SPEF; SS insertion 587 ps at the macros
+r06,e47405b,6,route,-69.0,,-1.9,398,0,,,13.6,SLVT tree with macro leaf buffers; repair on global routes; SS insertion 375 ps skew 68 ps
+r07,97f613d,6,route,,,,3846,4270,,,,M8 and M9 every 10.8 um blocked M6 over the field; stopped in detailed routing
+r08,fd085cb,6,route,-131.1,,1.8,1261,0,,,13.0,table-region leaf buffers and tree evening; grid M5 0.216 M8 0.576/10.8 M9 10.8; SS insertion 350 ps skew 47 ps; IR 1.95/2.01 % (flow)

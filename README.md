@@ -15,6 +15,12 @@ flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 `runs/s01-first-signoff.rst`) fails slack, electrical, ir, structure, rtl and
 crossings; what is open is listed in `signoff/pending` and below.
 
+## RTL freeze
+
+The RTL is frozen from commit 8294eda (see the plan, section RTL freeze).
+A later RTL change needs a reason from a report, a review or a failing test.
+The outline, a 260.172 x 132.03 um die, is frozen with it.
+
 ## Targets and results
 
 Figures of commit 95327af. Layout figures are from run r05 (the final RTL,
