@@ -226,14 +226,20 @@ include test.mk
 # Sign-off: every result rebuilt from the checkout, then the sign-off command
 # and the own checks. Its failures are the next work.
 .PHONY: signoff
-# The own checks all run, and any that fails fails the target once the
-# sign-off command has run too. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv after a change that moves the main figures.
+# The own checks all run beside the sign-off command, which reads only the
+# flow's results, and any that fails fails the target once both are done.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
 OWN_CHECKS := clock-report checks check-floorplan selftest selftest-clock-report selftest-floorplan
 signoff:
 	$(MAKE) --no-print-directory gds picture
 	@mkdir -p build/signoff
-	own=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) > build/signoff/own_checks.log 2>&1 || own=1; \
+	rm -f build/signoff/own_checks.failed
+	{ $(MAKE) --no-print-directory -k $(OWN_CHECKS) > build/signoff/own_checks.log 2>&1 \
+	    || touch build/signoff/own_checks.failed; } & own=$$!; \
+	    status=0; nice signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) \
+	        --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=$$?; \
+	    wait $$own; \
 	    grep -E '^(PASS|FAIL|ok|MISS|mode|func|shift) ' build/signoff/own_checks.log || true; \
-	    nice signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS); \
-	    if [ $$own -ne 0 ]; then echo "FAIL own checks: see build/signoff/own_checks.log"; exit 1; fi
+	    if [ -e build/signoff/own_checks.failed ]; then echo "FAIL own checks: see build/signoff/own_checks.log"; exit 1; fi; \
+	    exit $$status
