@@ -28,9 +28,9 @@ test:
 	    failed=$$(cat $(TEST_OUT)/*.result | grep -c '^FAIL' || true); \
 	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Lock, design, bench and mutants by the sign-off command
+# Lock, design, bench, coverage (the RTL is frozen) and mutants by the sign-off command
 test-function:
-	signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(TEST_OUT)/signoff_function
+	signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(TEST_OUT)/signoff_function
 
 # The flow at full size through detailed routing, held to its checks
 test-flow:

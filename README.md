@@ -78,7 +78,7 @@ is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command (CI): lock, design, bench and mutants by `signoff`, the flow at full size through detailed routing with its checks, the floorplan check, `signoff --early` on the placed design, and equivalence of the last netlist with the RTL |
+| `make test` | The test command (CI): lock, design, bench, coverage and mutants by `signoff`, the flow at full size through detailed routing with its checks, the floorplan check, `signoff --early` on the placed design, and equivalence of the last netlist with the RTL |
 | `scripts/bench.sh` | The bench runs in Verilator, as sign-off runs them |
 | `make gds` | Synthesis to GDS in `build/flow/` |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cuatrix_iq.toml` and the own checks |
