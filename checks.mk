@@ -95,13 +95,15 @@ banned-cells-report:
 # scripts/bad_inputs.py.
 selftest: selftest-equivalence selftest-scan-shift selftest-xcheck selftest-vt-mix selftest-banned-cells
 
-# One gate before an output register turned (about a minute). The check must
-# name that register.
+# One gate before an iss_valid register turned (about a minute). The check
+# must name that register. A clk output is taken, because a turned gate in
+# the APB block left the proof without an answer (s03), which fails the check
+# but names nothing.
 selftest-equivalence:
 	@$(call snapshot_or_fail,selftest-equivalence)
 	@mkdir -p $(CHECK_SELFTEST)
 	@python3 scripts/bad_inputs.py gate $(CHECK_LAYOUT)/netlist.v $(CHECK_SELFTEST)/changed_gate.v \
-	    $(CHECK_LEF_ARGS) > $(CHECK_SELFTEST)/changed_gate.txt
+	    --port iss_valid $(CHECK_LEF_ARGS) > $(CHECK_SELFTEST)/changed_gate.txt
 	@($(call check_equivalence,$(CHECK_SELFTEST)/changed_gate.v,$(CHECK_SELFTEST)/equivalence,equivalence,changed_gate.v)) \
 	    > $(CHECK_SELFTEST)/equivalence.log 2>&1 || true
 	$(call expect_failure,equivalence,$$(sed -n 's/^register: //p' $(CHECK_SELFTEST)/changed_gate.txt),$(CHECK_SELFTEST)/equivalence.log,$$(head -1 $(CHECK_SELFTEST)/changed_gate.txt | cut -d' ' -f2-))

@@ -38,6 +38,8 @@ def changed_gate(args):
     for port in design.port_order:
         if design.ports[port] != "output" or port == "scan_out":
             continue
+        if args.port and port != args.port:
+            continue
         for bit in design.port_bits(port):
             net = connectivity.resolve(bit)
             found = connectivity.driver.get(net)
@@ -182,6 +184,7 @@ command = commands.add_parser("gate", help="one gate before an output register t
 command.add_argument("netlist")
 command.add_argument("output")
 command.add_argument("--lef", action="append", default=[])
+command.add_argument("--port", help="only this output port")
 command.set_defaults(run=changed_gate)
 command = commands.add_parser("chain", help="one link in the middle of a scan chain is tied low")
 command.add_argument("netlist")
