@@ -9,11 +9,14 @@ and up to six ops a cycle leave on six issue ports. The block is laid out
 flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 (`fakeregfile_64x64`) and 8 predictor macros (`fakeram7_256x32`).
 
-![Routed layout](doc/layout.png)
+![Placed cells, macros and pins of the routed layout of s03](doc/layout.png)
 
-**Not signed off.** The one whole sign-off run so far (on r03, see
-`runs/s01-first-signoff.rst`) fails slack, electrical, ir, structure, rtl and
-crossings; what is open is listed in `signoff/pending` and below.
+**Not signed off.** The whole sign-off run s03 (commit 7f87262, from a clean
+checkout by `make signoff`, see `runs/s03-signoff-of-the-frozen-rtl.rst`)
+ended in SIGNOFF FAIL: setup at SS misses by 21.2 ps and the DRC deck finds
+549 markers of one rule (M7.W.3) at the grid's via stacks. Its `ir` and
+`electrical` checks failed only on pending rows that no longer had a miss
+under them. Every open item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -23,36 +26,36 @@ The outline, a 260.172 x 132.03 um die, is frozen with it.
 
 ## Targets and results
 
-Figures of commit 95327af. Layout figures are from run r05 (the final RTL,
-routed clean) by the flow's own checks; the sign-off command's figures are
-from its whole run on r03, the layout of the RTL just before the last change
-to the APB block (see `runs/`). Figures that rest on the macros' typical-only
-Liberty are estimates.
+Figures of the run s03 (commit 7f87262): the sign-off command's, and those
+of the own checks where it measures nothing. Figures that rest on the
+macros' typical-only Liberty are estimates.
 
-| Target | Required | Measured | Status |
+| Target | Required | Measured in s03 | Status |
 |---|---|---|---|
-| Clock `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | setup WNS -17.2 ps (r05, flow check); -102 ps by sign-off on r03, on the predictor's port-to-macro address | open |
-| Hold | 8 ps uncertainty, every corner and mode | -135.6 ps SS, -60.2 ps FF (r05, flow check); -11 ps FF, -3 ps TT by sign-off on r03 | open |
-| Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6.000 and 6.000 (workload run) | met |
-| Dispatch to issue, independent op, idle queue | 8 cycles | 8 cycles for all 18,600 ops of the workload | met |
-| Clock insertion delay | at most 380 ps | 417 ps SS, 283 TT, 208 FF (r05) | open |
-| Clock skew | at most 60 ps | 217 ps SS, 138 TT, 94 FF (r05) | open |
-| SLVT share | at most 32% of instances | 10.3% (r05) | met |
-| Routing | M2 to M7 signals, 0 violations | 0 router violations, 0 unrouted (r05) | met |
-| Static IR drop | 3% per rail | 4.59% VDD, 4.80% VSS by sign-off on r03 | open |
-| Outline | about 2:1, 56% starting utilization | 260 x 132 um die, 56% at the floorplan | met |
-| Pin sides | as specified | floorplan check: 0 misses | met |
-| Size | about 80,000 instances, below 110,000 synthesized cells | 97,081 synthesized cells, SLOTS = 6 | met |
-| Coverage | 90% lines and branches | passes (sign-off, r03 run) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30; control logic passes (CI run of 959391e) | open |
-| Equivalence, layout to synthesis | proved | passes (sign-off, r03) | met |
+| Setup, `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | -21.2 ps (98 endpoints); +124 ps TT, +201 ps FF | open |
+| Setup margin for the kit-update ECO | about 5% (48 ps) at SS | -21.2 ps | open |
+| Hold | 8 ps uncertainty, every corner and mode | +4.9 ps SS, +5.8 ps TT, +3.4 ps FF | met |
+| Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6.0 and 6.0 (workload run) | met |
+| Dispatch to issue, independent op, idle queue | 8 cycles | 8 cycles (bench) | met |
+| Clock insertion delay (own clock report) | at most 380 ps | 349.8 ps SS, 285.2 TT, 253.3 FF | met |
+| Clock skew (own clock report) | at most 60 ps | 47.1 ps SS, 46.0 TT, 47.6 FF | met |
+| Clock-pin slew (own clock report) | at most 60 ps at TT | 28.1 ps TT (41.2 SS) | met |
+| SLVT share | at most 32% of instances | 12.98% | met |
+| Routing | M2 to M7 signals, 0 violations | 0 router violations, routing check passes | met |
+| DRC | no class beyond a stock block's | 549 markers of M7.W.3 | open |
+| Static IR drop | 3% per rail | 2.14% VDD, 1.92% VSS | met |
+| Outline | about 2:1 | 260.172 x 132.03 um die, 67.6% utilization | met |
+| Pin sides and layers | as specified | floorplan check: 0 misses | met |
+| Size | about 80,000 instances, below 110,000 synthesized cells | 102,957 synthesized cells, 128,583 placed, SLOTS = 6 | met |
+| Coverage | 90% lines and branches | 100% and 100% | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | met |
+| Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | met |
+| Scan | 16 chains shift | all 10,332 flops shift through their chains | met |
 
-What is open is listed with its figure in `signoff/pending`. The next fixes,
-in the order of what they gain: balance the clock tree's gated branches and
-split its heavy leaves (skew, insertion, clock-pin slew, and most of the
-hold misses that follow from skew); hold repair at both corners after the
-tree; better bench cases for the surviving mutants; the IR drop with the
-sign-off command's feed points; then the late kit-update ECO.
+The design is flat, built in one level, so flat timing across a hierarchy
+does not apply. The next fixes, in the order of what they gain: the M5 strap
+width that clears M7.W.3 (0.312 um, committed after s03 and not yet through
+sign-off), setup at SS with the ECO margin on top, then the kit-update ECO.
 
 ## Layout of the repository
 
@@ -67,7 +70,7 @@ sign-off command's feed points; then the late kit-update ECO.
 | `eco/` | The late kit update |
 | `signoff/` | Sign-off configuration, locked limits and `pending` |
 | `doc/` | Plan (`plan.rst`), interface (`interface.rst`), design review, integration notes |
-| `runs/` | Table of the runs and a record of each run that decided something |
+| `runs/` | Table of the runs, a record of each run that decided something, and `signoff.csv`, the main figures that `signoff run --record` wrote in s03 |
 
 ## Use
 
@@ -82,7 +85,8 @@ is the project's sign-off.
 | `scripts/bench.sh` | The bench runs in Verilator, as sign-off runs them |
 | `make gds` | Synthesis to GDS in `build/flow/` |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cuatrix_iq.toml` and the own checks |
-| `make checks` | Own checks: equivalence, scan shift through every chain, Vt mix, banned cells |
+| `make checks` | Own checks: equivalence, scan shift through every chain, the four-state check after reset, Vt mix, banned cells |
+| `make selftest selftest-clock-report selftest-floorplan` | Each own check run on a copy of the build with one fault put in, where it must fail |
 | `make clock-report` | Insertion delay, skew and clock-pin slew of the layout at every corner and mode |
 
 `build/` holds every result and is never committed.
