@@ -19,3 +19,4 @@ r06,e47405b,6,route,-69.0,,-1.9,398,0,,,13.6,SLVT tree with macro leaf buffers; 
 r07,97f613d,6,route,,,,3846,4270,,,,M8 and M9 every 10.8 um blocked M6 over the field; stopped in detailed routing
 r08,fd085cb,6,route,-131.1,,1.8,1261,0,,,13.0,table-region leaf buffers and tree evening; grid M5 0.216 M8 0.576/10.8 M9 10.8; SS insertion 350 ps skew 47 ps; IR 1.95/2.01 % (flow)
 s03,7f87262,6,signoff,-21.2,-0.80,3.4,1261,549 (M7.W.3),16259,128583,13.0,whole sign-off run from a clean checkout (make signoff); SIGNOFF FAIL on slack setup SS and drc M7.W.3 (ir and electrical only for stale pending rows); clock SS 349.8/47.1 ps; IR 2.14/1.92 %
+r09,8e4fac0 with 0.312 um M5 straps,6,route,,,,1044,434 at iteration 10,,,,M5 straps 0.312 um for M7.W.3; detailed routing not converging after 24 min; stopped

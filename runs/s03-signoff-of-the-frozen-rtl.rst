@@ -36,8 +36,10 @@ hold passes everywhere (+3.4 ps at FF, +4.9 ps at SS). Shift mode passes.
 
 The markers stand 4.32 um apart on the M8 straps, at the M7 pads of the
 M5 to M8 via stacks. They came with the 0.216 um M5 straps of this grid: the
-0.12 um straps of r05 left none. The grid now takes 0.312 um straps, which
-is not yet through sign-off.
+0.12 um straps of r05 left none. Run r09 took 0.312 um straps: global
+routing overflowed by 1,044 tracks (1,261 in s03), but detailed routing still
+had 385 to 434 violations at its tenth iteration after 24 minutes, where s03
+was clean in 9, so r09 was stopped and the grid stays as in s03.
 
 *Stale pending rows.* ``ir`` and ``electrical`` failed only because their
 rows in ``signoff/pending`` no longer had a miss under them: the drop is
@@ -90,8 +92,9 @@ sign-off command had finished.
 Next
 ----
 
-In the order of what they gain: the M5 strap width (M7.W.3) through
-sign-off's DRC; setup at SS, where a 48 ps margin is also wanted for the
+In the order of what they gain: an M5 strap width that clears M7.W.3 and
+routes (0.12 um, with the present M8, whose drop the analysis must show
+under 3% first); setup at SS, where a 48 ps margin is also wanted for the
 kit update (the predictor's address from the ports and the head's
 scoreboard compares, at RTL freeze only by layout: placement of the
 predictor logic under its pins, and the routed repair with all gains); then

@@ -53,9 +53,10 @@ macros' typical-only Liberty are estimates.
 | Scan | 16 chains shift | all 10,332 flops shift through their chains | met |
 
 The design is flat, built in one level, so flat timing across a hierarchy
-does not apply. The next fixes, in the order of what they gain: the M5 strap
-width that clears M7.W.3 (0.312 um, committed after s03 and not yet through
-sign-off), setup at SS with the ECO margin on top, then the kit-update ECO.
+does not apply. The next fixes, in the order of what they gain: an M5 strap width that
+clears M7.W.3 and still routes (0.312 um in r09 did not route clean; 0.12 um
+with the present M8 is next), setup at SS with the ECO margin on top, then
+the kit-update ECO.
 
 ## Layout of the repository
 
