@@ -93,8 +93,9 @@ Next
 ----
 
 In the order of what they gain: an M5 strap width that clears M7.W.3 and
-routes (0.12 um, with the present M8, whose drop the analysis must show
-under 3% first); setup at SS, where a 48 ps margin is also wanted for the
+routes (0.12 um with the present M8 and M9: the drop analysis of the placed
+r06 reads 2.74/2.63% with them, against 2.00/1.88% for the s03 grid, which
+sign-off read as 2.14/1.92%); setup at SS, where a 48 ps margin is also wanted for the
 kit update (the predictor's address from the ports and the head's
 scoreboard compares, at RTL freeze only by layout: placement of the
 predictor logic under its pins, and the routed repair with all gains); then
