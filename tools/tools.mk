@@ -38,8 +38,11 @@ define synth_run
 endef
 
 # Layout runs the stock flow scripts with the layout tool in place of OpenROAD.
+# The outline is frozen and s03 left 8,775 um2 of rows free, so cell area
+# counts for little against period: repair prices 1% of period at 20% of
+# area, where laypnr's default of 1.2 stopped s03's repairs short (RSZ-9933).
 LAYOUT_VARS := OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_TREE_HOOK=$(CURDIR)/tools/clock_balance.tcl \
-    ROUTED_REPAIR_HOOK=$(CURDIR)/tools/routed_repair.tcl
+    ROUTED_REPAIR_HOOK=$(CURDIR)/tools/routed_repair.tcl PNR_AREA_PER_PERIOD=20
 
 # One-off layout scripts outside the stock flow: script, log, and threads if
 # fewer than NUM_CORES
