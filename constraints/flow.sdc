@@ -15,16 +15,16 @@ source constraints/crossings.sdc
 
 # scan_en is timed here against clk, for its buffer tree. Its paths into the
 # pclk flops would be a crossing that the ratio of the two periods makes
-# 8 ps long, which no tree meets, so they are cut in layout only. Shift mode
-# times them at 10 ns.
+# 8 ps long, which no tree meets, so they are cut in layout only. Sign-off's
+# shift mode times them against pclk, setup and hold.
 set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 
 # scan_en holds still in functional operation and changes only between shift
-# and capture, so its tree across the die gets four clk cycles here rather
-# than half of one. These two exceptions stand in this file alone: sign-off's
-# func mode holds scan_en at 0 by case analysis, and its shift mode times
-# every path from scan_en at 10 ns, setup and hold, without them. That timing
-# is the proof that the relaxed paths are safe.
+# and capture, at the tester's 10 ns, so its tree across the die gets four
+# clk cycles here rather than half of one. These two exceptions stand in this
+# file alone. Sign-off's func mode holds scan_en at 0, and its shift mode
+# leaves scan_en free and times every path from it at 10 ns, setup and hold,
+# under the 4 ns port budget and without these exceptions. That timing is
+# the proof that the relaxed paths are safe.
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
-

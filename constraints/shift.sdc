@@ -6,9 +6,6 @@ set reset_input_delay 4000
 
 source constraints/clocks.sdc
 
-# The tester holds scan_en high through the shift.
-set_case_analysis 1 [get_ports scan_en]
-
 source constraints/electrical.sdc
 source /opt/signoff/sdc.tcl
 
@@ -33,5 +30,11 @@ set_input_delay {*}$outside -max 4000 $pclk_inputs
 set_input_delay {*}$outside -min 0 $pclk_inputs
 set_output_delay {*}$outside -max 4000 $pclk_outputs
 set_output_delay {*}$outside -min 0 $pclk_outputs
+
+# scan_en switches between shift and capture and is timed here, free, into
+# the flops of both clocks. Its paths into the pclk chain are timed against
+# pclk as well as against clk.
+set_input_delay {*}$outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
 
 source constraints/crossings.sdc

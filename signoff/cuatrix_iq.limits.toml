@@ -94,3 +94,9 @@ min = 6.0
 [[goal]]
 figure = "bench_issue_per_cycle"
 min = 6.0
+
+# Outline at RTL freeze: 56% starting utilization of cells, scan flops and
+# macros, about 2:1 (260.172 x 132.03 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 34351

@@ -28,7 +28,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The M5 to M8 stacks pass V6, whose default cut pitch of 34 nm breaks the
 # 45 nm cut spacing of the rules, and M8 to M9 needs a wider pitch as well.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+# The stack's M7 pads are exactly as wide as their row of three cuts. At a
+# pitch of 80 nm that is 192 nm, six times the M7 minimum width, and the
+# rules forbid an even multiple (M7.W.3, 549 markers in s03). At 78 nm the
+# pads are 188 nm wide with the same three cuts, so the drop is unchanged
+# (2.00/1.88% in the flow's analysis of the placed r06, as before), and the
+# cut spacing is 46 nm.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros
