@@ -721,55 +721,97 @@ groups and the counters.
 Floorplan
 ---------
 
-The outline is a rectangle of about 2:1, long side east-west, at 56% starting
-utilization (cells and macros over the core area). The macro pin channels are
-part of the core and count in that area. The first estimate is 12,500 um2 of
-cells and 8,430 um2 of macros.
+The die is 260.172 x 132.03 um, long side east-west, and the core sits
+2.16 um (eight rows) inside it on every side. The core is 255.852 x 127.71 um,
+or 4,738 sites of 0.054 um by 473 rows of 0.27 um. Its size comes from the
+first synthesis of the full design at ``SLOTS`` = 6, at 56% starting
+utilization (cells and macros over the core area, with the macro pin channels
+counted as core).
 
-* The array macros are 24 x 8.36 x 28 um = 5,618 um2, and the predictor
-  macros 8 x 8.36 x 42 um = 2,809 um2, which gives 8,430 um2.
-* Cells and macros are 20,930 um2, and at 56% the core is 37,370 um2.
-* At 2:1 the core is then 273 x 137 um, which we round up to 275 x 138 um
-  (55% utilization).
+* Cells take 11,934 um2, and the 10,228 flops add 746 um2 once they become
+  scan flops (0.073 um2 more each).
+* The 12 array macros are 12 x 8.36 x 28 um = 2,809 um2, and the 8 predictor
+  macros 8 x 8.36 x 42 um = 2,809 um2, which gives 5,618 um2.
+* Cells and macros are 18,298 um2, and at 56% the core is 32,675 um2. At 2:1
+  that is about 256 x 128 um, which whole sites and rows make
+  255.852 x 127.71 um.
 
-The outline is set again from trial synthesis with the same rule.
+The present RTL synthesizes to 12,395 um2 of cells with 10,249 flops, which is
+18,761 um2 with scan and macros, or 57.4% of this core. The outline is frozen
+with the RTL. An estimate made before trial synthesis assumed 24 array
+macros in three rows of eight and came to a 275 x 138 um core.
+
+The floorplan fixes only the macros and the ready-time table's region.
+Coordinates are in um from the die's lower-left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 16 54 30
 
    * - Region
      - Contents
-     - Size
-   * - North band
-     - Dispatch input registers under their pins. The pins that carry each
-       lane's ``thread`` and ``pc`` sit at the west end, over the predictor.
-     - Rows along the north edge
+     - Place
    * - West band
-     - The 8 predictor macros in two rows of four at the north-west, mirrored
-       so that their pins face east. APB logic and counters by the APB pins,
-       and the flush register by its pins.
-     - Predictor block about 65 x 84 um
-   * - Centre-west
-     - RTT, ROW, allocator, and the insert crossbar with one 7:1 write
-       multiplexer for each slot column
-     - Between the predictor and the macro field
-   * - Centre-east
-     - The 24 array macros in three rows of eight. Each slot is a horizontal
-       pair, pins facing west into channels of about 8 um.
-     - About 131 x 84 um
+     - The 8 predictor macros in four columns by two rows, mirrored so that
+       their pins face east. The flush and APB pins on the west edge below
+       them.
+     - Predictors in x 2.16 to 59.2, y 43.2 to 128.4
+   * - Ready-time table region
+     - The table's cells, and no others
+     - x 59.4 to 130, y 30.24 to 129.87
+   * - Array field
+     - The 12 array macros in three rows of four, each with a pin channel to
+       its west
+     - x 132.3 to 198.0, y 17.28 to 114.4
    * - East band
      - Issue buffer, scoreboard, wakeup compare, select and the issue
        registers against the east pins
-     - At least 60 um wide, full height
+     - x 198.0 to 258.0, full height
+   * - The rest
+     - Dispatch stages, ROW, the allocator and the insert crossbar, placed
+       freely in the rows left over. The write multiplexers gather at the
+       west edge of the field.
+     -
 
-The macro field is three rows of 28 um, which is 84 um tall, and eight macros
-with their channels, 8 x (8.36 + 8) = 131 um wide. The predictor block is four
-macros with channels, about 65 um wide, and two rows of 42 um. The east band
-holds about 4,800 um2 of cells. At 60 um wide (8,280 um2) that is 58% dense,
-where a 45 um band would have been 78%.
+Array field. A column is an 8.36 um macro behind an 8.056 um pin channel,
+16.416 um in all. The macros are placed in R0, so their pins face west into
+the channel. Four columns from x = 140.4 end at 198.01, which leaves the east
+band 60.0 um wide. The rows stand at y = 17.28, 51.84 and 86.4, with 6.56 um
+of cell rows between them, so the field is 97.12 um tall with 15.12 um of rows
+below it and 15.47 um above. The macros fill the rows in name order from west
+to east, starting with the south row. Each row therefore holds two slots, and
+a slot's two macros (bits 63:0 and 127:64) stand side by side. Every macro
+corner lies on a multiple of 2.16 um in y and of 0.432 um in x, so the macro
+pins sit on M4 and M5 tracks. We tried the field as two rows of six along the
+south edge, with all cell rows above it. Global routing overflowed more than
+with three rows, by 3,369 against 2,393 tracks without the table's region (p07
+and p06) and by 3,554 against 1,200 with it (p08 and p09), because the array
+data then ran east over 99 um of macros.
 
-Pins are placed by script from the port list, on legal tracks.
+Predictors. The four columns have a pitch of 14.256 um, an 8.36 um macro and
+a 5.896 um channel to its east, and start at the core's west edge
+(x = 2.16). The two rows stand at y = 43.2 and 86.4, which puts the top at
+128.4. The LEF has every pin on the macro's left edge, so the macros are
+mirrored (MY) to turn the pins east into the channel.
+
+Ready-time table. Each of the table's twelve read ports selects from all
+1,152 stamp bits, so its wiring is dense and local, while few wires leave it.
+Its cells (a gate counts with the unit of the nearest register or macro it
+feeds) are held in an inclusive region between the predictors and the field,
+under the north pins of the register fields, and the placer keeps all other
+cells out of it. The region is 70.6 x 99.63 um, and the table's 31,000 cells
+(4,150 um2) fill it to 59%. Without the region the placer spread the table
+along the whole north of the die, over the field, where its own wires took
+most of the M6 tracks that the array data needs. A region of the same kind
+for the head and the issue registers in the east band overflowed global
+routing by 24,288 tracks (p10), because the head's select wiring is too
+dense to be packed.
+
+Pins are placed by script from the port list, on legal tracks. On the north
+edge, each lane's ``thread``, load and ``pc`` bits stand at the west end over
+the predictors, since they address the banks in cycle 0. The register fields
+of all six lanes come next, over the table's region, and the other dispatch
+bits fill the edge east of it.
 
 .. list-table::
    :header-rows: 1
@@ -777,24 +819,33 @@ Pins are placed by script from the port list, on legal tracks.
    * - Side
      - Ports
      - Pins
+     - Layers
    * - North
      - ``disp_valid``, ``disp_uop``, ``disp_ready``
      - 775
+     - M5, M7
    * - East
      - ``iss_*``, ``wk_*``, ``lm_*``
      - 851
+     - M4, M6
    * - West
      - ``fl_*``, APB, ``pclk``, ``preset_n``
      - 85
+     - M4, M6
    * - South
      - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 34
+     - M5, M7
    * - Southwest corner
      - ``clk``
      - 1
+     - M7
 
-The east edge is the tightest. Its 851 pins on 138 um are one pin every
-0.16 um, or one on every third M4 track, so they are spread over M4 and M6.
+The east edge is the tightest. Its 851 pins are spread over 128 um, one pin
+every 0.15 um or about one on every third M4 track, so they alternate between
+M4 and M6. The scan pins of the 15 ``clk`` chains are spread along the south
+edge from west to east, because the chains are stitched in strips of equal
+flop count in the same order.
 
 Layers
 ~~~~~~
@@ -829,11 +880,11 @@ Layers
    * - M6
      - horizontal
      - 64 nm
-     - Signals, pins. Power straps outside the macro field only.
+     - Signals, pins
    * - M7
      - vertical
      - 64 nm
-     - Signals, clock trunk
+     - Signals, pins, clock trunk
    * - M8, M9
      - horizontal, vertical
      - 80 nm
@@ -843,20 +894,21 @@ Signals use M2 to M7. Over the macros M1 to M4 are blocked, and M5 and M7
 run north-south, so only M6 crosses the macro field east-west.
 
 Cut budget. At each north-south cut through the field, the east-west signal
-wires must fit in 70% of the M6 tracks over the macros plus half the M4 and M6
-tracks of the cell rows above and below the field. The field is 84 um tall,
-which gives 1,312 M6 tracks, and 70% of them is 918. The cell rows above and
-below add up to 138 - 84 = 54 um, with 1,125 M4 and 844 M6 tracks, and half of
-those is 984. The budget is about 1,900 wires.
+wires must fit in 70% of the M6 tracks over the macros, half the M4 and M6
+tracks of the cell rows that the cut meets, and a quarter of their M2 tracks.
+The rest of the M2 tracks go to the cells' own wiring and the rails. A cut
+meets 84 um of macros, with 1,312 M6 tracks, of which 918 count. It also
+meets 43.7 um of cell rows (the two channels and the rows below and above the
+field), with 910 M4, 682 M6 and 1,214 M2 tracks, of which about 1,100 count.
+The budget is about 2,000 wires.
 
-The worst cut is at the east end of the field, just west of the last column
-of macros. Read data of the 21 macros west of it still goes east (21 x 64 =
-1,344 wires), with 140 wires of write data and address still going east and
-the 128-bit reinsertion return going west. That is about 1,600 wires against
-about 1,900, or 85%. This is why the write multiplexers sit west of the field
-and no M6 power strap runs over it. If global routing overflows there, the
-first remedy is a cell channel across the middle of the field. The flow
-reports the cut budget from global routing.
+The read data of every column leaves east toward the head, so the wires that
+cross a cut grow toward the east end of the field. This is why the write
+multiplexers sit west of the field and no M6 power strap runs over it. The
+cut report (``make cut-budget``) counts, at each cut, the nets with pins on
+both sides and the global routes that cross it. Global routing of s03 still
+overflowed by 1,261 tracks, which the detailed router cleared with no
+violations left.
 
 Clock tree
 ----------
