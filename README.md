@@ -46,7 +46,7 @@ macros' typical-only Liberty are estimates.
 | Static IR drop | 3% per rail | 2.14% VDD, 1.92% VSS | met |
 | Outline | about 2:1 | 260.172 x 132.03 um die, 67.6% utilization | met |
 | Pin sides and layers | as specified | floorplan check: 0 misses | met |
-| Size | about 80,000 instances, below 110,000 synthesized cells | 102,957 synthesized cells, 128,583 placed, SLOTS = 6 | met |
+| Size | below 110,000 synthesized cells. The early estimate of about 80,000 instances was corrected by trial synthesis. | 102,957 synthesized cells and 128,583 placed at `SLOTS` = 6, the bottom of its range, with 20 macros where the planned 12 slots would have 32. Trial synthesis of the first full RTL (runs p01 to p06) gave about 5,300 cells and 390 flops a slot from 6 to 8 slots, and 3,700 cells a slot from 8 to 12, each slot with two array macros. About 62,000 cells do not scale with `SLOTS`, most of them in the ready-time table's 12 read ports (26,000) and ROW (13,000). | limit met, estimate corrected |
 | Coverage | 90% lines and branches | 100% and 100% | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | met |
 | Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | met |
