@@ -161,7 +161,7 @@ CLOCK_SELFTEST := $(FLOW_BUILD)/selftest
 selftest-clock-report: $(RESULTS)/4_cts.odb
 	mkdir -p $(CLOCK_SELFTEST)
 	CLOCK_DB=$(RESULTS)/4_cts.odb BAD_CLOCK_DB=$(CLOCK_SELFTEST)/port_clocked.odb \
-	    $(call layout_run,flow/scripts/bad_clock.tcl,$(CLOCK_SELFTEST)/bad_clock.log,2)
+	    $(call layout_run,tests/cases/bad_clock.tcl,$(CLOCK_SELFTEST)/bad_clock.log,2)
 	CLOCK_DB=$(CLOCK_SELFTEST)/port_clocked.odb CLOCK_CORNER=slow CLOCK_LIBS="$(SYNTH_LIBS)" FLOW_REPORTS=$(abspath $(CLOCK_SELFTEST)) \
 	    nice $(LAYOUT_EXE) -threads 2 -exit -no_splash flow/scripts/clock_report.tcl > $(CLOCK_SELFTEST)/clock_slow.log 2>&1 \
 	    && { echo "FAIL selftest-clock-report the report passed a register clocked from the port"; exit 1; } || true
