@@ -64,8 +64,12 @@ proc place_on_edge {edge ports from to layers} {
 }
 
 # North: dispatch
-# Each lane's thread bit (0) and pc field (48:37) feed the predictor macros
-# directly, so they stand at the west end, over the predictors. The register
+# Each lane's thread bit (0), load bit (36) and pc field (48:37) feed the
+# predictor macros directly, so they stand at the west end, over the
+# predictors. Up to s04 the load bit stood with the other dispatch fields
+# east of the table, up to 260 um from the banks and registers that it
+# selects, and its paths were the worst at SS in s03 and after the tree in
+# s04. The register
 # fields (27:1) address the ready-time table, so those of all six lanes stand
 # next, over the table's region.
 set predictor_bits {}
@@ -74,7 +78,7 @@ set dispatch_bits [bus_bits disp_valid 6]
 for {set lane 0} {$lane < 6} {incr lane} {
     for {set bit 0} {$bit < 128} {incr bit} {
         set port "disp_uop\[[expr {128 * $lane + $bit}]\]"
-        if {$bit == 0 || ($bit >= 37 && $bit <= 48)} {
+        if {$bit == 0 || ($bit >= 36 && $bit <= 48)} {
             lappend predictor_bits $port
         } elseif {$bit <= 27} {
             lappend register_bits $port
