@@ -163,8 +163,8 @@ The estimates are for ``SLOTS`` = 12, before scan insertion and timing repair.
      - 10k
    * - ``iq_array``
      - 4 to 6
-     - 24 ``fakeregfile_64x64`` behind ``iq_sram_2p``, read and write
-       addressing
+     - 2 x ``SLOTS`` ``fakeregfile_64x64`` (12 in this build) behind
+       ``iq_sram_2p``, read and write addressing
      - Read address
      - 100
      - 1k
@@ -545,7 +545,7 @@ advance, row H + 1 shifts to row H and the macro read data (128 x ``SLOTS``
 bits) loads row H + 1. The advance is taken when row H holds no op after this
 cycle's selection and reinsertion. This is the second one-cycle loop. Its
 enable reaches all issue-buffer flops and also chooses, at the pins of the
-24 array macros, between the two read addresses H + 2 and H + 3 that are
+array macros, between the two read addresses H + 2 and H + 3 that are
 prepared ahead. The row read in the next cycle is then always the new H + 2.
 
 The scoreboard holds one ready bit for each of the 192 registers, and all are
@@ -918,7 +918,7 @@ the largest share of its load is in the east band (about 5,200 of the 13,900
 flops, in the issue buffer and the issue registers). A trunk on M6 and M7
 with a non-default rule (wider wires at a wider spacing) runs along the south
 edge to the load centroid, east of the die centre. A balanced tree starts
-there. The clock pins of the 32 SRAM macros are on the register tree, so that
+there. The clock pins of the 20 SRAM macros of this build are on the register tree, so that
 the macro read times line up with the flops around them.
 
 The targets are an insertion delay of at most 380 ps and a skew of at most
@@ -957,8 +957,9 @@ drop with 0.12 um M5 and 1.6 um M8 every 21.6 um.
 
 The static IR drop is budgeted at 3% of 0.63 V, 18.9 mV, on each rail. The
 macros are counted at 3 mW for each array macro and 1.5 mW for each predictor
-macro. That is 72 mW in the array field and 12 mW at the predictor, 84 mW in
-all, or 133 mA at 0.63 V, of which 114 mA is drawn in the 131 x 84 um field.
+macro. With the 12 array macros of this build that is 36 mW in the array
+field and 12 mW at the predictor, 48 mW in all, or 76 mA at 0.63 V, of which
+57 mA is drawn in the 66 x 97 um field.
 The cells' power comes from the activity of the workload run, and sign-off's
 IR check gives the drop.
 
@@ -1029,7 +1030,7 @@ The tight paths inside are these.
   about 800 ps.
 * The allocator loop: occupancy read, find-first and update in one cycle.
 * The head advance: the enable fans out to all issue-buffer flops and to the
-  read-address select of the 24 macros, and is budgeted as one net with its
+  read-address select of the array macros, and is budgeted as one net with its
   buffer tree.
 * The head load. The macro read takes 218 ps in the macro's view, and we add
   a 10% derate because the view is typical-only, so 240 ps. The return to the
