@@ -44,6 +44,9 @@ endef
 LAYOUT_VARS := OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_TREE_HOOK=$(CURDIR)/tools/clock_balance.tcl \
     ROUTED_REPAIR_HOOK=$(CURDIR)/tools/routed_repair.tcl PNR_AREA_PER_PERIOD=20
 
+# Routed repair of the kit-update ECO (eco/eco.tcl)
+export ECO_REPAIR_HOOK := tools/eco_repair.tcl
+
 # One-off layout scripts outside the stock flow: script, log, and threads if
 # fewer than NUM_CORES
 define layout_run
