@@ -223,6 +223,9 @@ tool-versions:
 include checks.mk
 include test.mk
 
+# Hand-off views of each release
+include handoff.mk
+
 # Sign-off: every result rebuilt from the checkout, then the sign-off command
 # and the own checks. Its failures are the next work.
 .PHONY: signoff
