@@ -1,139 +1,328 @@
-Cuatrix-IQ integration notes
-============================
+Cuatrix-IQ integration
+======================
 
-Cuatrix-IQ is the issue queue of one core, and each of the 64 cores holds
-one instance. It is a flat hard block on ASAP7 with 32 SRAM macros inside,
-and runs at 1.05 GHz at SS (0.63 V, 100 C). The first estimate of its core is
-about 275 x 138 um, and the LEF gives the outline. Rename sits
-beyond its north edge and register read beyond its east edge. The ports and
-their behaviour are given in Cuatrix-IQ interface, and the design in
+Cuatrix-IQ is the issue queue of one core, built as a flat hard block on
+ASAP7 that the parent places once for each core. The block is
+260.172 x 132.03 um, holds about 128,600 placed instances and 20 SRAM
+macros (12 ``fakeregfile_64x64`` in the array field and 8 ``fakeram7_256x32``
+for the predictor), and runs ``clk`` at 952 ps at SS (0.63 V, 100 C). Rename
+sits beyond its north edge and register read beyond its east edge. The ports
+and their behaviour are given in Cuatrix-IQ interface, and the design in
 Cuatrix-IQ plan.
 
-Hand-off views
---------------
+The figures on this page are those of the whole sign-off run s03 (commit
+7f87262), recorded in the run record "Whole sign-off run of the frozen RTL
+(s03)". That run ended in SIGNOFF FAIL, with setup at SS short by 21.2 ps
+and 549 markers of one layout rule, so it is no release. A new run is under
+way, and its figures replace these once its record is in. The sign-off record
+that comes with each release always gives that release's own figures.
 
-Two releases are handed over. The signed-off release (level ``cuatrix_iq``) is
-built on the kit as installed. The ECO release (level ``cuatrix_iq_eco``) is
-the same database after the late kit update. Each release comes with its own
-sign-off record, which says whether it is signed off.
+Releases and files
+------------------
+
+Two releases are handed over, each in a folder of its own. The base release
+(``cuatrix_iq``) is built on the kit as installed. The ECO release
+(``cuatrix_iq_eco``) is the same routed database after the late kit update,
+which bans the smallest buffers and inverter and the SLVT scan flops and
+raises wire capacitance by 8 to 12%. It keeps the outline, the pins and the
+macro placement, so the parent's floorplan is the same for both, but its
+timing views differ, and a parent on the updated kit must use those of the
+ECO release.
+
+``make handoff`` writes both releases under ``build/handoff/``.
+``make handoff-base`` writes only the base release, from the routed results
+in ``build/flow/results``, and ``make handoff-eco`` only the ECO release,
+from ``build/eco/results``. Each target fails, and names the missing file,
+when the release's routed database or GDS or its sign-off record
+(``build/signoff/<release>/report.json``) is missing. The views are written
+from the routed database and the committed constraints, and are never
+committed.
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 66
 
-   * - View
+   * - File
      - Contents
-     - One for each
-   * - GDS
+   * - ``cuatrix_iq.gds``
      - Merged layout, macros included
-     - release
-   * - LEF
-     - Outline, pins, routing obstructions, power pins on M9
-     - release
-   * - Liberty
-     - Timing model of the ports
-     - corner (SS, TT, FF) and release
-   * - Netlist
-     - Routed Verilog netlist with scan
-     - release
-   * - SPEF
-     - Extracted parasitics
-     - release
-   * - SDC
-     - Constraints by mode (``func``, ``shift``)
-     - release
-   * - Sign-off record
-     - The sign-off report of the release's level
-     - release
+   * - ``cuatrix_iq.lef``
+     - Abstract: outline, signal pins, supply pins on M9, and M1 to M9
+       blocked over the whole die
+   * - ``cuatrix_iq_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model of the ports in functional mode, one library a corner
+   * - ``cuatrix_iq.v``
+     - Routed netlist with scan, without supply pins and without the cells
+       that have no logic (fill, taps, decaps)
+   * - ``cuatrix_iq_supplies.v``
+     - Routed netlist with ``VDD`` and ``VSS`` and every instance
+   * - ``cuatrix_iq_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Extracted wires of the whole block
+   * - ``cuatrix_iq_func.sdc``, ``cuatrix_iq_shift.sdc``
+     - The block's constraints in each mode
+   * - ``signoff.txt``, ``signoff_report.json``
+     - The sign-off verdict and main figures of the release, and the full
+       sign-off report they come from
 
-``make views`` writes both releases under ``build/views/``, one folder for
-each level (``build/views/cuatrix_iq/`` and ``build/views/cuatrix_iq_eco/``).
-The views of a release come from that release's routed database only.
+The corners are SS (0.63 V, 100 C), TT and FF, as in the cell libraries.
+Each timing model is written in a session with only its own corner loaded,
+because with several corners loaded the fast model takes the slow corner's
+clock to output, which hides hold misses at the parent. The models are
+written from the functional constraints without the port driving cell, so
+that no arc carries the slow library's input buffer. They include the
+block's clock tree: an input's setup and hold and an output's delay count
+from the ``clk`` pin.
+
+ASAP7's extraction rules have a single corner, so the three SPEF files of a
+release hold the same wires. Those of the ECO release are extracted with the
+updated kit's rules and its models use the updated kit's libraries. The SPEF
+files are meant for flat timing of the parent with the block's netlist
+(``read_spef -path`` for each instance).
+
+The SDC by mode is the block's own constraints, read against the routed
+database and written out at SS. Each port budget there counts from a
+register clock pin of the block that stands for the mean clock arrival (see
+`Clocks`_).
 
 Pins
 ----
 
-The pins are placed on these sides. Cuatrix-IQ plan, Floorplan gives their
-counts and layers.
+The pins lie on the die edge, 0.4 um deep, on two layers a side. The order
+below is that of the pin script, and the LEF of each release gives the exact
+place of each pin.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 16 72
 
    * - Side
-     - Ports
+     - Layers
+     - Ports, in order
    * - North
-     - ``disp_valid``, ``disp_uop``, ``disp_ready``. Each lane's ``thread``
-       and ``pc`` bits sit at the west end.
+     - M5, M7
+     - West to east, each lane's ``thread`` (bit 0), ``load`` (bit 36) and
+       ``pc`` (bits 48:37) over the predictors from x = 3 um, lane 0 first. The register fields
+       (bits 27:1) of all six lanes follow from x = 59.2 um, over the
+       ready-time table. From x = 130 um to the east end come
+       ``disp_valid[5:0]``, the other ``disp_uop`` bits lane by lane, and
+       ``disp_ready``.
    * - East
-     - ``iss_valid``, ``iss_uop``, ``wk_*``, ``lm_*``
+     - M4, M6
+     - North to south: issue ports 0, 1 and 2 (``iss_valid[p]`` then
+       ``iss_uop`` bits from low to high), then ``wk_valid``, ``wk_preg``,
+       ``lm_valid``, ``lm_miss``, ``lm_thread``, ``lm_preg`` and ``lm_pc``
+       near the middle, then issue ports 3, 4 and 5
    * - West
-     - ``fl_*``, APB, ``pclk``, ``preset_n``
+     - M4, M6
+     - North to south, below the predictors (y = 40.2 to 3 um): ``fl_valid``,
+       ``fl_thread``, ``pclk``, ``preset_n``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
+       ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
    * - South
-     - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-   * - Southwest corner
-     - ``clk``
+     - M5, M7
+     - ``clk`` at x = 2 um (M7), ``rst_n`` at 8 um, ``scan_in[15]`` and
+       ``scan_out[15]`` at 20 and 22 um, ``scan_en`` at the middle
+       (130.1 um), and the pairs ``scan_in[c]``, ``scan_out[c]`` of chains 0
+       to 14 spread from 39 to 258 um
 
-Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a
-5 fF load. Each output comes from a flop, and each input ends at a
-register next to its pins. The one exception is each lane's ``thread`` and
-``pc`` bits, which also drive the predictor macros' address pins in the same
-cycle.
+The layout of s03 predates the move of the ``load`` bits to the west end and
+still has them among the other dispatch bits east of the table.
+
+There are 1,746 signal pins, 851 of them on the east edge, one about every
+0.15 um. Signals inside the block use M2 to M7, and M8 and M9 carry only its
+power grid, so the parent must not route over the block.
 
 Clocks
 ------
 
-``clk`` (952 ps) enters at the southwest corner. Port delays count from the
-mean clock arrival at the block's registers, not from the clock pin. The
-parent must therefore balance the registers of rename and register read to
-that same arrival on the shared spine, or the port budgets of Cuatrix-IQ plan,
-Timing budget do not hold. Inside the block the insertion delay is at most
-380 ps and the skew at most 60 ps.
+``clk`` enters at the southwest corner and ``pclk`` (10 ns) on the west edge.
+The two are asynchronous, and the block synchronizes every crossing inside,
+so the parent needs no relation between them.
 
-``pclk`` (10 ns) is asynchronous to ``clk`` and enters on the west edge. The
-block has synchronizers inside, so the parent needs no relation between the
-two clocks.
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. The parent must therefore balance the registers of
+rename and register read on the shared spine to that arrival, so that the
+block's insertion delay cancels at the boundary. The table gives the arrival
+at the ``clk`` registers of s03, counted from the ``clk`` pin, with the mean
+taken midway between early and late arrival by the sign-off command, and the
+earliest and latest arrival at any register or macro clock pin from the own
+clock report.
 
-Resets
-------
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` and ``preset_n`` are asynchronous, active low, and synchronized
-inside in their own domains. ``rst_n`` must stay low for at least 64 ``clk``
-cycles, and ``preset_n`` for at least 4 ``pclk`` cycles. Either can be applied
-alone, as Cuatrix-IQ interface, Resets describes.
+   * - Corner
+     - Mean arrival
+     - Earliest
+     - Latest
+     - Spread
+     - ``pclk`` mean
+   * - SS
+     - 298.8 ps
+     - 302.6 ps
+     - 349.8 ps
+     - 47.1 ps
+     - 52.1 ps
+   * - TT
+     - 238.2 ps
+     - 239.2 ps
+     - 285.2 ps
+     - 46.0 ps
+     - 41.0 ps
+   * - FF
+     - 206.4 ps
+     - 205.8 ps
+     - 253.3 ps
+     - 47.6 ps
+     - 35.3 ps
 
-Scan
-----
+The two sources count derates and sinks differently, so the sign-off mean
+can lie below the earliest arrival of the clock report, as it does at SS. For balancing, use the
+mean. The 1,732 registers at the ``clk`` ports stand within 22.4 ps of the
+mean at every corner (19.4 ps at SS), against the 47.6 ps that sign-off
+allows. The limits inside the block are 380 ps of insertion delay and 60 ps of
+skew.
 
-The scan ports are ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` on
-the south edge. There are 16 chains, 15 on ``clk`` and chain 15 on ``pclk``,
-and ``scan_en`` = 1 shifts them. Shift runs at 100 MHz with both clocks at
-10 ns. The chains invert, because ASAP7 scan flops have only a QN output, so a
-tester must expect each chain's data inverted once for each flop. The chain
-lengths are in the scan stage's report of each release.
+Port budgets
+------------
+
+Each budget is the delay outside the block, from the mean clock arrival of
+the launching registers in the parent to the pin, or from the pin to the
+capturing registers. Every port has a minimum delay of 0 from the same
+reference, so the block meets hold for a parent path that takes no time at
+all. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a
+5 fF load. The block has a 30 ps setup and 8 ps hold uncertainty and a 5% OCV derate inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (func)
+     - Left inside
+   * - ``disp_valid``, ``disp_uop``
+     - ``clk``
+     - 380 ps
+     - 542 ps
+   * - ``disp_ready``
+     - ``clk``
+     - 380 ps
+     - 542 ps
+   * - ``iss_valid``, ``iss_uop``
+     - ``clk``
+     - 500 ps
+     - 422 ps
+   * - ``wk_*``, ``lm_*``
+     - ``clk``
+     - 450 ps
+     - 472 ps
+   * - ``fl_valid``, ``fl_thread``
+     - ``clk``
+     - 520 ps
+     - 402 ps
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 476 ps
+     - 446 ps
+   * - APB and ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 4 ns
+     - 6 ns
+   * - ``rst_n``, ``preset_n``
+     - own clock
+     - 0
+     - one period of that clock, no hold check
+
+In ``shift`` both clocks run at 10 ns and every port gets 4 ns outside. Every
+output comes from a flop and every input ends at a register next to its pins,
+except each lane's ``thread``, ``load`` and ``pc`` bits, which also address
+and enable the predictor macros in the cycle in which they arrive. Those bits carry the
+worst setup path of s03 (``disp_uop[164]`` to a predictor address pin, 21.2 ps
+short at SS), so the parent should keep them at or inside their 380 ps.
 
 Power
 -----
 
-The block's power pins are on M9, to be joined by the parent's grid. The
-static IR drop is budgeted at 3% per rail inside the block, measured from its
-M9 pins. The parent's drop to those pins adds to the block's own, so the
-chip's budget must leave the block that 3% and hold the parent's grid to the
-rest. The macros alone draw about 84 mW (133 mA), 72 mW of it in the array
-field near the centre of the block.
+The supply pins ``VDD`` and ``VSS`` are straps on M9, 1.6 um wide every
+10.8 um, 24 a rail, running north-south over the whole core. The abstract
+blocks all of M9 over the die, the pins included, so the parent's grid must
+join the pins by their shapes, as a grid does for a macro's supply pins, and
+no signal router will reach them.
 
-Routing layers
---------------
+.. list-table::
+   :header-rows: 1
 
-Signals inside the block use M2 to M7, and M8 and M9 carry only the block's
-power grid. The parent must not route signals over the block.
+   * - Figure of s03
+     - Value
+   * - Power on the workload run, TT, ``clk`` at 952 ps
+     - 193.6 mW (710.9 nJ in 3,671 ns)
+   * - of which the macros
+     - 143.1 mW
+   * - of which the clock tree
+     - 10.1 mW
+   * - Leakage at TT
+     - 2.8 mW
+   * - Static IR drop, ``VDD``
+     - 2.14% (14.9 mV), at an array macro
+   * - Static IR drop, ``VSS``
+     - 1.92% (13.4 mV)
 
-ECO release
------------
+The drop is budgeted at 3% of 0.63 V (18.9 mV) a rail inside the block,
+measured from its M9 pins. The parent's own drop to those pins adds to it, so
+the chip's budget must leave the block its 3%. Most of the current is drawn
+in the array field near the middle of the block (x 140 to 198 um).
 
-The kit update arrives after sign-off, and the ECO release applies it to the
-frozen routed database. The update bans the smallest buffers and inverter
-(``BUFx2``, ``HB1xp67`` and ``INVxp33``, in all three Vts) and the SLVT scan
-flops, and raises wire capacitance by 12% on M2 to M5 and 8% on M6 and M7. The
-ECO leaves no banned instance and keeps the outline, pins and macro placement,
-so the parent's floorplan does not change between the releases. The timing
-views do change, and a parent on the updated kit must use those of the ECO
-release.
+Resets and scan
+---------------
+
+``rst_n`` and ``preset_n`` are asynchronous, active low, and synchronized
+inside, each in its own domain. ``rst_n`` must stay low for at least 64
+``clk`` cycles and ``preset_n`` for at least 4 ``pclk`` cycles, with both
+clocks running. Either can be applied alone, as Cuatrix-IQ interface, Resets
+describes.
+
+The block has full scan with 16 chains on the south edge. ``scan_en`` must be
+0 in functional operation and 1 to shift. Shift runs at 100 MHz with both
+clocks at 10 ns, and ``scan_en`` is timed as an ordinary input of both clocks
+in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in s03
+   * - 0 to 14
+     - ``clk``
+     - 683 or 684 each
+   * - 15
+     - ``pclk``
+     - 84
+
+ASAP7 scan flops have only a QN output, so a chain inverts once for each
+flop. In s03 a chain of 683 flops inverts and one of 684 does not. The own
+scan check shifted all 10,332 flops through their chains in 812 cycles at
+10 ns. The chain lengths of a release are those of its netlist.
+
+Estimates and limits
+--------------------
+
+The macros ship one typical Liberty view, which the block's timing uses at
+every corner with twice the cells' derate (10%). Every figure that passes
+through a macro is therefore an estimate: setup and hold at SS and FF on
+macro paths (the worst setup path of s03 ends at a predictor macro), the
+timing models' arcs from ``disp_uop`` to the predictors, the macro power of
+143.1 mW, and so the total power and the IR drop.
+
+The timing models leave out path exceptions that use ``-to`` or
+``-through``, among them the bounds on the APB crossings and on the reset
+inputs. Arcs of those ports may therefore be tighter in the model than in the
+block's own constraints. The SDC by mode keeps them.
+
+Built from the s03 layout, the models give ``clk`` a minimum period of
+973.2 ps at SS, 782.9 ps at TT and 682.2 ps at FF. The figure at SS is the
+setup miss of 21.2 ps, and a release that meets timing has 952 ps or less
+there.
+
+The ECO release has no figures yet. Its views and sign-off record come with
+``make handoff-eco`` once its routed database and sign-off run exist.

@@ -89,5 +89,6 @@ is the project's sign-off.
 | `make checks` | Own checks: equivalence, scan shift through every chain, the four-state check after reset, Vt mix, banned cells |
 | `make selftest selftest-clock-report selftest-floorplan` | Each own check run on a copy of the build with one fault put in, where it must fail |
 | `make clock-report` | Insertion delay, skew and clock-pin slew of the layout at every corner and mode |
+| `make handoff` | Views of the base and ECO releases for chip integration in `build/handoff/`, described in `doc/integration.rst` |
 
 `build/` holds every result and is never committed.
