@@ -320,9 +320,11 @@ inputs. Arcs of those ports may therefore be tighter in the model than in the
 block's own constraints. The SDC by mode keeps them.
 
 Built from the s03 layout, the models give ``clk`` a minimum period of
-973.2 ps at SS, 782.9 ps at TT and 682.2 ps at FF. The figure at SS is the
-setup miss of 21.2 ps, and a release that meets timing has 952 ps or less
-there.
+973.2 ps at SS, 782.9 ps at TT and 682.2 ps at FF. These include the block's
+30 ps setup uncertainty, so the figure at SS is the setup miss of 21.2 ps,
+and a release that meets timing has 952 ps or less there. The arcs of the
+ports carry no clock uncertainty (a model written without it has the same
+port arcs), so the parent adds its own at the boundary.
 
 The ECO release has no figures yet. Its views and sign-off record come with
 ``make handoff-eco`` once its routed database and sign-off run exist.
