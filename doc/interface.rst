@@ -185,10 +185,30 @@ Dispatch
 A transfer happens in every cycle in which ``disp_ready`` is 1 and any
 ``disp_valid`` bit is 1. The group is taken whole, holes included, and the
 lanes need not be packed. ``disp_ready`` comes from a flop and does not
-depend on ``disp_valid``. It is 0 during a ``clk`` reset and falls when the
-queue cannot promise a slot to every op that could still arrive (see
-`Capacity`_). Rename may change or withdraw an offered group in any cycle in
-which it was not transferred.
+depend on ``disp_valid``. Rename may change or withdraw an offered group in
+any cycle in which it was not transferred.
+
+``disp_ready`` is 1 in every cycle except those below. A flush, a wakeup or a
+load outcome does not lower it by itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Cause
+     - Cycles with ``disp_ready`` = 0
+   * - ``clk`` reset
+     - From at most 3 cycles after ``rst_n`` falls until at most 6 cycles
+       after it rises (see `Resets`_)
+   * - A short column
+     - Every cycle after one in which a slot column has fewer free slots than
+       the reserve (see `Capacity`_). This takes at least 47 ops in one
+       column, so the queue holds at least 47 ops
+   * - A waiting reinsertion, ``SLOTS`` = 6 only
+     - One cycle at a time, after at least three cycles with ``disp_ready``
+       = 1. It comes at most four cycles after a cycle in which the queue
+       held an op, accepted six or more cycles before, that could not have
+       appeared on ``iss_*`` in the next cycle
 
 Older means dispatched earlier. Within a group, lower lanes are older.
 
@@ -288,12 +308,26 @@ ops of that column in rows H to H + 4 that may be reinserted, and the
 reinsertion register. An accepted op therefore always finds a slot and the
 queue never stalls after acceptance.
 
+The reserve is kept for each column, and the columns do not fill evenly.
+With 12 slots a row each lane is dealt a pair of columns and takes the lower
+one of the pair whenever both are free in its row, so the lower six columns
+reach the reserve first. ``disp_ready`` then falls while the array as a whole
+still has room, and it is often low for single cycles, because one op leaving
+the short column lets it rise and the next op into that column lowers it
+again. In the bench at ``SLOTS`` = 12, every cycle with ``disp_ready`` low
+came with a short column, and the array then held 497 to 618 ops (about 72 to
+89% of its 696 slots in rows H + 5 to H + 62). These dips follow the capacity
+rule and lose no op.
+
 With six slots a row (``SLOTS`` = 6, this build) each dispatch lane owns one
 column in a cycle, so a reinsertion waits for a cycle in which its column's
 lane brings no op. A reinsertion that has waited makes ``disp_ready`` fall for
-one cycle, unless a cycle with ``disp_ready`` low is already on its way, so
-``disp_ready`` can also be low for single cycles while every column has room.
-It is never low for more than one cycle in four for this reason.
+one cycle, unless a cycle with ``disp_ready`` low is already on its way. The
+low cycle reaches the slot search three cycles later as an empty group, which
+takes the reinsertion. ``disp_ready`` can therefore also be low for single
+cycles while every column has room, but never twice within four cycles for
+this reason, and only shortly after an op that was not ready sat in a head
+row.
 
 APB registers
 -------------

@@ -864,6 +864,7 @@ module automatic cuatrix_iq_tb;
     model.start_cycle(cycle, rst_n);
     if (cycle == 1 || (model.reset_fall == cycle - 3 && model.in_reset)) bench_reset_state();
     model.check_outputs(disp_ready, iss_valid, iss_uop);
+    check_disp_ready();
 
     foreach (model.issued_now[k]) begin
       iq_op op = model.issued_now[k];
@@ -931,6 +932,54 @@ module automatic cuatrix_iq_tb;
       $finish;
     end
   end
+
+  // disp_ready against the conditions of Cuatrix-IQ interface, Dispatch
+  localparam int CROWDED_OPS = 58 - 12 + 1;
+  localparam int GAP_SPACING = 4;
+  localparam int GAP_REACH = 4;
+  localparam int HEAD_AGE = 6;
+
+  logic [GAP_SPACING-2:0] ready_history = '0;
+  longint unready_seen = -1000;
+  longint gap_lows = 0;
+
+  function void check_disp_ready();
+    int most = 0;
+    bit judged;
+
+    // Latest cycle with an op in reach of the head rows that is not ready
+    foreach (model.outstanding[id]) begin
+      iq_op op = model.outstanding[id];
+      if (op.gone || op.d > cycle - HEAD_AGE) continue;
+      if (model.source_ready(op, 0) > cycle + 1 || model.source_ready(op, 1) > cycle + 1) begin
+        unready_seen = cycle;
+        break;
+      end
+    end
+
+    // The model judges the reset window itself
+    judged = model.started && (!model.in_reset ||
+             (model.reset_rise > model.reset_fall && cycle > model.reset_rise + 6));
+
+    if (judged && !disp_ready) begin
+      for (int k = 1; k <= 7; k++) if (model.held[int'((cycle - k + 32) % 16)] > most) most = model.held[int'((cycle - k + 32) % 16)];
+      if (most >= CROWDED_OPS) begin
+        // A column may be short of the reserve
+      end else if (slots_hint != 6) begin
+        bench_fail($sformatf("disp_ready is 0 with at most %0d ops in the queue over the last 7 cycles", most));
+      end else if (ready_history != '1) begin
+        bench_fail($sformatf("disp_ready is 0 with at most %0d ops in the queue, less than %0d cycles after it was last 0",
+                             most, GAP_SPACING));
+      end else if (unready_seen < cycle - GAP_REACH) begin
+        bench_fail($sformatf("disp_ready is 0 with at most %0d ops in the queue and no op waiting since cycle %0d",
+                             most, unready_seen));
+      end else begin
+        gap_lows++;
+      end
+    end
+
+    ready_history = {ready_history[GAP_SPACING-3:0], disp_ready};
+  endfunction
 
   // One line a cycle with +trace=FROM
   function void trace_cycle(logic [5:0] taken);
@@ -1161,6 +1210,8 @@ module automatic cuatrix_iq_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("ops %0d, of which %0d at a stated cycle; APB accesses %0d; errors %0d", next_id - 1, model.exact_issues,
              model.apb_accesses, model.errors + bench_errors);
+    $display("disp_ready low in %0d cycles, %0d of them with fewer than %0d ops for a waiting reinsertion",
+             ready_low_cycles, gap_lows, CROWDED_OPS);
     if (model.errors == 0 && bench_errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
