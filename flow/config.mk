@@ -114,10 +114,6 @@ export CTS_MAX_SLEW = 60
 export CTS_CELLS = BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export CTS_MACRO_CELL = BUFx16f_ASAP7_75t_SL
-# Two RVT buffers, about 50 ps at SS, ahead of each predictor bank's leaf
-# buffer (cts_done.tcl)
-export PREDICTOR_MACRO = fakeram7_256x32
-export PREDICTOR_CLOCK_DELAY_CELLS = BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
 # Two trunk buffers, one at the clock pin and one at the load centre, since
 # the wide M6 and M7 wire between them costs less than a third buffer did.
 export TRUNK_STEP = 240

@@ -133,37 +133,6 @@ if {[info exists ::env(CLOCK_TREE_HOOK)] && $::env(CLOCK_TREE_HOOK) ne ""} {
     source $::env(CLOCK_TREE_HOOK)
 }
 
-# Predictor clock delay
-# The predictor banks' address and enables come from the dispatch ports
-# through the bank grant, and missed setup at SS by up to 22 ps in s03, with
-# the banks clocked with the flops around them. Their read data had 195 ps
-# in hand. Each bank's leaf buffer gets a chain of delay buffers in front of
-# it, so that the banks are clocked later by about 50 ps at SS and the port
-# paths gain that much. Macros are no sinks of the tree's port budgets.
-set delay_masters [lmap name $::env(PREDICTOR_CLOCK_DELAY_CELLS) { [ord::get_db] findMaster $name }]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(PREDICTOR_MACRO)} continue
-    set leaf [$block findInst "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"]
-    set leaf_input [$leaf findITerm A]
-    set feed [$leaf_input getNet]
-    lassign [$leaf getLocation] x y
-    set step 0
-    foreach master $delay_masters {
-        set delay [odb::dbInst_create $block $master "[$leaf getName]_delay$step"]
-        $delay setLocation [expr {$x - ($step + 1) * round(1.0 * [$block getDbUnitsPerMicron])}] $y
-        $delay setPlacementStatus PLACED
-        [$delay findITerm A] connect $feed
-        set feed [odb::dbNet_create $block "[$delay getName]_net"]
-        $feed setSigType CLOCK
-        [$delay findITerm Y] connect $feed
-        incr step
-    }
-    $leaf_input disconnect
-    $leaf_input connect $feed
-}
-global_connect
-detailed_placement
-
 # Timing repair
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now that the tree is built, so the constraints are read again.
