@@ -222,12 +222,14 @@ tool-versions:
 # Own checks of the design and the test command
 include checks.mk
 include test.mk
+include eco.mk
 
 # Hand-off views of each release
 include handoff.mk
 
 # Sign-off: every result rebuilt from the checkout, then the sign-off command
-# and the own checks. Its failures are the next work.
+# and the own checks, and after them the kit-update ECO with its own sign-off
+# and checks. Its failures are the next work.
 .PHONY: signoff
 # The own checks all run beside the sign-off command, which reads only the
 # flow's results, and any that fails fails the target once both are done.
@@ -244,5 +246,14 @@ signoff:
 	        --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=$$?; \
 	    wait $$own; \
 	    grep -E '^(PASS|FAIL|ok|MISS|mode|func|shift) ' build/signoff/own_checks.log || true; \
-	    if [ -e build/signoff/own_checks.failed ]; then echo "FAIL own checks: see build/signoff/own_checks.log"; exit 1; fi; \
-	    exit $$status
+	    if [ -e build/signoff/own_checks.failed ]; then echo "FAIL own checks: see build/signoff/own_checks.log"; status=1; fi; \
+	    eco=0; $(MAKE) --no-print-directory eco || eco=$$?; \
+	    if [ $$eco = 0 ]; then \
+	        nice signoff run -j $(NUM_CORES) signoff/$(DESIGN)_eco.toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) \
+	            --out build/signoff/$(DESIGN)_eco || eco=$$?; \
+	        $(MAKE) --no-print-directory -k eco-checks > build/signoff/eco_checks.log 2>&1 \
+	            || { eco=1; echo "FAIL ECO own checks: see build/signoff/eco_checks.log"; }; \
+	        grep -E '^(PASS|FAIL|ok|MISS|swap) ' build/signoff/eco_checks.log || true; \
+	    fi; \
+	    if [ $$status != 0 ]; then exit $$status; fi; \
+	    exit $$eco
