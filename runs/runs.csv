@@ -20,3 +20,5 @@ r07,97f613d,6,route,,,,3846,4270,,,,M8 and M9 every 10.8 um blocked M6 over the 
 r08,fd085cb,6,route,-131.1,,1.8,1261,0,,,13.0,table-region leaf buffers and tree evening; grid M5 0.216 M8 0.576/10.8 M9 10.8; SS insertion 350 ps skew 47 ps; IR 1.95/2.01 % (flow)
 s03,7f87262,6,signoff,-21.2,-0.80,3.4,1261,549 (M7.W.3),16259,128583,13.0,whole sign-off run from a clean checkout (make signoff); SIGNOFF FAIL on slack setup SS and drc M7.W.3 (ir and electrical only for stale pending rows); clock SS 349.8/47.1 ps; IR 2.14/1.92 %
 r09,8e4fac0 with 0.312 um M5 straps,6,route,,,,1044,434 at iteration 10,,,,M5 straps 0.312 um for M7.W.3; detailed routing not converging after 24 min; stopped
+r10,6dd981c,6,route,-22.1,-0.03,-46.0,1270,,,,,predictor banks clocked through two delay buffers; grid cut pitch 0.078 for M7.W.3; routed repair for any gain; area per period 20; after the tree -18.3 ps and after global routing -17.1 ps (s03 -60.8 and -53.1) but 1324 endpoints missed hold (bank hold 50 ps); routed -70.9/-70.5 ps; stopped in routed repair round 3
+r11,3afc672,6,place,-251.5,-28.49,-8.7,,,,,,load bits at the predictor pins (placement only): bank inputs -136.0 ps against -155.8 ps in r10 at placement
