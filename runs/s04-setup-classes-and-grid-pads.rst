@@ -5,7 +5,9 @@ s03 missed setup at SS by 21.2 ps on 98 endpoints and left 549 markers of
 M7.W.3. We read the failing paths of the s03 layout again (its routed
 database with sign-off's SS parasitics, the func constraints and the
 layout tool's report of failing paths), fixed each class where we could
-find its cause, and ran the whole sign-off again as s04.
+find its cause. The whole sign-off run s04 (commit 1ad51c2, from a clean
+checkout) was started with these fixes and had not ended when this record
+was written.
 
 Where the time goes in s03
 --------------------------
