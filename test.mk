@@ -47,3 +47,45 @@ test-early:
 # The last netlist of the flow against the RTL
 test-equivalence:
 	$(MAKE) --no-print-directory equivalence
+
+# The bench at 12 slots a row, outside the sign-off build: a copy of the top with SLOTS = 12,
+# built and run here on two cores. Each run is named as test[,plusarg...].
+SLOTS12_OUT := build/bench_slots12
+SLOTS12_RUNS := workload latency chains loads flush full holds wrap apb resets \
+    random,seed=1 random,seed=2 random,seed=3 random,seed=4
+SLOTS12_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SLOTS12_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+$(SLOTS12_OUT)/obj/sim: $(wildcard rtl/*.sv model/*.sv tb/*.sv models/*.v) design.json
+	@mkdir -p $(SLOTS12_OUT)
+	sed -E 's/(parameter int SLOTS = )[0-9]+/\112/' rtl/cuatrix_iq.sv > $(SLOTS12_OUT)/cuatrix_iq.sv
+	grep -q 'parameter int SLOTS = 12' $(SLOTS12_OUT)/cuatrix_iq.sv
+	@# The clock gate is a kit cell, modelled here by its function
+	printf '%s\n' \
+	    'module ICGx4_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+	    '  logic enable;' \
+	    '  always_latch if (!CLK) enable = ENA | SE;' \
+	    '  assign GCLK = CLK & enable;' \
+	    'endmodule' > $(SLOTS12_OUT)/kit_cells.sv
+	nice verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module cuatrix_iq_tb \
+	    --Mdir $(SLOTS12_OUT)/obj -o sim $(SLOTS12_OUT)/kit_cells.sv \
+	    models/fakeregfile_64x64.v models/fakeram7_256x32.v \
+	    $(filter-out rtl/cuatrix_iq.sv,$(SLOTS12_RTL)) $(SLOTS12_OUT)/cuatrix_iq.sv $(SLOTS12_BENCH) \
+	    > $(SLOTS12_OUT)/build.log 2>&1 || { tail -20 $(SLOTS12_OUT)/build.log; exit 1; }
+
+.PHONY: bench-slots12
+bench-slots12: $(SLOTS12_OUT)/obj/sim
+	@mkdir -p $(SLOTS12_OUT)/logs
+	@printf '%s\n' $(SLOTS12_RUNS) | xargs -P 2 -I{} sh -c ' \
+	    log=$(SLOTS12_OUT)/logs/$$(echo {} | tr , _).log; \
+	    timeout 300 nice $(SLOTS12_OUT)/obj/sim +test=$$(echo {} | sed "s/,/ +/g") +slots=12 +period_ns=0.952 > $$log 2>&1; \
+	    rc=$$?; \
+	    if [ $$rc -eq 0 ] && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && \
+	       ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log; then \
+	        echo "PASS {}"; \
+	    else \
+	        echo "FAIL {} (exit $$rc, see $$log)"; grep -m 3 -e "%Error" $$log; \
+	    fi' | tee $(SLOTS12_OUT)/summary.txt
+	@passed=$$(grep -c '^PASS' $(SLOTS12_OUT)/summary.txt); \
+	    echo "$$passed of $(words $(SLOTS12_RUNS)) runs passed at SLOTS = 12"; \
+	    test $$passed -eq $(words $(SLOTS12_RUNS))
