@@ -64,8 +64,10 @@ def report(check, misses, summary):
         print(f"MISS  {line}")
     if len(misses) > 20:
         print(f"MISS  ... {len(misses) - 20} more")
-    verdict = "FAIL" if misses else "PASS"
-    print(f"{verdict} {check} {summary}")
+    if misses:
+        print(f"FAIL {check} {len(misses)} misses, first {misses[0]}; {summary}")
+    else:
+        print(f"PASS {check} {summary}")
     return 1 if misses else 0
 
 
