@@ -57,6 +57,14 @@ from = ["rst_n", "preset_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own domain"
 
+# Shift mode leaves scan_en free, so the synchronizers' first stages take
+# the reset inputs there as well.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "preset_n"]
+modes = ["shift"]
+reason = "asynchronous reset inputs, each synchronized in its own domain, also reached in shift mode with scan_en free"
+
 # Scan ports carry no functional data; in func mode they are held to a half
 # period so that the sign-off port rule has an entry for them.
 [[timing.port]]
