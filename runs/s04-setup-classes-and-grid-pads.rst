@@ -5,9 +5,8 @@ s03 missed setup at SS by 21.2 ps on 98 endpoints and left 549 markers of
 M7.W.3. We read the failing paths of the s03 layout again (its routed
 database with sign-off's SS parasitics, the func constraints and the
 layout tool's report of failing paths), fixed each class where we could
-find its cause. The whole sign-off run s04 (commit 1ad51c2, from a clean
-checkout) was started with these fixes and had not ended when this record
-was written.
+find its cause. The whole sign-off run s04 (commit 1ad51c2, ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clean clone) took these fixes.
 
 Where the time goes in s03
 --------------------------
@@ -172,3 +171,69 @@ the repair settings.
 Shift mode also changed: it no longer holds ``scan_en`` by case analysis,
 so sign-off times every path from ``scan_en`` at 10 ns, which is the proof
 of the flow's relaxed ``scan_en`` exceptions.
+
+Result of s04
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s03
+     - s04
+   * - Setup at SS, func (sign-off)
+     - -21.2 ps, 98 endpoints, -0.80 ns in all
+     - -17.2 ps, 47 endpoints, -0.32 ns in all
+   * - Worst path
+     - ``disp_uop[164]`` (load bit) to bank 2 address
+     - ``disp_valid[5]`` to bank 7 enable
+   * - Setup at SS after the tree / after global routing (flow)
+     - -60.8 / -53.1 ps
+     - -105.2 / -44.4 ps
+   * - Routed repair, last round kept (flow's extraction)
+     - -28.2 ps
+     - -20.7 ps
+   * - M7.W.3 markers
+     - 549
+     - 0
+   * - IR drop, VDD / VSS
+     - 2.14 / 1.92%
+     - 2.14 / 1.92%
+   * - Clock insertion at SS / TT / FF (own report)
+     - 349.8 / 285.2 / 253.3 ps
+     - 343.5 / 280.1 / 247.3 ps
+   * - Clock skew at SS / TT / FF (own report)
+     - 47.1 / 46.0 / 47.6 ps
+     - 42.5 / 40.7 / 41.8 ps
+   * - SLVT share (own check)
+     - 12.98%
+     - 12.61%
+
+The sign-off lines::
+
+    fail setup/func/SS: -0.017195 ns (at least 0), disp_valid[5] to
+    u_lpred.g_bank[7].u_sram.u_macro/ce_in; 47 of 22104 endpoints miss, by 0.3239 ns in all
+    FAIL  drc          3 of 4 items passed
+            fail pending/rule/M7.W.3: nothing fails under the pending row
+    PASS  ir           2 of 2 items passed
+    FAIL  crossings    6 of 7 items passed
+            fail unlisted/shift: 2 crossings with no [[crossing]] entry: preset_n (asynchronous)
+            to u_regs.u_preset_sync.sync_q[0] (pclk), rst_n (asynchronous) to u_rst_sync.sync_q[0] (clk)
+
+The via pitch cleared M7.W.3 at no cost in drop. The DRC check failed only
+on the pending row, now removed. The crossings check failed because shift
+mode, with ``scan_en`` now free, lets the reset inputs reach their
+synchronizers there too; the configuration now has a reset entry for shift
+mode, and ``signoff run --only crossings`` on the s04 layout with it
+passes. The load bits by the predictor took the worst path off them; the
+valid bits, which stand east of the table with the other dispatch fields,
+now start the worst paths, the same class. In the flow's view after
+routing::
+
+    u_lpred.g_bank[7].u_sram.u_macro/ce_in   disp_valid[2]   -21.4 ps   11 gates, 82 um apart, 206 um of wire
+    u_head.board                             wk_preg_q[16]   -15.7 ps   10 gates, 84 um apart, 276 um of wire
+    u_rtt.write_stamp                        prev_stamp[7]    -7.4 ps   27 gates, 19 um apart
+
+Next, by the same reading: the six ``disp_valid`` bits with the predictor
+fields, and for the head's compares and ROW's stamps, placement bounds or
+an RTL change with the report as its reason.
