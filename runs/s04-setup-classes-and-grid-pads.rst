@@ -193,6 +193,9 @@ Result of s04
    * - Routed repair, last round kept (flow's extraction)
      - -28.2 ps
      - -20.7 ps
+   * - Global-route overflow (tracks)
+     - 1,261
+     - 21,187 (detailed routing still ended clean)
    * - M7.W.3 markers
      - 549
      - 0
@@ -233,6 +236,11 @@ routing::
     u_lpred.g_bank[7].u_sram.u_macro/ce_in   disp_valid[2]   -21.4 ps   11 gates, 82 um apart, 206 um of wire
     u_head.board                             wk_preg_q[16]   -15.7 ps   10 gates, 84 um apart, 276 um of wire
     u_rtt.write_stamp                        prev_stamp[7]    -7.4 ps   27 gates, 19 um apart
+
+Global routing overflowed far more than in s03 or r10 (1,270 tracks),
+which had the load bits east, so the 78 more pins at the west end of the
+north edge probably crowd the predictor's channels; we have not yet read
+the congestion map. Detailed routing ended with no violation.
 
 Next, by the same reading: the six ``disp_valid`` bits with the predictor
 fields, and for the head's compares and ROW's stamps, placement bounds or
