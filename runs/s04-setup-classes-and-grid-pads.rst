@@ -238,9 +238,9 @@ routing::
     u_rtt.write_stamp                        prev_stamp[7]    -7.4 ps   27 gates, 19 um apart
 
 Global routing overflowed far more than in s03 or r10 (1,270 tracks),
-which had the load bits east, so the 78 more pins at the west end of the
-north edge probably crowd the predictor's channels; we have not yet read
-the congestion map. Detailed routing ended with no violation.
+which had the load bits east. The six pins alone are few, so the placement
+that they pulled west is the likelier cause, but we have not yet read the
+congestion map. Detailed routing ended with no violation.
 
 Next, by the same reading: the six ``disp_valid`` bits with the predictor
 fields, and for the head's compares and ROW's stamps, placement bounds or
