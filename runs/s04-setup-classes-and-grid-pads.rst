@@ -212,6 +212,25 @@ Result of s04
      - 12.98%
      - 12.61%
 
+The verdict was::
+
+    SIGNOFF FAIL cuatrix_iq (not signed off): 21 passed; failed: crossings, drc, clocks, sdc,
+    constrained, exceptions; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Power at TT on the workload was 193.8 mW. Hold passed at every corner and
+mode (+1.0 ps at FF). Shift mode times ``scan_en`` now: its worst setup
+paths start there, into the pclk flops, at +5.05 ns at SS.
+
+The clocks, sdc, constrained and exceptions checks share one timing session
+a mode at SS, and both had not finished within the command's 60 minutes::
+
+    error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+In s03 they passed. In s04 the machine also carried the development runs
+of the ECO and of the hand-off views and the bench at 12 slots, so the
+sessions ran slower; the next whole run goes on an idle machine. These four
+checks are unjudged for s04, which counts as a failure.
+
 The sign-off lines::
 
     fail setup/func/SS: -0.017195 ns (at least 0), disp_valid[5] to

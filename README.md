@@ -13,11 +13,15 @@ flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 
 **Not signed off.** The whole sign-off run s04 (commit 1ad51c2, from a clean
 checkout by `make signoff`, see `runs/s04-setup-classes-and-grid-pads.rst`)
-ends in SIGNOFF FAIL: setup at SS misses by 17.2 ps (s03: 21.2 ps), from
-the dispatch valid bits to the predictor banks. M7.W.3 is gone (the DRC
-check failed only on its pending row), and the crossings check missed the
-reset inputs in shift mode, for which the configuration now has an entry.
-The kit-update ECO stage runs (`make eco`, run e01) but its sign-off has not
+ended in SIGNOFF FAIL (21 passed). Setup at SS misses by 17.2 ps (s03:
+21.2 ps), from the dispatch valid bits to the predictor banks. M7.W.3 is
+gone, and the DRC check failed only on its stale pending row. The crossings
+check missed the reset inputs in shift mode, for which the configuration
+now has an entry (a crossings-only run on the s04 layout passes). The
+checks clocks, sdc, constrained and exceptions ended in an error: their
+timing session at SS had not finished within the command's 60 minutes, on
+a machine shared with other layout runs (in s03 they passed). The
+kit-update ECO stage runs (`make eco`, run e01), but its sign-off has not
 run. Every open item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
@@ -43,7 +47,7 @@ macros' typical-only Liberty are estimates.
 | Clock skew (own clock report) | at most 60 ps | 42.5 ps SS, 40.7 TT, 41.8 FF | met |
 | Clock-pin slew (own clock report) | at most 60 ps at TT | 40.4 ps TT (43.8 SS) | met |
 | SLVT share | at most 32% of instances | 12.61% | met |
-| Routing | M2 to M7 signals, 0 violations | 0 router violations, routing check passes | met |
+| Routing | M2 to M7 signals, 0 violations | 0 router violations, routing check passes (global-route overflow 21,187 tracks) | met |
 | DRC | no class beyond a stock block's | no marker beyond the stock classes; M7.W.3 gone (0, s03: 549) | met |
 | Static IR drop | 3% per rail | 2.14% VDD, 1.92% VSS | met |
 | Outline | about 2:1 | 260.172 x 132.03 um die, 64.5% utilization of the placed design | met |
