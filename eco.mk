@@ -28,7 +28,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     $(LAYOUT_VARS)
 
 .PHONY: eco eco-kit eco-checks eco-banned-cells eco-changes eco-frozen eco-clock-report eco-vt-mix \
-    eco-floorplan selftest-eco-frozen
+    eco-floorplan selftest-eco-frozen selftest-eco-floorplan
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -60,7 +60,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	test -s $@
 
 # Own checks of the ECO
-eco-checks: eco-banned-cells eco-changes eco-frozen selftest-eco-frozen eco-clock-report eco-vt-mix eco-floorplan
+eco-checks: eco-banned-cells eco-changes eco-frozen selftest-eco-frozen eco-clock-report eco-vt-mix eco-floorplan \
+    selftest-eco-floorplan
 
 eco-banned-cells:
 	@$(MAKE) --no-print-directory banned-cells BANNED_DEF=$(ECO_RESULTS)/6_final.def
@@ -93,3 +94,14 @@ eco-vt-mix:
 eco-floorplan:
 	CHECK_DEF=$(ECO_RESULTS)/6_final.def $(call layout_run,scripts/check_floorplan.tcl,$(ECO_LOGS)/check_floorplan.log)
 	grep -E '^(ok|MISS|note|check_)' $(ECO_LOGS)/check_floorplan.log
+
+# One signal segment on M8 must fail the routing-layer part of the check.
+selftest-eco-floorplan:
+	@mkdir -p $(ECO_BUILD)/selftest
+	python3 scripts/bad_inputs.py wire $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/selftest/high_wire.def
+	CHECK_DEF=$(ECO_BUILD)/selftest/high_wire.def nice $(LAYOUT_EXE) -threads 2 -exit -no_splash scripts/check_floorplan.tcl \
+	    > $(ECO_BUILD)/selftest/check_floorplan.log 2>&1 \
+	    && { echo "FAIL selftest-eco-floorplan the check passed a signal wire on M8"; exit 1; } || true
+	grep -q '^MISS  1 signal nets above M7' $(ECO_BUILD)/selftest/check_floorplan.log \
+	    || { echo "FAIL selftest-eco-floorplan the wire on M8 was not found"; tail -5 $(ECO_BUILD)/selftest/check_floorplan.log; exit 1; }
+	echo "PASS selftest-eco-floorplan on one signal segment moved to M8: $$(grep -m1 '^MISS  1 signal' $(ECO_BUILD)/selftest/check_floorplan.log)"

@@ -178,6 +178,25 @@ def moved_pin(args):
     write(args.output, text, args.def_file)
 
 
+def high_wire(args):
+    """Moves the first routed segment of one signal net to a layer above the routing layers."""
+    with open(args.def_file) as handle:
+        text = handle.read()
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not nets:
+        sys.exit("bad_inputs: no NETS section")
+    segment = re.search(r"(\+ ROUTED|NEW) M[2-7] ", nets.group(1))
+    if not segment:
+        sys.exit("bad_inputs: no routed signal net")
+    start = nets.start(1) + segment.start()
+    old = segment.group(0)
+    new = f"{segment.group(1)} {args.layer} "
+    text = text[:start] + new + text[start + len(old):]
+    name = re.findall(r"^\s*- (\S+)", nets.group(1)[:segment.start()], re.M)[-1]
+    print(f"bad_inputs: net {name} has a segment on {args.layer}")
+    write(args.output, text, args.def_file)
+
+
 parser = argparse.ArgumentParser(description=__doc__)
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("gate", help="one gate before an output register takes the opposite function")
@@ -207,5 +226,10 @@ command.add_argument("def_file")
 command.add_argument("output")
 command.add_argument("--port", default="clk")
 command.set_defaults(run=moved_pin)
+command = commands.add_parser("wire", help="one signal net gets a segment above the routing layers")
+command.add_argument("def_file")
+command.add_argument("output")
+command.add_argument("--layer", default="M8")
+command.set_defaults(run=high_wire)
 args = parser.parse_args()
 args.run(args)

@@ -263,20 +263,30 @@ if {!$pin_misses} {
 # with the block pins on M9.
 set top_level [[$tech findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]
 set high_wires 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] ne "END_DECODE"} {
-        set layer [$decoder getLayer]
+# The routed nets are read from the DEF text, because decoding every wire of
+# a routed block through the database took over half an hour.
+set text [open $def_file]
+set in_nets 0
+set counted 0
+while {[gets $text line] >= 0} {
+    if {!$in_nets} {
+        if {[string match "NETS *" $line]} { set in_nets 1 }
+        continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- } $line]} {
+        set counted 0
+        continue
+    }
+    if {!$counted && [regexp {(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)} $line -> layer_name]} {
+        set layer [$tech findLayer $layer_name]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             incr high_wires
-            break
+            set counted 1
         }
     }
 }
+close $text
 if {$high_wires} {
     miss "$high_wires signal nets above [setting MAX_ROUTING_LAYER]"
 } else {
