@@ -231,26 +231,34 @@ include handoff.mk
 # and the own checks, and after them the kit-update ECO with its own sign-off
 # and checks. Its failures are the next work.
 .PHONY: signoff
-# The own checks all run beside the sign-off command, which reads only the
-# flow's results, and any that fails fails the target once both are done.
+# The own checks and the ECO stage run beside the sign-off command, which
+# reads only the flow's results, and any that fails fails the target once all
+# are done. The ECO stage takes ECO_CORES threads so that the three together
+# fit the machine, and -o keeps it from looking at the base flow's stamps,
+# which the own checks read at the same time.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 OWN_CHECKS := clock-report checks check-floorplan selftest selftest-clock-report selftest-floorplan
+ECO_CORES ?= 4
 signoff:
 	$(MAKE) --no-print-directory gds picture
 	@mkdir -p build/signoff
-	rm -f build/signoff/own_checks.failed
+	rm -f build/signoff/own_checks.failed build/signoff/eco_stage.failed
 	{ $(MAKE) --no-print-directory -k $(OWN_CHECKS) > build/signoff/own_checks.log 2>&1 \
 	    || touch build/signoff/own_checks.failed; } & own=$$!; \
+	    { $(MAKE) --no-print-directory eco NUM_CORES=$(ECO_CORES) -o $(ECO_START) > build/signoff/eco_stage.log 2>&1 \
+	    || touch build/signoff/eco_stage.failed; } & eco_stage=$$!; \
 	    status=0; nice signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) \
 	        --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=$$?; \
 	    wait $$own; \
 	    grep -E '^(PASS|FAIL|ok|MISS|mode|func|shift) ' build/signoff/own_checks.log || true; \
 	    if [ -e build/signoff/own_checks.failed ]; then echo "FAIL own checks: see build/signoff/own_checks.log"; status=1; fi; \
-	    eco=0; $(MAKE) --no-print-directory eco || eco=$$?; \
+	    wait $$eco_stage; eco=0; \
+	    grep '^eco: ' build/signoff/eco_stage.log || true; \
+	    if [ -e build/signoff/eco_stage.failed ]; then eco=1; echo "FAIL ECO stage: see build/signoff/eco_stage.log"; tail -5 build/signoff/eco_stage.log; fi; \
 	    if [ $$eco = 0 ]; then \
 	        nice signoff run -j $(NUM_CORES) signoff/$(DESIGN)_eco.toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) \
-	            --out build/signoff/$(DESIGN)_eco || eco=$$?; \
+	            --out build/signoff/$(DESIGN)_eco $(SIGNOFF_ARGS) || eco=$$?; \
 	        $(MAKE) --no-print-directory -k eco-checks > build/signoff/eco_checks.log 2>&1 \
 	            || { eco=1; echo "FAIL ECO own checks: see build/signoff/eco_checks.log"; }; \
 	        grep -E '^(PASS|FAIL|ok|MISS|swap) ' build/signoff/eco_checks.log || true; \

@@ -1,5 +1,8 @@
 include = "signoff/cuatrix_iq.limits.toml"
 design = "design.json"
+# The timing sessions at SS of 129,000 cells came within a few minutes of the
+# default time-outs on a busy machine (s04), so every tool gets twice as long.
+patience = 2
 
 [vars]
 flow = "build/flow"
