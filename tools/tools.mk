@@ -46,6 +46,7 @@ LAYOUT_VARS := OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_TREE_HOOK=$(CURDIR)/tools/clock_
 
 # Routed repair of the kit-update ECO (eco/eco.tcl)
 export ECO_REPAIR_HOOK := tools/eco_repair.tcl
+export ECO_ROUTE_FINISH_HOOK := tools/eco_route_finish.tcl
 
 # One-off layout scripts outside the stock flow: script, log, and threads if
 # fewer than NUM_CORES
