@@ -41,7 +41,7 @@ $(ECO_KIT)/config.mk: eco/kit_update.tcl
 
 # Swaps, repair and reroute of the changed nets (the base database must exist:
 # make gds)
-$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(ECO_KIT)/config.mk eco/eco.tcl $(ECO_REPAIR_HOOK) flow/scripts/grt_setup.tcl
+$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(ECO_KIT)/config.mk eco/eco.tcl $(ECO_REPAIR_HOOK) $(ECO_ROUTE_FINISH_HOOK) flow/scripts/grt_setup.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_final.*
 	ECO_PLATFORM_DIR=$(ECO_KIT) ECO_START_DB=$(ECO_START) ECO_SDC=$(RESULTS)/6_final.sdc \

@@ -134,8 +134,32 @@ foreach inst $moved {
 }
 puts "eco: [llength $moved] cells legalized, [dict size $rerouted] nets rerouted"
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(ECO_MIN_LAYER) -top_routing_layer $::env(ECO_MAX_LAYER) \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $reports/eco_route_drc.rpt -verbose 1
+proc route_changed_nets {} {
+    detailed_route -bottom_routing_layer $::env(ECO_MIN_LAYER) -top_routing_layer $::env(ECO_MAX_LAYER) \
+        -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $::reports/eco_route_drc.rpt -verbose 1
+}
+proc route_markers {} {
+    set text [open $::reports/eco_route_drc.rpt]
+    set count [regexp -all -line {^violation type:} [read $text]]
+    close $text
+    return $count
+}
+route_changed_nets
+
+# Markers the router left
+# On the s04 layout the first call left two shorts beside grown buffers, and
+# extraction refuses a layout with shorts, so the router goes on from its own
+# wires while markers remain, and then the finishing hook mends the rest.
+set markers [route_markers]
+for {set call 2} {$markers > 0 && $call <= 3} {incr call} {
+    puts "eco: $markers router markers left, routing call $call"
+    route_changed_nets
+    set markers [route_markers]
+}
+if {$markers > 0 && [info exists ::env(ECO_ROUTE_FINISH_HOOK)] && $::env(ECO_ROUTE_FINISH_HOOK) ne ""} {
+    source $::env(ECO_ROUTE_FINISH_HOOK)
+}
+puts "eco: $markers router markers left"
 
 # Timing at the new capacitance, before any repair
 # The extraction refuses the swapped layout until the grown cells are
