@@ -3,19 +3,22 @@ Cuatrix-IQ integration
 
 Cuatrix-IQ is the issue queue of one core, built as a flat hard block on
 ASAP7 that the parent places once for each core. The block is
-260.172 x 132.03 um, holds about 128,600 placed instances and 20 SRAM
+260.172 x 132.03 um, holds about 129,300 placed cells in s05 and 20 SRAM
 macros (12 ``fakeregfile_64x64`` in the array field and 8 ``fakeram7_256x32``
 for the predictor), and runs ``clk`` at 952 ps at SS (0.63 V, 100 C). Rename
 sits beyond its north edge and register read beyond its east edge. The ports
 and their behaviour are given in Cuatrix-IQ interface, and the design in
 Cuatrix-IQ plan.
 
-The figures on this page are those of the whole sign-off run s03 (commit
-7f87262), recorded in the run record "Whole sign-off run of the frozen RTL
-(s03)". That run ended in SIGNOFF FAIL, with setup at SS short by 21.2 ps
-and 549 markers of one layout rule, so it is no release. A new run is under
-way, and its figures replace these once its record is in. The sign-off record
-that comes with each release always gives that release's own figures.
+The figures on this page are those of s05, the release run of the base
+design (a clean-checkout ``make signoff`` of commit 862904a), recorded in the
+run record "s05: release run from a clean checkout, and the ECO on its layout
+(e02)". Its layout is that of s04, because the flow inputs are the same and
+the flow repeats exactly at a fixed thread count. s05 ended in SIGNOFF OPEN.
+Of its checks 27 passed, and the one open item is a setup miss of 17.2 ps at
+SS, which is listed as pending (see `Port budgets`_). Figures of the ECO
+release are marked e02. The sign-off record that comes with each release
+always gives that release's own figures.
 
 Releases and files
 ------------------
@@ -101,9 +104,10 @@ place of each pin.
    * - North
      - M5, M7
      - West to east, each lane's ``thread`` (bit 0), ``load`` (bit 36) and
-       ``pc`` (bits 48:37) over the predictors from x = 3 um, lane 0 first. The register fields
-       (bits 27:1) of all six lanes follow from x = 59.2 um, over the
-       ready-time table. From x = 130 um to the east end come
+       ``pc`` (bits 48:37) over the predictors from x = 3 um, lane 0
+       first. The register fields (bits 27:1) of all six lanes follow from
+       x = 61.2 um, over the ready-time table. From x = 130 um to the east
+       end come
        ``disp_valid[5:0]``, the other ``disp_uop`` bits lane by lane, and
        ``disp_ready``.
    * - East
@@ -125,10 +129,10 @@ place of each pin.
        (130.1 um), and the pairs ``scan_in[c]``, ``scan_out[c]`` of chains 0
        to 14 spread from 39 to 258 um
 
-The layout of s03 predates the move of the ``load`` bits to the west end and
-still has them among the other dispatch bits east of the table.
-
-There are 1,746 signal pins, 851 of them on the east edge, one about every
+In the LEF of s05 the 84 predictor bits lie between x = 3.0 and 56.2 um on
+the north edge, the 162 register bits between 61.2 and 128.0 um, and
+``disp_valid`` and the other dispatch bits from 130.0 um to the east end.
+That LEF has 1,746 signal pins, 851 of them on the east edge, one about every
 0.15 um. Signals inside the block use M2 to M7, and M8 and M9 carry only its
 power grid, so the parent must not route over the block.
 
@@ -143,7 +147,7 @@ The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The parent must therefore balance the registers of
 rename and register read on the shared spine to that arrival, so that the
 block's insertion delay cancels at the boundary. The table gives the arrival
-at the ``clk`` registers of s03, counted from the ``clk`` pin, with the mean
+at the ``clk`` registers of s05, counted from the ``clk`` pin, with the mean
 taken midway between early and late arrival by the sign-off command, and the
 earliest and latest arrival at any register or macro clock pin from the own
 clock report.
@@ -158,30 +162,30 @@ clock report.
      - Spread
      - ``pclk`` mean
    * - SS
-     - 298.8 ps
-     - 302.6 ps
-     - 349.8 ps
-     - 47.1 ps
-     - 52.1 ps
+     - 298.0 ps
+     - 301.0 ps
+     - 343.5 ps
+     - 42.5 ps
+     - 53.8 ps
    * - TT
-     - 238.2 ps
-     - 239.2 ps
-     - 285.2 ps
-     - 46.0 ps
-     - 41.0 ps
+     - 238.5 ps
+     - 239.4 ps
+     - 280.1 ps
+     - 40.7 ps
+     - 42.4 ps
    * - FF
-     - 206.4 ps
-     - 205.8 ps
-     - 253.3 ps
-     - 47.6 ps
-     - 35.3 ps
+     - 207.3 ps
+     - 205.5 ps
+     - 247.3 ps
+     - 41.8 ps
+     - 36.4 ps
 
 The two sources count derates and sinks differently, so the sign-off mean
-can lie below the earliest arrival of the clock report, as it does at SS. For balancing, use the
-mean. The 1,732 registers at the ``clk`` ports stand within 22.4 ps of the
-mean at every corner (19.4 ps at SS), against the 47.6 ps that sign-off
-allows. The limits inside the block are 380 ps of insertion delay and 60 ps of
-skew.
+can lie below the earliest arrival of the clock report, as it does at SS and
+TT in s05. For balancing, use the mean. In s05 the 1,732 registers at the
+``clk`` ports stand within 16.7 ps of the mean at every corner (SS being the
+worst), against the 47.6 ps that sign-off allows. The limits inside the
+block are 380 ps of insertion delay and 60 ps of skew.
 
 Port budgets
 ------------
@@ -189,9 +193,10 @@ Port budgets
 Each budget is the delay outside the block, from the mean clock arrival of
 the launching registers in the parent to the pin, or from the pin to the
 capturing registers. Every port has a minimum delay of 0 from the same
-reference, so the block meets hold for a parent path that takes no time at
-all. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a
-5 fF load. The block has a 30 ps setup and 8 ps hold uncertainty and a 5% OCV derate inside.
+reference, so the block meets hold for a parent path that takes no time
+beyond its input driver. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver
+and outputs with a 5 fF load. The block has a 30 ps setup and 8 ps hold
+uncertainty and a 5% OCV derate inside.
 
 .. list-table::
    :header-rows: 1
@@ -235,10 +240,13 @@ all. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a
 
 In ``shift`` both clocks run at 10 ns and every port gets 4 ns outside. Every
 output comes from a flop and every input ends at a register next to its pins,
-except each lane's ``thread``, ``load`` and ``pc`` bits, which also address
-and enable the predictor macros in the cycle in which they arrive. Those bits carry the
-worst setup path of s03 (``disp_uop[164]`` to a predictor address pin, 21.2 ps
-short at SS), so the parent should keep them at or inside their 380 ps.
+except ``disp_valid`` and each lane's ``thread``, ``load`` and ``pc`` bits,
+which also address and enable the predictor macros in the cycle in which they
+arrive. Those bits carry the worst setup path of s05 (``disp_valid[5]`` to the
+enable pin of a predictor macro, 17.2 ps short at SS, 47 endpoints missing in
+all), so the parent should keep them at or inside their 380 ps. Note that the
+``disp_valid`` pins stand at x = 130 um, east of the ready-time table and far
+from the predictors at the west end.
 
 Power
 -----
@@ -252,20 +260,20 @@ no signal router will reach them.
 .. list-table::
    :header-rows: 1
 
-   * - Figure of s03
+   * - Figure of s05
      - Value
    * - Power on the workload run, TT, ``clk`` at 952 ps
-     - 193.6 mW (710.9 nJ in 3,671 ns)
+     - 193.8 mW (711.3 nJ in 3,671 ns)
    * - of which the macros
-     - 143.1 mW
+     - 143.2 mW
    * - of which the clock tree
-     - 10.1 mW
+     - 9.9 mW
    * - Leakage at TT
      - 2.8 mW
    * - Static IR drop, ``VDD``
-     - 2.14% (14.9 mV), at an array macro
+     - 2.14% (15.0 mV), at an array macro
    * - Static IR drop, ``VSS``
-     - 1.92% (13.4 mV)
+     - 1.92% (13.5 mV)
 
 The drop is budgeted at 3% of 0.63 V (18.9 mV) a rail inside the block,
 measured from its M9 pins. The parent's own drop to those pins adds to it, so
@@ -291,7 +299,7 @@ in shift mode.
 
    * - Chains
      - Clock
-     - Flops in s03
+     - Flops in s05
    * - 0 to 14
      - ``clk``
      - 683 or 684 each
@@ -300,8 +308,8 @@ in shift mode.
      - 84
 
 ASAP7 scan flops have only a QN output, so a chain inverts once for each
-flop. In s03 a chain of 683 flops inverts and one of 684 does not. The own
-scan check shifted all 10,332 flops through their chains in 812 cycles at
+flop. In s05 a chain of 683 flops inverts and one of 684 does not, and the
+own scan check shifted all 10,332 flops through their chains in 812 cycles at
 10 ns. The chain lengths of a release are those of its netlist.
 
 Estimates and limits
@@ -310,21 +318,80 @@ Estimates and limits
 The macros ship one typical Liberty view, which the block's timing uses at
 every corner with twice the cells' derate (10%). Every figure that passes
 through a macro is therefore an estimate: setup and hold at SS and FF on
-macro paths (the worst setup path of s03 ends at a predictor macro), the
-timing models' arcs from ``disp_uop`` to the predictors, the macro power of
-143.1 mW, and so the total power and the IR drop.
+macro paths (the worst setup path of s05 ends at a predictor macro), the
+timing models' arcs from ``disp_valid`` and ``disp_uop`` to the predictors
+and so their minimum period at SS, the macro power of 143.2 mW in s05, and so
+the total power and the IR drop.
 
 The timing models leave out path exceptions that use ``-to`` or
 ``-through``, among them the bounds on the APB crossings and on the reset
 inputs. Arcs of those ports may therefore be tighter in the model than in the
 block's own constraints. The SDC by mode keeps them.
 
-Built from the s03 layout, the models give ``clk`` a minimum period of
-973.2 ps at SS, 782.9 ps at TT and 682.2 ps at FF. These include the block's
-30 ps setup uncertainty, so the figure at SS is the setup miss of 21.2 ps,
-and a release that meets timing has 952 ps or less there. The arcs of the
-ports carry no clock uncertainty (a model written without it has the same
-port arcs), so the parent adds its own at the boundary.
+Built from the s05 layout, the models give ``clk`` a minimum period of
+967.7 ps at SS, 734.3 ps at TT and 674.9 ps at FF (estimates). These include
+the block's 30 ps setup uncertainty. At SS the figure is 952 ps plus the
+15.7 ps by which the SS model session misses setup (17.2 ps in sign-off), and
+a release that meets timing has 952 ps or less there. The arcs of the ports carry no
+clock uncertainty (a model written without it has the same port arcs), so the
+parent adds its own at the boundary.
 
-The ECO release has no figures yet. Its views and sign-off record come with
-``make handoff-eco`` once its routed database and sign-off run exist.
+The hand-off sessions extract the wires themselves, and the model sessions
+also leave out the port driver, so their worst slacks differ from those of
+sign-off. The figures of record are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session of s05
+     - Setup
+     - Hold
+   * - Timing model, SS (no port driver)
+     - -15.7 ps
+     - -9.9 ps
+   * - Timing model, TT (no port driver)
+     - +135.3 ps
+     - -3.3 ps
+   * - Timing model, FF (no port driver)
+     - +216.7 ps
+     - -2.7 ps
+   * - SDC of ``func``, SS
+     - -21.4 ps
+     - +11.3 ps
+   * - SDC of ``shift``, SS
+     - +4,985.6 ps
+     - +11.3 ps
+   * - Sign-off, ``func``, SS / TT / FF
+     - -17.2 / +131.8 / +210.8 ps
+     - +14.1 / +9.6 / +1.0 ps
+
+Without the driver every model session has a hold miss, 9.9 ps at SS, which
+the SDC session at SS with the driver does not show. A parent path with no
+delay and a sharp edge can therefore miss hold at the block's inputs by that
+much, and the parent's own driver and wire must cover it.
+
+The ECO release is built by e02 (commit 4d7a024) on the routed database of
+s05. In e02 the ECO swapped 12,335 banned cells for their nearest allowed
+cells, and its repair resized 70 and added 4. The second routing call left no
+router markers. The ECO's own timing after repair, at two corners on the
+updated kit, gives these figures of e02. They are no sign-off figures, and
+those on macro paths are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of e02, ECO's own timing
+     - SS
+     - FF
+   * - Setup slack
+     - -99.8 ps
+     - +196.9 ps
+   * - Hold slack
+     - +13.0 ps
+     - +5.1 ps
+
+The same timing finds 5 pins over the 320 ps slew limit (up to 398.7 ps).
+No sign-off of the ECO release had run when this page was written. Its
+sign-off figures are in its run record, "s05: release run from a clean
+checkout, and the ECO on its layout (e02)", and its views and sign-off record
+come with ``make handoff-eco`` once that sign-off exists.
