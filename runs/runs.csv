@@ -25,3 +25,4 @@ r11,3afc672,6,place,-251.5,-28.49,-8.7,,,,,,load bits at the predictor pins (pla
 e01,6674452 on the s03 database,6,eco,-42.2,,0.9,,,,,12.85,kit-update ECO development run: 12305 changed instances (6888 BUFx2 and 5058 INVxp33 swaps); 0 banned; setup by sign-off timer --only slack at SS func; whole ECO sign-off not run
 s04,1ad51c2,6,signoff,-17.2,-0.32,1.0,21187,0 (M7.W.3 gone),,,12.61,whole sign-off run from a clean checkout (make signoff); load bits by the predictor; via pitch 78 nm; routed repair for any gain; SIGNOFF FAIL (21 passed) on setup SS (disp_valid to bank enables), crossings in shift (reset entry added after) and clocks, sdc, constrained, exceptions (timing session at SS over its 60 minutes on a shared machine); drc failed only on the stale M7.W.3 row; IR 2.14/1.92 %; clock SS 343.5/42.5 ps
 r12,a211f7c with valid pins by the predictor and load-outcome flops at their pins,6,route,-58.7,-11.83,5.2,317,,,,,valid bits at the east end of the predictor span and lm_*_q held at their pins; every class worse (after the tree -115.9 after global routing -99.5); backed out; r12b with two repair settings gave equal figures
+s05,862904a,6,signoff,-17.2,-0.32,1.0,,0,16340,129323,12.61,release run from a clean checkout (make signoff); layout equal to s04; SIGNOFF OPEN cuatrix_iq (27 passed; open: slack, the pending setup miss at SS); every own check passes; the ECO stage stopped on two router shorts that extraction refused, so the ECO sign-off did not run
