@@ -114,3 +114,79 @@ shorts::
 
     eco: 2 router markers left, routing call 2
     eco: 0 router markers left
+
+The layout tool's figures at SS and FF on the flow's constraints and the
+scaled rules, before and after three rounds of routed repair (the base
+layout reads -20.7 ps at SS in the same view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup swapped
+     - Setup repaired
+     - Hold swapped
+     - Hold repaired
+   * - SS
+     - -137.7 ps
+     - -99.8 ps
+     - +13.2 ps
+     - +13.0 ps
+   * - FF
+     - +193.8 ps
+     - +196.9 ps
+     - +3.0 ps
+     - +5.1 ps
+
+Slew and capacitance limits broken at the end of repair: 5 (14 after the
+swaps).
+
+Changed instances (``changed_instances.txt``, checked against both DEFs by
+``eco-changes``): 12,403 in all, of which 7,104 BUFx2 to BUFx3, 5,060
+INVxp33 to INVxp67, 158 SLVT scan flops to LVT of the same size, 7 HB1xp67
+to HB2xp67, 70 resized and 4 added by repair. The start held 12,335 banned
+instances. 7,117 grown cells were legalized with all others held, and their
+12,556 nets routed again.
+
+Own ECO checks (``make eco-checks``), all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - s05 base
+     - e02 ECO
+   * - Banned cells
+     - 12,335
+     - 0
+   * - Clock insertion SS / TT / FF
+     - 343.5 / 280.1 / 247.3 ps
+     - 355.4 / 289.8 / 255.3 ps
+   * - Clock skew SS / TT / FF
+     - 42.5 / 40.7 / 41.8 ps
+     - 45.7 / 44.5 / 45.1 ps
+   * - Clock-pin slew TT
+     - 40.4 ps
+     - 42.8 ps
+   * - SLVT share
+     - 12.61%
+     - 12.48%
+   * - Floorplan check
+     - 0 misses (placed DEF)
+     - 0 misses (routed DEF, 68.2% utilization)
+   * - Die, macros and pins against the frozen DEF
+     - 
+     - pass; its self-test fails on one macro moved a row
+
+ECO sign-off. The first run of ``signoff run signoff/cuatrix_iq_eco.toml`` on
+e02 passed lock, placement, design, size, grid, structure, bench, coverage,
+macros, crossings, equiv, frozen and lvs. Then the build disk filled, and
+power, ir, parasitics, slack, clocks, electrical and sdc ended in errors
+(a bus error in the activity simulation's compile, timing sessions with no
+output). The space was freed and a second run started. Until it ends, the
+ECO level has no verdict, and setup, hold, slew, drop, power, DRC and
+routing of the ECO are not judged by sign-off.
+
+Not run: a clean-checkout ``make signoff`` with the mended ECO script, and
+``make handoff-eco``, which needs the ECO sign-off record. The base
+hand-off views were built from s05 (``make handoff-base``).
