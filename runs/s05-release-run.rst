@@ -183,9 +183,25 @@ e02 passed lock, placement, design, size, grid, structure, bench, coverage,
 macros, crossings, equiv, frozen and lvs. Then the build disk filled, and
 power, ir, parasitics, slack, clocks, electrical and sdc ended in errors
 (a bus error in the activity simulation's compile, timing sessions with no
-output). The space was freed and a second run started. Until it ends, the
-ECO level has no verdict, and setup, hold, slew, drop, power, DRC and
-routing of the ECO are not judged by sign-off.
+output). Old trial builds were removed and the run was repeated on the same
+database. Its lines::
+
+    FAIL  electrical   11 of 13 items passed, 2519 s
+        fail slew/func/SS: 5 pins over; worst _143319_/A1 0.3832 ns (at most 0.32)
+        fail slew/shift/SS: 5 pins over; worst _143319_/A1 0.3832 ns (at most 0.32)
+    OPEN  slack        35 of 36 items passed, 2533 s
+        fail setup/func/SS: -0.079626 ns (at least 0), u_head.wk_preg_q[13]$_DFF_P_/QN
+        to u_head.board[106]$_SDFF_PP1_/D; 260 of 22104 endpoints miss, by 4.597 ns in all
+    PASS  frozen, lvs, parasitics, corners, gatesim, power, rtl, drc, ir, routing, mutants
+
+Setup at SS costs 62.4 ps over the base (-17.2 to -79.6 ps by sign-off), and
+the worst path moves from the predictor enables to the head's scoreboard
+compares, the class with the long detours. Three rounds of routed repair
+were not enough: the layout tool's figure went from -137.7 to -99.8 ps, and
+5 slew limits stayed broken at SS. Hold, the other corners and shift mode
+pass. The remaining checks (clocks, sdc, constrained, exceptions) had not
+ended when this record was written; if runs/signoff.csv holds no row of
+cuatrix_iq_eco, they did not finish.
 
 Not run: a clean-checkout ``make signoff`` with the mended ECO script, and
 ``make handoff-eco``, which needs the ECO sign-off record. The base
