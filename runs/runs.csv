@@ -26,4 +26,4 @@ e01,6674452 on the s03 database,6,eco,-42.2,,0.9,,,,,12.85,kit-update ECO develo
 s04,1ad51c2,6,signoff,-17.2,-0.32,1.0,21187,0 (M7.W.3 gone),,,12.61,whole sign-off run from a clean checkout (make signoff); load bits by the predictor; via pitch 78 nm; routed repair for any gain; SIGNOFF FAIL (21 passed) on setup SS (disp_valid to bank enables), crossings in shift (reset entry added after) and clocks, sdc, constrained, exceptions (timing session at SS over its 60 minutes on a shared machine); drc failed only on the stale M7.W.3 row; IR 2.14/1.92 %; clock SS 343.5/42.5 ps
 r12,a211f7c with valid pins by the predictor and load-outcome flops at their pins,6,route,-58.7,-11.83,5.2,317,,,,,valid bits at the east end of the predictor span and lm_*_q held at their pins; every class worse (after the tree -115.9 after global routing -99.5); backed out; r12b with two repair settings gave equal figures
 s05,862904a,6,signoff,-17.2,-0.32,1.0,,0,16340,129323,12.61,release run from a clean checkout (make signoff); layout equal to s04; SIGNOFF OPEN cuatrix_iq (27 passed; open: slack, the pending setup miss at SS); every own check passes; the ECO stage stopped on two router shorts that extraction refused, so the ECO sign-off did not run
-e02,4d7a024 on the s05 layout,6,eco,-79.6,-4.60,,,0 router markers; drc passes,,129347,12.48,kit-update ECO on the s05 database (make eco at 4 threads): 12403 changed instances; second routing call cleared two shorts; own ECO checks all pass (0 banned; clock SS 355.4/45.7 ps); sign-off on the database (second try after a full disk): setup SS -79.6 ps (260 endpoints), slew at SS 5 pins over (383 ps), the rest judged passes
+e02,4d7a024 on the s05 layout,6,eco,-79.6,-4.60,,,0 router markers; drc passes,,129347,12.48,kit-update ECO on the s05 database (make eco at 4 threads): 12403 changed instances; second routing call cleared two shorts; own ECO checks all pass (0 banned; clock SS 355.4/45.7 ps); sign-off on the database (second try after a full disk): setup SS -79.6 ps (260 endpoints), slew at SS 5 pins over (383 ps), the rest passes; SIGNOFF FAIL (27 passed; failed electrical; open slack)

@@ -199,9 +199,16 @@ the worst path moves from the predictor enables to the head's scoreboard
 compares, the class with the long detours. Three rounds of routed repair
 were not enough: the layout tool's figure went from -137.7 to -99.8 ps, and
 5 slew limits stayed broken at SS. Hold, the other corners and shift mode
-pass. The remaining checks (clocks, sdc, constrained, exceptions) had not
-ended when this record was written; if runs/signoff.csv holds no row of
-cuatrix_iq_eco, they did not finish.
+pass (setup +114.8 ps TT and +199.4 ps FF, hold +2.6 ps FF, drop 2.15%,
+power 196.3 mW). Clocks, sdc, constrained and exceptions passed after 114
+minutes, and the verdict was::
+
+    SIGNOFF FAIL cuatrix_iq_eco (not signed off): 27 passed; failed:
+    electrical; open: slack
+
+The slew misses are not on the pending list, so they fail the level. The
+next ECO run needs a repair of slew and capacitance at SS after the routed
+rounds, and more setup than three rounds find.
 
 Not run: a clean-checkout ``make signoff`` with the mended ECO script, and
 ``make handoff-eco``, which needs the ECO sign-off record. The base

@@ -22,8 +22,8 @@ run e02 took the ECO through on the s05 layout, and all its own checks pass
 (no banned cell, outline, macros and pins as frozen, clock, Vt mix and
 floorplan). Its sign-off on that database (not a clean-checkout run; the
 first attempt ended in errors when the build disk filled) misses setup at
-SS by 79.6 ps and the slew limit at SS on 5 pins (383 ps against 320 ps);
-every other check judged so far passes. Every open item stands in `signoff/pending` with its
+SS by 79.6 ps and the slew limit at SS on 5 pins (383 ps against 320 ps),
+and ended in SIGNOFF FAIL (27 passed; failed: electrical; open: slack). Every open item stands in `signoff/pending` with its
 figure.
 
 ## RTL freeze
@@ -41,10 +41,10 @@ typical-only Liberty are estimates.
 
 | Target | Required | Base, s05 | ECO, e02 | Status |
 |---|---|---|---|---|
-| Setup, `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | -17.2 ps (47 endpoints); +131.8 ps TT, +210.8 ps FF; shift mode +5.0 ns | -79.6 ps at SS (260 endpoints, -4.6 ns in all), from `u_head.wk_preg_q[13]` to the scoreboard; the other corners and modes pass (second ECO sign-off run) | open |
+| Setup, `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | -17.2 ps (47 endpoints); +131.8 ps TT, +210.8 ps FF; shift mode +5.0 ns | -79.6 ps (260 endpoints), from `u_head.wk_preg_q[13]` to the scoreboard; +114.8 ps TT, +199.4 ps FF; shift mode +5.05 ns | open |
 | Setup margin for the kit-update ECO | about 5% (48 ps) at SS | -17.2 ps | 62.4 ps at SS by sign-off (-17.2 to -79.6 ps) | open |
-| Hold | 8 ps uncertainty, every corner and mode | +14.1 ps SS, +9.6 ps TT, +1.0 ps FF, in both modes | met at every corner and mode (second ECO sign-off run) | base met; ECO met |
-| Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6.0 and 6.0 (workload run) | gate-level simulation of the ECO netlist passes (gatesim, 24 of 24) | met |
+| Hold | 8 ps uncertainty, every corner and mode | +14.1 ps SS, +9.6 ps TT, +1.0 ps FF, in both modes | +18.9 ps SS, +9.0 ps TT, +2.6 ps FF, in both modes | base met; ECO met |
+| Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6.0 and 6.0 (workload run) | 6 and 6 (bench); gate-level simulation of the ECO netlist passes | met |
 | Dispatch to issue, independent op, idle queue | 8 cycles | 8 cycles (bench) | same RTL | met |
 | Clock insertion delay (own clock report) | at most 380 ps | 343.5 ps SS, 280.1 TT, 247.3 FF | 355.4 ps SS, 289.8 TT, 255.3 FF | met |
 | Clock skew (own clock report) | at most 60 ps | 42.5 ps SS, 40.7 TT, 41.8 FF | 45.7 ps SS, 44.5 TT, 45.1 FF | met |
@@ -53,8 +53,8 @@ typical-only Liberty are estimates.
 | Banned cells after the kit update | none | 12,335 in the base layout | 0 (own check); 12,403 changed instances: 7,104 BUFx2 to BUFx3, 5,060 INVxp33 to INVxp67, 158 SLVT scan flops to LVT, 7 HB1xp67 to HB2xp67, 70 resized, 4 added | met |
 | Routing | M2 to M7 signals, 0 violations | 0 violations, routing check passes | 0 router markers after a second routing call (the first left two shorts); routing check passes | base met; ECO met |
 | DRC and LVS | no class beyond a stock block's; LVS clean | drc and lvs pass | drc and lvs pass | met |
-| Static IR drop | 3% per rail | 2.14% VDD, 1.92% VSS | ir passes: about 2.1% VDD and 1.9% VSS (15 and 13.5 mV in the drop analysis) | met |
-| Power on the workload, TT | estimate | 193.8 mW (143.2 mW in the macros) | about 196 mW (power check passes) | estimate |
+| Static IR drop | 3% per rail | 2.14% VDD, 1.92% VSS | 2.15% (worst rail; ir passes) | met |
+| Power on the workload, TT | estimate | 193.8 mW (143.2 mW in the macros) | 196.3 mW (143.4 mW in the macros) | estimate |
 | Outline | about 2:1 | 260.172 x 132.03 um die, 64.5% utilization of the placed design | unchanged (frozen check) | met |
 | Pin sides and layers | as specified | floorplan check: 0 misses | floorplan check on the routed ECO DEF: 0 misses; die, 20 macros and 1,748 pins as in the frozen layout; frozen check of the sign-off command passes | met |
 | Size | below 110,000 synthesized cells. The early estimate of about 80,000 instances was corrected by trial synthesis. | 102,957 synthesized cells and 129,323 placed at `SLOTS` = 6, the bottom of its range, with 20 macros where the planned 12 slots would have 32. Trial synthesis of the first full RTL (runs p01 to p06) gave about 5,300 cells and 390 flops a slot from 6 to 8 slots, and 3,700 cells a slot from 8 to 12, each slot with two array macros. About 62,000 cells do not scale with `SLOTS`, most of them in the ready-time table's 12 read ports (26,000) and ROW (13,000). | same netlist with 12,403 changed instances | limit met, estimate corrected |
@@ -62,7 +62,7 @@ typical-only Liberty are estimates.
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | met |
 | Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | equiv passes (first ECO sign-off run) | met |
 | Scan | 16 chains shift | all 10,332 flops shift through their chains | all 10,332 flops on their chains (floorplan check) | met |
-| Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench pass | crossings, corners, parasitics, gatesim, bench, frozen pass; electrical fails on slew at SS (5 pins, worst 383 ps against 320 ps) | base met; ECO open |
+| Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench pass | crossings, clocks, sdc, constrained, exceptions, corners, parasitics, gatesim, bench, frozen pass; electrical fails on slew at SS (5 pins, worst 383 ps against 320 ps) | base met; ECO open |
 
 The design is flat, built in one level, so flat timing across a hierarchy
 does not apply. What stays open, and why, is in `signoff/pending`. Three
