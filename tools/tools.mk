@@ -38,11 +38,10 @@ define synth_run
 endef
 
 # Layout runs the stock flow scripts with the layout tool in place of OpenROAD.
-# The outline is frozen and s03 left 8,775 um2 of rows free, so cell area
-# counts for little against period: repair prices 1% of period at 20% of
-# area, where laypnr's default of 1.2 stopped s03's repairs short (RSZ-9933).
+# The tool takes no repair settings from make variables: the routed-repair
+# hooks set them by set_opt_config.
 LAYOUT_VARS := OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_TREE_HOOK=$(CURDIR)/tools/clock_balance.tcl \
-    ROUTED_REPAIR_HOOK=$(CURDIR)/tools/routed_repair.tcl PNR_AREA_PER_PERIOD=20
+    ROUTED_REPAIR_HOOK=$(CURDIR)/tools/routed_repair.tcl
 
 # Routed repair of the kit-update ECO (eco/eco.tcl)
 export ECO_REPAIR_HOOK := tools/eco_repair.tcl
