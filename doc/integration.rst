@@ -13,12 +13,15 @@ Cuatrix-IQ plan.
 The figures on this page are those of s05, the release run of the base
 design (a clean-checkout ``make signoff`` of commit 862904a), recorded in the
 run record "s05: release run from a clean checkout, and the ECO on its layout
-(e02)". Its layout is that of s04, because the flow inputs are the same and
-the flow repeats exactly at a fixed thread count. s05 ended in SIGNOFF OPEN.
-Of its checks 27 passed, and the one open item is a setup miss of 17.2 ps at
-SS, which is listed as pending (see `Port budgets`_). Figures of the ECO
-release are marked e02. The sign-off record that comes with each release
-always gives that release's own figures.
+(e02)". Release 1.0 is s06, a clean-checkout ``make signoff`` of commit
+9d3bb6e (run record "s06: release 1.0, both levels from a clean checkout"),
+whose base layout and ECO layout are byte for byte those of s05 and e02, so
+every figure marked s05 or e02 here is also s06's. Both levels ended in
+SIGNOFF OPEN. Of the base's checks 27 passed, and the one open item is a
+setup miss of 17.2 ps at SS, which is listed as pending (see `Port
+budgets`_). Figures of the ECO release are marked e02 or s06. The sign-off
+record that comes with each release always gives that release's own
+figures.
 
 Releases and files
 ------------------
@@ -371,27 +374,38 @@ delay and a sharp edge can therefore miss hold at the block's inputs by that
 much, and the parent's own driver and wire must cover it.
 
 The ECO release is built by e02 (commit 4d7a024) on the routed database of
-s05. In e02 the ECO swapped 12,335 banned cells for their nearest allowed
-cells, and its repair resized 70 and added 4. The second routing call left no
-router markers. The ECO's own timing after repair, at two corners on the
-updated kit, gives these figures of e02. They are no sign-off figures, and
-those on macro paths are estimates.
+s05, and again, byte for byte, by s06. The ECO swapped 12,335 banned cells
+for their nearest allowed cells, and its repair resized 70 and added 4. The
+second routing call left no router markers. Its sign-off in s06, on the
+updated kit and the scaled extraction rules, ended in SIGNOFF OPEN with 27
+checks passed. Figures on macro paths are estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure of e02, ECO's own timing
+   * - Figure of s06, ECO sign-off
      - SS
+     - TT
      - FF
-   * - Setup slack
-     - -99.8 ps
-     - +196.9 ps
-   * - Hold slack
-     - +13.0 ps
-     - +5.1 ps
+   * - Setup slack, func
+     - -79.6 ps (pending)
+     - +114.8 ps
+     - +199.4 ps
+   * - Hold slack, func and shift
+     - +18.9 ps
+     - +9.0 ps
+     - +2.6 ps
+   * - Mean ``clk`` arrival at the registers
+     - 306.4 ps
+     - 245.3 ps
+     - 213.2 ps
 
-The same timing finds 5 pins over the 320 ps slew limit (up to 398.7 ps).
-No sign-off of the ECO release had run when this page was written. Its
-sign-off figures are in its run record, "s05: release run from a clean
-checkout, and the ECO on its layout (e02)", and its views and sign-off record
-come with ``make handoff-eco`` once that sign-off exists.
+Shift mode has +5.05 ns of setup at SS. Five pins break the 320 ps slew
+limit at SS (383.2 ps at worst), which is pending; TT and FF are within it.
+Drop is 2.15% on VDD and 1.93% on VSS, and the power at the workload
+196.3 mW at TT (143.4 mW in the macros). The worst setup path moves from
+the predictor enables of the base to the head's scoreboard compares, from
+``u_head.wk_preg_q[13]`` to ``u_head.board[106]``; the port budgets are
+those of the base. ``make handoff-eco`` writes the ECO views beside this
+sign-off record; its model sessions read -100.2 ps of setup at SS (the
+layout tool's own timing, without the port driver).

@@ -27,3 +27,7 @@ s04,1ad51c2,6,signoff,-17.2,-0.32,1.0,21187,0 (M7.W.3 gone),,,12.61,whole sign-o
 r12,a211f7c with valid pins by the predictor and load-outcome flops at their pins,6,route,-58.7,-11.83,5.2,317,,,,,valid bits at the east end of the predictor span and lm_*_q held at their pins; every class worse (after the tree -115.9 after global routing -99.5); backed out; r12b with two repair settings gave equal figures
 s05,862904a,6,signoff,-17.2,-0.32,1.0,,0,16340,129323,12.61,release run from a clean checkout (make signoff); layout equal to s04; SIGNOFF OPEN cuatrix_iq (27 passed; open: slack, the pending setup miss at SS); every own check passes; the ECO stage stopped on two router shorts that extraction refused, so the ECO sign-off did not run
 e02,4d7a024 on the s05 layout,6,eco,-79.6,-4.60,,,0 router markers; drc passes,,129347,12.48,kit-update ECO on the s05 database (make eco at 4 threads): 12403 changed instances; second routing call cleared two shorts; own ECO checks all pass (0 banned; clock SS 355.4/45.7 ps); sign-off on the database (second try after a full disk): setup SS -79.6 ps (260 endpoints), slew at SS 5 pins over (383 ps), the rest passes; SIGNOFF FAIL (27 passed; failed electrical; open slack)
+s06,9d3bb6e,6,signoff,-17.2,-0.32,1.0,,0,16340,129323,12.61,release 1.0: make signoff from a clean checkout of both levels (3 h 52 min); base layout and ECO layout byte-identical to s05 and e02; SIGNOFF OPEN cuatrix_iq (27 passed; open: slack) and SIGNOFF OPEN cuatrix_iq_eco (27 passed; open: slack -79.6 ps and electrical 5 slew pins at SS; all pending); every own check and ECO own check passes; make handoff built both releases
+r13,7402696 (route stage on the s05 database at 4 threads),6,route,-15.9,-0.40,5.1,,,,,,ten routed repair rounds with the extra ones and period priced at 20 times area (set_opt_config in the hook); layout tool's figures (s05 -20.7 and -0.92 ns); worst endpoints the predictor bank enables and addresses from the dispatch ports
+e03,7402696 on the s05 layout,6,eco,-57.3,-8.40,5.1,,0 router markers,,129347,12.48,ECO with ten routed repair rounds and the extra ones and period priced at 20 times area; layout tool's figures (e02 -99.8 ps and 5 pins over limits); 0 pins over limits; 12449 changed instances; every ECO own check passes; sign-off not run
+e04,7402696 on the r13 layout,6,eco,-66.6,,5.1,,0 router markers,,129534,12.47,ECO of the new script on r13's layout: layout tool's figures (swapped -113.4 ps; 0 pins over limits); 12429 changed instances; every ECO own check passes

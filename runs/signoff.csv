@@ -6,11 +6,15 @@ cuatrix_iq,bench_miss_reinserted,71
 cuatrix_iq,cell_area_um2,16339.6
 cuatrix_iq,core_area_um2,32674.9
 cuatrix_iq,die_area_um2,34350.5
+cuatrix_iq,excepted_endpoints,22822
+cuatrix_iq,exceptions,9
 cuatrix_iq,hold_slack_ns,0.001005
+cuatrix_iq,max_delays_ns,24.952
 cuatrix_iq,period_ns,0.952
 cuatrix_iq,power_mw,193.756
 cuatrix_iq,setup_slack_ns,-0.017195
 cuatrix_iq,synth_cells,102957
+cuatrix_iq,timed_endpoints,56611
 cuatrix_iq,wire_length_um,1.40647e+06
 cuatrix_iq_eco,bench_cycles,3856
 cuatrix_iq_eco,bench_dispatch_per_cycle,6

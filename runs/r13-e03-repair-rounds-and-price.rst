@@ -1,0 +1,111 @@
+r13 and e03: more routed repair rounds, and period priced over area
+====================================================================
+
+Both runs change only the routed repair, in the base flow (r13) and in the
+kit-update ECO (e03). Each starts from the s05 layout, which the release
+run s06 repeats exactly.
+
+Cause read in the logs
+----------------------
+
+In s05 the routed repair of the base ended 20.7 ps short at SS in the layout
+tool's view, with the message that all rounds were made and more rounds
+would give more (RCX-0970). Its third round had gained 27 ps. Every repair
+step stopped where its area cost more than the price of period, which the
+tool gave as 1.9 to 2.2% of area for 1% of period, its default, with
+8,700 um2 of rows still free (RSZ-9933). The make variable that was meant to
+raise that price had not reached the tool (see ``tools/README.rst``).
+
+The ECO run e02 ended the same way: three rounds, all spent, setup 99.8 ps
+short at SS in the tool's view and 5 pins still past their slew limit, the
+14 of the swaps less 9.
+
+Change
+------
+
+Both repair hooks now set ``set_opt_config -area_per_period 20`` and run
+``repair_routed_timing -rounds 10 -more_rounds -all_gains`` (commit
+7402696). The extra rounds of ``-more_rounds`` include rounds for broken
+limits and for a closing miss.
+
+r13: the base flow
+------------------
+
+r13 copied s05's build and ran the route stage again with the new hook
+(``make route NUM_CORES=4``, then ``make gds NUM_CORES=2``), on the s05
+database after the tree. It ran at 4 threads where the release runs use 8;
+the routed repair started from the same figure as s05 (-47.780 ps). The
+tool's price message now reads 18.5% of area for 1% of period, so the
+setting took effect.
+
+.. list-table:: Routed repair at SS, layout tool's view (ps)
+   :header-rows: 1
+
+   * - Round
+     - s05 (3 rounds)
+     - r13
+   * - Start
+     - -47.8
+     - -47.8
+   * - 1
+     - -47.8 (kept)
+     - -22.0 (kept)
+   * - 2
+     - -49.7 (undone)
+     - -15.9 (kept)
+   * - 3
+     - -20.7 (kept)
+     - -15.9 (kept)
+   * - 4, 5
+     -
+     - undone, too little gain
+   * - End: worst / total
+     - -20.7 / -921
+     - -15.8 / -396
+
+The remaining misses are the predictor banks' inputs: the enables and
+addresses from ``disp_valid`` and ``disp_uop``. The worst, bank 3's enable
+from ``disp_valid[5]``, reads in the tool's path report 380 ps of input
+delay, 313 ps of logic, 85 ps of buffers and 61 ps of wire over 125 um
+(a 1.63 times detour), against a bank clock 46.8 ps early and the macro's
+50 ps setup. That is the cause listed in ``signoff/pending``; more repair
+shrinks it but does not close it. The drop of r13's own final report is
+1.89% on VDD and 1.74% on VSS.
+
+e03: the ECO on the s05 layout
+------------------------------
+
+e03 is ``make eco NUM_CORES=4`` of the new hook on s05's routed database,
+as ``make signoff`` runs it. The swaps and the first routing are those of
+e02 (two markers after the first call, none after the second).
+
+.. list-table:: ECO at the new capacitance, layout tool's view
+   :header-rows: 1
+
+   * - Figure
+     - e02
+     - e03
+   * - Setup SS, swapped
+     - -137.7 ps
+     - -137.7 ps
+   * - Setup SS, repaired
+     - -99.8 ps
+     - -57.3 ps
+   * - Setup FF, repaired
+     - +196.9 ps
+     - +196.0 ps
+   * - Hold SS / FF, repaired
+     - +13.0 / +5.1 ps
+     - +13.2 / +5.1 ps
+   * - Pins past a slew or load limit
+     - 5 (14 after the swaps)
+     - 0
+   * - Rounds kept
+     - 1 to 3
+     - 1 to 3, 5 to 8 and 10; 9, 11 and 12 undone for too little gain
+   * - Changed instances
+     - 12,403 (70 resized)
+     - 12,449 (119 resized)
+
+Not run yet: sign-off of r13 and e03. The release run s06 uses the
+commit before this change.

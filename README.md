@@ -9,22 +9,30 @@ and up to six ops a cycle leave on six issue ports. The block is laid out
 flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 (`fakeregfile_64x64`) and 8 predictor macros (`fakeram7_256x32`).
 
-![Placed cells, macros and pins of the routed layout of s05](doc/layout.png)
+![Placed cells, macros and pins of the routed layout of s06 (release 1.0), byte for byte that of s05](doc/layout.png)
 
-**Not signed off.** Release 1.0 has two levels. The base design
-`cuatrix_iq` went through the release run s05, a clean-checkout
-`make signoff` of commit 862904a (record `runs/s05-release-run.rst`), and
-ended in SIGNOFF OPEN: 27 checks passed and the one open item is the setup
-miss at SS of 17.2 ps, which `signoff/pending` lists with its cause and
-three attempts. The ECO level `cuatrix_iq_eco` (the late kit update) stopped
-in s05 on two router shorts. The ECO script was mended (commit 4d7a024), and
-run e02 took the ECO through on the s05 layout, and all its own checks pass
-(no banned cell, outline, macros and pins as frozen, clock, Vt mix and
-floorplan). Its sign-off on that database (not a clean-checkout run; the
-first attempt ended in errors when the build disk filled) misses setup at
-SS by 79.6 ps and the slew limit at SS on 5 pins (383 ps against 320 ps),
-and ended in SIGNOFF FAIL (27 passed; failed: electrical; open: slack). Every open item stands in `signoff/pending` with its
-figure.
+**Not signed off.** Release 1.0 is commit 9d3bb6e. Its clean-checkout
+`make signoff` is run s06 (record `runs/s06-release-1.0.rst`), which took
+both levels through in 3 hours 52 minutes and ended with exit status 0:
+
+- `cuatrix_iq`, the base design: SIGNOFF OPEN, 27 checks passed, open only
+  the setup miss at SS of 17.2 ps (47 endpoints, from `disp_valid` to the
+  predictor banks' enables).
+- `cuatrix_iq_eco`, the same routed database after the late kit update:
+  SIGNOFF OPEN, 27 checks passed, open setup at SS (-79.6 ps, 260 endpoints)
+  and the slew limit at SS on 5 pins (383 ps against 320 ps).
+
+Every open item stands in `signoff/pending` with its figure and cause, and
+every own check of both levels passes. Neither level passed its whole run,
+so `signoff run --release` was not run. `make handoff` built the views of
+both releases from s06.
+
+After release 1.0 (commit 7402696), both routed repairs run ten rounds and
+price period at 20 times area. In the layout tool's own timing this took
+the base from -20.7 to -15.9 ps at SS (trial r13) and the ECO on the s05
+layout from -99.8 to -57.3 ps, with no pin left past a limit (trial e03).
+These are trials at 4 threads, not sign-off figures (record
+`runs/r13-e03-repair-rounds-and-price.rst`).
 
 ## RTL freeze
 
@@ -34,12 +42,12 @@ The outline, a 260.172 x 132.03 um die, is frozen with it.
 
 ## Targets and results
 
-Base figures are those of s05 (commit 862904a), ECO figures those of e02
-(commit 4d7a024 on the s05 layout): the sign-off command's, and those of the
+All figures are those of s06 (release 1.0, commit 9d3bb6e), which repeat
+s05's and e02's exactly: the sign-off command's, and those of the
 own checks where it measures nothing. Figures that rest on the macros'
 typical-only Liberty are estimates.
 
-| Target | Required | Base, s05 | ECO, e02 | Status |
+| Target | Required | Base, s06 | ECO, s06 | Status |
 |---|---|---|---|---|
 | Setup, `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | -17.2 ps (47 endpoints); +131.8 ps TT, +210.8 ps FF; shift mode +5.0 ns | -79.6 ps (260 endpoints), from `u_head.wk_preg_q[13]` to the scoreboard; +114.8 ps TT, +199.4 ps FF; shift mode +5.05 ns | open |
 | Setup margin for the kit-update ECO | about 5% (48 ps) at SS | -17.2 ps | 62.4 ps at SS by sign-off (-17.2 to -79.6 ps) | open |
@@ -60,15 +68,16 @@ typical-only Liberty are estimates.
 | Size | below 110,000 synthesized cells. The early estimate of about 80,000 instances was corrected by trial synthesis. | 102,957 synthesized cells and 129,323 placed at `SLOTS` = 6, the bottom of its range, with 20 macros where the planned 12 slots would have 32. Trial synthesis of the first full RTL (runs p01 to p06) gave about 5,300 cells and 390 flops a slot from 6 to 8 slots, and 3,700 cells a slot from 8 to 12, each slot with two array macros. About 62,000 cells do not scale with `SLOTS`, most of them in the ready-time table's 12 read ports (26,000) and ROW (13,000). | same netlist with 12,403 changed instances | limit met, estimate corrected |
 | Coverage | 90% lines and branches | 100% and 100% | same RTL | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | met |
-| Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | equiv passes (first ECO sign-off run) | met |
+| Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | equiv, rtl and frozen pass | met |
 | Scan | 16 chains shift | all 10,332 flops shift through their chains | all 10,332 flops on their chains (floorplan check) | met |
-| Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench pass | crossings, clocks, sdc, constrained, exceptions, corners, parasitics, gatesim, bench, frozen pass; electrical fails on slew at SS (5 pins, worst 383 ps against 320 ps) | base met; ECO open |
+| Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench pass | crossings, clocks, sdc, constrained, exceptions, corners, parasitics, gatesim, bench, frozen pass; electrical open on slew at SS (5 pins, worst 383 ps against 320 ps, pending) | base met; ECO open |
 
 The design is flat, built in one level, so flat timing across a hierarchy
-does not apply. What stays open, and why, is in `signoff/pending`. Three
+does not apply. What stays open, and why, is in `signoff/pending`. Four
 layout attempts on the setup miss at SS are recorded in `runs/` (s04, r10,
-r12). Whether the layout tool takes the repair settings that the flow passes
-it is not shown (see `tools/README.rst`).
+r12, and r13 after release 1.0). Up to release 1.0 the layout tool did not
+take the repair price that the flow passed it as a make variable; the hooks
+now set it (see `tools/README.rst`).
 
 ## Layout of the repository
 
