@@ -511,7 +511,7 @@ that gap.
 
 Credit. ``disp_ready`` comes from a flop. It is low while any column has fewer
 than R = 12 free slots in rows H + 5 to H + 62. R is the number of slots that
-a column may still have to take after a decision, and we count it step by step
+a column may still have to take after a decision, counted here step by step
 for one column.
 
 #. Groups in flight. The ``disp_ready`` seen in cycle c is computed in cycle
@@ -526,7 +526,7 @@ for one column.
    slot in the column, so 5 slots.
 #. The reinsertion register. It can hold one op waiting for ALLOC, so 1 slot.
 
-The sum is 11 slots. We set R = 12, one above it, so the free count may be
+The sum is 11 slots. R is 12, one above it, so the free count may be
 registered for a cycle before the compare, should the credit path need it,
 and the reserve still holds with a sixth group in flight. Ops that leave the
 window by an advance need no reserve, because each advance also brings a free
@@ -606,8 +606,8 @@ partitioned organization of Dal Pizzol, "Previsão de Desvios em Arquiteturas
 Multitarefa Simultâneas" (UFRGS, 2005), Section 4.3, with one module for each
 thread and banks inside a module. Its Section 5.2 measures partitioned tables
 within 1% to 12% of fully distributed ones, closest when each thread has a
-module to itself. That work is about branch prediction, and we apply its
-argument to a table of load latencies.
+module to itself. That work is about branch prediction, and its argument is
+applied to a table of load latencies.
 
 The bank address comes straight from the port in cycle 0, and the tag compare
 and bank-conflict select finish in RT. The expected latency is registered at
@@ -686,7 +686,7 @@ derived here.
        synchronizer, since it changes at any phase of ``pclk``. The ``pclk``
        side then takes two more cycles to end a pending access and drop its
        request. Five ``pclk`` cycles are 50 ns, or 53 ``clk`` cycles. With the
-       three cycles of the ``clk``-side synchronizer this is 56, and we round
+       three cycles of the ``clk``-side synchronizer this is 56, rounded
        up to 64, which leaves about 8 cycles of margin.
    * - ``preset_n``
      - ``pclk``
@@ -782,7 +782,7 @@ below it and 15.47 um above. The macros fill the rows in name order from west
 to east, starting with the south row. Each row therefore holds two slots, and
 a slot's two macros (bits 63:0 and 127:64) stand side by side. Every macro
 corner lies on a multiple of 2.16 um in y and of 0.432 um in x, so the macro
-pins sit on M4 and M5 tracks. We tried the field as two rows of six along the
+pins sit on M4 and M5 tracks. The field was tried as two rows of six along the
 south edge, with all cell rows above it. Global routing overflowed more than
 with three rows, by 3,369 against 2,393 tracks without the table's region (p07
 and p06) and by 3,554 against 1,200 with it (p08 and p09), because the array
@@ -1032,8 +1032,8 @@ The tight paths inside are these.
 * The head advance: the enable fans out to all issue-buffer flops and to the
   read-address select of the array macros, and is budgeted as one net with its
   buffer tree.
-* The head load. The macro read takes 218 ps in the macro's view, and we add
-  a 10% derate because the view is typical-only, so 240 ps. The return to the
+* The head load. The macro read takes 218 ps in the macro's view, with
+  a 10% derate added because the view is typical-only, so 240 ps. The return to the
   east band and the wakeup compare of the loading row use the rest.
 * The select-to-wakeup path of a ``lat`` = 1 producer, from one cycle's select
   to the next cycle's readiness.

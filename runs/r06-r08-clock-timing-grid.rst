@@ -2,7 +2,7 @@ Clock tree, timing and power grid after the first full pass (r06 to r08)
 =======================================================================
 
 The first whole sign-off run (s01, on r03) found setup at -102 ps where the
-flow's own check of r05 had read -17 ps. The cause was in our scripts: the
+flow's own check of r05 had read -17 ps. The cause was in the project's scripts: the
 flow check and the clock report extracted the routed wires, but extraction
 does not reach the timer until it is written and read back as SPEF, so both
 had timed the layout with pin loads only. With the SPEF read back, r05 read

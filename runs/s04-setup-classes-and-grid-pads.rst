@@ -2,10 +2,10 @@ Setup classes of s03 and the grid's via pads (s04)
 ==================================================
 
 s03 missed setup at SS by 21.2 ps on 98 endpoints and left 549 markers of
-M7.W.3. We read the failing paths of the s03 layout again (its routed
+M7.W.3. The failing paths of the s03 layout were read again (its routed
 database with sign-off's SS parasitics, the func constraints and the
-layout tool's report of failing paths), fixed each class where we could
-find its cause. The whole sign-off run s04 (commit 1ad51c2, ``make signoff
+layout tool's report of failing paths), and each class was fixed where its
+cause was found. The whole sign-off run s04 (commit 1ad51c2, ``make signoff
 NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clean clone) took these fixes.
 
 Where the time goes in s03
@@ -125,8 +125,8 @@ every corner::
 
 Repair at global routing left 1,324 endpoints missing hold, since padding
 them would take setup slack on the same cells, and detailed routing ended
-at -70.9 ps of setup and -70.5 ps of hold. We stopped r10 in the routed
-repair and took the delay buffers out.
+at -70.9 ps of setup and -70.5 ps of hold. r10 was stopped in the routed
+repair and the delay buffers were taken out.
 
 r11 (commit 3afc672, to placement only) moved the six load bits to the
 predictor pins. At placement, on estimated wires and an ideal clock, the
@@ -258,8 +258,8 @@ routing::
 
 Global routing overflowed far more than in s03 or r10 (1,270 tracks),
 which had the load bits east. The six pins alone are few, so the placement
-that they pulled west is the likelier cause, but we have not yet read the
-congestion map. Detailed routing ended with no violation.
+that they pulled west is the likelier cause, but the congestion map has not
+been read. Detailed routing ended with no violation.
 
 Next, by the same reading: the six ``disp_valid`` bits with the predictor
 fields, and for the head's compares and ROW's stamps, placement bounds or
