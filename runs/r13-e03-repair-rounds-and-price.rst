@@ -107,5 +107,58 @@ e02 (two markers after the first call, none after the second).
      - 12,403 (70 resized)
      - 12,449 (119 resized)
 
-Not run yet: sign-off of r13 and e03. The release run s06 uses the
-commit before this change.
+e04: the new ECO script on r13's layout
+---------------------------------------
+
+e04 is ``make eco NUM_CORES=4`` of commit 7402696's ECO script on r13's
+routed database, that is the state after release 1.0 of both repairs. The
+swaps found 12,405 banned cells, and three routing calls left 2 markers,
+which the finishing hook cleared. In the tool's view setup at SS went from
+-113.4 ps after the swaps to -66.6 ps after repair, FF to +190.6 ps, hold
++10.5 and +5.1 ps, and no pin was left past a limit; 12,429 instances
+changed (12,398 swapped, 29 resized, 2 added). Every ECO own check passed:
+0 banned, die, macros and pins as frozen, clock insertion 355.4, 289.8 and
+255.3 ps at SS, TT and FF with skew 46.0, 44.5 and 45.0 ps, SLVT 12.47%, and
+the floorplan check on the routed DEF. The own checks of the base (the
+equivalence proof, scan shift, the four-state check) were not run on r13.
+
+Sign-off of slack and electrical
+--------------------------------
+
+``signoff run --only slack,electrical`` on r13 (base) and e04 (ECO), each
+with its own ``--out``, after s06 had ended. These are partial runs of one
+or two checks on trial layouts, not sign-off of a release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s06 base
+     - r13
+     - s06 ECO
+     - e04
+   * - Setup SS (func)
+     - -17.2 ps, 47 endpoints
+     - -14.7 ps, 36 endpoints
+     - -79.6 ps, 260 endpoints
+     - -64.5 ps, 220 endpoints
+   * - Worst path
+     - ``disp_valid[5]`` to bank 7's enable
+     - ``disp_valid[5]`` to bank 3's enable
+     - ``u_head.wk_preg_q[13]`` to the scoreboard
+     - ``disp_valid[5]`` to bank 7's enable
+   * - Hold (worst corner)
+     - +1.0 ps
+     - +1.0 ps
+     - +2.6 ps
+     - +2.1 ps
+   * - electrical
+     - pass
+     - pass
+     - 5 slew pins over at SS
+     - pass: no pin over; the two pending slew rows are then stale
+
+The layout tool's gain at SS (4.8 ps on the base) is 2.5 ps by sign-off, and
+the setup miss at SS stays open at both levels. The ECO's slew misses are
+mended by the extra rounds, and its worst path goes back to the predictor
+enables of the base. The release run s06 uses the commit before this change.

@@ -28,10 +28,11 @@ so `signoff run --release` was not run. `make handoff` built the views of
 both releases from s06.
 
 After release 1.0 (commit 7402696), both routed repairs run ten rounds and
-price period at 20 times area. In the layout tool's own timing this took
-the base from -20.7 to -15.9 ps at SS (trial r13) and the ECO on the s05
-layout from -99.8 to -57.3 ps, with no pin left past a limit (trial e03).
-These are trials at 4 threads, not sign-off figures (record
+price period at 20 times area. On trial layouts, by `signoff run --only
+slack,electrical`: the base misses setup at SS by 14.7 ps (trial r13), and
+the ECO on that layout by 64.5 ps with the slew limit met (trial e04).
+These trials ran at 4 threads and are not a release; `signoff/pending`
+now lists the state of this commit, without the ECO's slew rows (record
 `runs/r13-e03-repair-rounds-and-price.rst`).
 
 ## RTL freeze
