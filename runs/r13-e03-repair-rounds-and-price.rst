@@ -162,3 +162,41 @@ The layout tool's gain at SS (4.8 ps on the base) is 2.5 ps by sign-off, and
 the setup miss at SS stays open at both levels. The ECO's slew misses are
 mended by the extra rounds, and its worst path goes back to the predictor
 enables of the base. The release run s06 uses the commit before this change.
+
+r14: one delay buffer on each predictor bank's clock
+----------------------------------------------------
+
+The s06 setup report shows why the bank enables are late: the ports'
+budget counts from the clock pin of a head register, which the tree reaches
+at 320.1 ps at SS, and the banks are clocked at 281.4 ps, 38.7 ps before it.
+r10 had put two delay buffers (about 50 ps) in front of each bank and broken
+the banks' 50 ps hold. r14 put one BUFx4f (about 25 ps at SS) in front of
+each bank's leaf buffer after the tree, in ``cts_done.tcl``, on commit
+a797992 with r13's repair settings, and ran the flow from the tree at 8
+threads on s06's placement.
+
+.. list-table:: Setup at SS, layout tool's view (ps)
+   :header-rows: 1
+
+   * - Step
+     - s06
+     - r14
+   * - After the tree
+     - -105.2
+     - -74.8
+   * - After global routing
+     - -44.4
+     - -41.0 (worst end ``u_lpred.wait_tag[0]``)
+   * - Start of routed repair
+     - -47.8 (hold -2.8)
+     - -128.3 (hold -7.3, 7 pins over limits)
+   * - After routed repair
+     - -20.7 (r13: -15.9)
+     - -44.8, at bank 7's enable
+
+Hold repair after the tree added 61 buffers where s06 needed 2, and the
+routed repair ended at the bank enables again, 29 ps worse than r13. The
+later bank clock buys setup on the port paths only while their hold is not
+padded on the same cells, which is r10's finding at half its delay. r14 is
+not committed and was not signed off; it is the fifth attempt on the base
+setup miss.

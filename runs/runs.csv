@@ -31,3 +31,6 @@ s06,9d3bb6e,6,signoff,-17.2,-0.32,1.0,,0,16340,129323,12.61,release 1.0: make si
 r13,7402696 (route stage on the s05 database at 4 threads),6,route,-15.9,-0.40,5.1,,,,,,ten routed repair rounds with the extra ones and period priced at 20 times area (set_opt_config in the hook); layout tool's figures (s05 -20.7 and -0.92 ns); worst endpoints the predictor bank enables and addresses from the dispatch ports
 e03,7402696 on the s05 layout,6,eco,-57.3,-8.40,5.1,,0 router markers,,129347,12.48,ECO with ten routed repair rounds and the extra ones and period priced at 20 times area; layout tool's figures (e02 -99.8 ps and 5 pins over limits); 0 pins over limits; 12449 changed instances; every ECO own check passes; sign-off not run
 e04,7402696 on the r13 layout,6,eco,-66.6,,5.1,,0 router markers,,129534,12.47,ECO of the new script on r13's layout: layout tool's figures (swapped -113.4 ps; 0 pins over limits); 12429 changed instances; every ECO own check passes
+r13s,7402696 on r13's layout,6,signoff-partial,-14.7,-0.23,1.0,,,,,,signoff run --only slack electrical of trial r13: setup SS -14.7 ps (36 endpoints; release 1.0 -17.2); electrical passes
+e04s,7402696 on r13's layout,6,signoff-partial,-64.5,-3.88,2.1,,,,,,signoff run --only slack electrical of trial e04: ECO setup SS -64.5 ps (220 endpoints; release 1.0 -79.6) from disp_valid[5] to bank 7's enable; electrical passes (the two pending slew rows stale)
+r14,a797992 with one delay buffer before each predictor bank clock,6,route,-44.8,-4.58,5.1,,,,,,bank clocks 25 ps later at SS (they stood 38.7 ps before the ports' reference); after the tree -74.8 (s06 -105.2) but 61 hold buffers after the tree and routed repair ended at -44.8 at bank 7's enable (r13 -15.9); not committed
