@@ -74,9 +74,9 @@ typical-only Liberty are estimates.
 | Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench pass | crossings, clocks, sdc, constrained, exceptions, corners, parasitics, gatesim, bench, frozen pass; electrical open on slew at SS (5 pins, worst 383 ps against 320 ps, pending) | base met; ECO open |
 
 The design is flat, built in one level, so flat timing across a hierarchy
-does not apply. What stays open, and why, is in `signoff/pending`. Four
+does not apply. What stays open, and why, is in `signoff/pending`. Five
 layout attempts on the setup miss at SS are recorded in `runs/` (s04, r10,
-r12, and r13 after release 1.0). Up to release 1.0 the layout tool did not
+r12, and r13 and r14 after release 1.0). Up to release 1.0 the layout tool did not
 take the repair price that the flow passed it as a make variable; the hooks
 now set it (see `tools/README.rst`).
 
