@@ -22,8 +22,8 @@ both levels through in 3 hours 52 minutes and ended with exit status 0:
   SIGNOFF OPEN, 27 checks passed, open setup at SS (-79.6 ps, 260 endpoints)
   and the slew limit at SS on 5 pins (383 ps against 320 ps).
 
-Every open item stands in `signoff/pending` with its figure and cause, and
-every own check of both levels passes. Neither level passed its whole run,
+Every open item stood in release 1.0's `signoff/pending` with its figure
+and cause, and every own check of both levels passes. Neither level passed its whole run,
 so `signoff run --release` was not run. `make handoff` built the views of
 both releases from s06.
 
