@@ -140,12 +140,15 @@ The changed instances by kind, from ``eco-changes`` (banned master to its
 master in the ECO database; 12,335 banned instances in the start)::
 
     swap    5465 BUFx2_ASAP7_75t_R    -> BUFx3_ASAP7_75t_R
-    swap       6 BUFx2_ASAP7_75t_R    -> BUFx4, BUFx4f or BUFx6f (R), resized by repair
+    swap       6 BUFx2_ASAP7_75t_R    -> BUFx4, BUFx4f or BUFx6f (R)
     swap    1639 BUFx2_ASAP7_75t_SL   -> BUFx3_ASAP7_75t_SL
     swap       7 HB1xp67_ASAP7_75t_R  -> HB2xp67_ASAP7_75t_R
     swap    5060 INVxp33 (118 L, 3973 R, 969 SL) -> INVxp67 of the same Vt
     swap     158 SDFHx1/2/3/4 SLVT    -> the same size in LVT (105, 47, 3, 3)
-    and 70 resized and 4 added by the repair, 12,403 in all
+
+The check counts 12,329 of these as swapped and 70 cells as resized by the
+repair, among them the 6 banned BUFx2 that it grew past BUFx3; with the 4
+it added, 12,403 instances changed.
 
 ``make handoff-eco`` then built the ECO views beside this sign-off record.
 
