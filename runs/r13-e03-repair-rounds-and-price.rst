@@ -196,7 +196,7 @@ threads on s06's placement.
 
 Hold repair after the tree added 61 buffers where s06 needed 2, and the
 routed repair ended at the bank enables again, 29 ps worse than r13. The
-later bank clock buys setup on the port paths only while their hold is not
-padded on the same cells, which is r10's finding at half its delay. r14 is
+likely cause, as in r10 at twice the delay, is hold padding on the bank
+inputs that the port paths share; the padded paths were not read in full. r14 is
 not committed and was not signed off; it is the fifth attempt on the base
 setup miss.
