@@ -152,6 +152,27 @@ it added, 12,403 instances changed.
 
 ``make handoff-eco`` then built the ECO views beside this sign-off record.
 
+Release 1.0 without ``--record``
+--------------------------------
+
+A later ``make signoff NUM_CORES=8`` without ``--record``, in a clean clone
+of 9d3bb6e with ``build/`` empty, gave s06's figures at both levels (the
+layouts were not compared byte for byte): base -17.2 ps at SS over 47
+endpoints (0.324 ns in all), ECO -79.6 ps over 260 (4.597 ns) and 5 slew
+pins at 383 ps, 12,403 changed instances in the ECO, clock insertion and
+skew at SS of 343.5/42.5 and 355.4/45.7 ps, and every own check and
+self-test passing. The base verdict was SIGNOFF FAIL on ``record``, though::
+
+    4 figures are not in runs/signoff.csv: excepted_endpoints, exceptions,
+    max_delays_ns, timed_endpoints
+
+so make stopped with exit status 2. s06 ran with ``--record``, which wrote
+these figures into ``runs/signoff.csv``, and that file was committed only
+after the release commit. A plain ``make signoff`` of 9d3bb6e therefore does
+not give the SIGNOFF OPEN and exit status 0 that the README of 9d3bb6e
+states. From release 1.1 on, a release commit holds the ``runs/signoff.csv``
+that its own run wrote.
+
 Release verdict
 ---------------
 

@@ -27,6 +27,13 @@ and cause, and every own check of both levels passes. Neither level passed its w
 so `signoff run --release` was not run. `make handoff` built the views of
 both releases from s06.
 
+A plain `make signoff` of 9d3bb6e, without `--record`, does not end as
+stated above. It repeats s06's figures, but the base verdict is SIGNOFF
+FAIL on `record` (four figures missing from `runs/signoff.csv`), and make
+exits with status 2, because the `runs/signoff.csv` that s06 wrote was
+committed after the release commit. A release commit now holds the
+`runs/signoff.csv` of its own run.
+
 After release 1.0 (commit 7402696), both routed repairs run ten rounds and
 price period at 20 times area. On trial layouts, by `signoff run --only
 slack,electrical`: the base misses setup at SS by 14.7 ps (trial r13), and
