@@ -41,7 +41,7 @@ endef
 # The tool takes no repair settings from make variables: the routed-repair
 # hooks set them by set_opt_config.
 LAYOUT_VARS := OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_TREE_HOOK=$(CURDIR)/tools/clock_balance.tcl \
-    ROUTED_REPAIR_HOOK=$(CURDIR)/tools/routed_repair.tcl
+    REPAIR_PRICE_HOOK=$(CURDIR)/tools/repair_price.tcl ROUTED_REPAIR_HOOK=$(CURDIR)/tools/routed_repair.tcl
 
 # Routed repair of the kit-update ECO (eco/eco.tcl)
 export ECO_REPAIR_HOOK := tools/eco_repair.tcl
