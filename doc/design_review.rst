@@ -208,4 +208,103 @@ held for the plan and is settled in Cuatrix-IQ plan and Cuatrix-IQ interface.
        anything offered later as a new op.
      - flush run (a flush while a group waits at a low ``disp_ready``).
 
+Review of the release 1.1 timing change
+---------------------------------------
+
+Release 1.0 missed setup at SS by 17.2 ps in the base and by 79.6 ps after
+the kit update (run s06). The change for release 1.1 registers the
+predictor's port bits and reads its banks on the falling edge in RT (the
+plan, Load-latency predictor), and sets the scoreboard from predecoded tags
+and a registered timer fire (the plan, Head, wakeup and issue). Before the
+RTL, one reviewer with no part in the change was given the requirements, the
+plan and the change, and worked cases through it: a load in every lane and
+bank, training writes against reads, a miss and its reinsertion, a flush and
+a reset in mid-traffic, and wakeup tags against clears and timed sets. The
+function of both parts held in every case. The faults below were found and
+handled as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-20
+     - From the bank's falling edge to the latency register there is half a
+       cycle: 476 - 30 ps, less 252 ps of read with the derate and OCV and
+       the setup. Selecting each lane's 4-bit entry and then comparing its
+       tag needs about 180 ps more, so the half misses by 50 to 100 ps.
+     - high
+     - Each bank compares its entry with the tag of the load that it serves,
+       registered in the port cycle, so that one bit per bank is left to
+       select once the data is out. The banks' clock is tapped from the
+       tree so that their edge comes about 30 ps before the predictor's
+       flops. Trials t02 to t04 found the edge 64 to 126 ps late when the
+       banks were evened with the tree or hung on a leaf net, and trial t06
+       taps one buffer for all eight by measured arrival.
+     - loads run (every bank of both threads, entries one tag bit away);
+       routed timing of trial t06.
+   * - DR-21
+     - From the group's flops to the bank pins there is the other half
+       cycle. With the new flops at the ``disp_valid`` pins, more than 70 um
+       east of the banks, and the grant and word select after them (t03:
+       345 ps from the flops to an address pin), the path leaves the data's
+       half no room.
+     - high
+     - The bank grant and each bank's word and tag are formed from the ports
+       and registered in the port cycle, whose 542 ps end at flops instead of
+       the bank pins' 50 ps of setup. From the flops only the choice of
+       sweep, read or training address is left.
+     - routed timing of trial t06.
+   * - DR-22
+     - The half-cycle paths assume a 50% duty cycle, which nothing bounds.
+       Each 1% of distortion takes 9.5 ps from one half.
+     - medium
+     - The integration notes ask the parent for equal phases within the
+       setup uncertainty.
+     - Cuatrix-IQ integration notes, Clocks.
+   * - DR-23
+     - The clock report reads every macro from the rising edge, so the banks
+       would show about 850 ps of insertion delay and fail the 380 ps limit.
+     - medium
+     - A macro behind an inverting leaf cell is measured from the falling
+       edge.
+     - own clock report on the layout of trial t06.
+   * - DR-24
+     - Synthesis merges the eight identical clock inverters into one cell
+       driving 200 fF of bank clock pins.
+     - medium
+     - The clock tree script takes the netlist's inverter out with the macro
+       clock pins, and gives each bank an inverting leaf cell of its own
+       beside it.
+     - clock tree log of trial t06 (8 inverting leaf cells, 1 inverter
+       removed).
+   * - DR-25
+     - A load accepted in the last cycle of the init sweep is arbitrated a
+       cycle later, when the sweep has ended, and could read a bank that is
+       still being written.
+     - medium
+     - No fault: one delayed sweep flag gates the bank operation, the drain
+       of training writes and the latency select, and the grant does not
+       look at the sweep, as before. That load gets ``HIT_LAT``.
+     - resets run and loads run; four-state check after reset.
+   * - DR-26
+     - A training write lost to a full buffer would count a cycle later than
+       before.
+     - low
+     - No fault: the loss is found a cycle later, in the predictor's
+       cycle, and counted without the register it had before, so the
+       counter sees it in the same cycle.
+     - loads run (``PRED_CONFLICTS``).
+   * - DR-27
+     - The 90 new port flops have a minimum input delay of 0 and need hold
+       buffers like the other input bits.
+     - low
+     - They replace the hold padding of the port to bank paths, whose
+       50 ps hold was larger.
+     - hold at every corner in the sign-off run.
+
 Later work that changes the architecture gets the same review.

@@ -146,6 +146,11 @@ Clocks
 The two are asynchronous, and the block synchronizes every crossing inside,
 so the parent needs no relation between them.
 
+The eight predictor banks are clocked on the falling edge of ``clk``, so
+the block times two half-cycle paths around them at a 50% duty cycle. The
+parent must keep the high and low phases of ``clk`` equal within its setup
+uncertainty, since each 1% of distortion takes 9.5 ps from one of them.
+
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The parent must therefore balance the registers of
 rename and register read on the shared spine to that arrival, so that the

@@ -13,8 +13,10 @@ Ports
 
 All ports except the APB and scan groups belong to ``clk``. Every output
 comes straight from a flop. Every ``clk`` input is registered before any
-logic, except the ``disp_uop`` fields ``thread``, ``load`` and ``pc``, which
-also address the predictor banks in the cycle in which they arrive. The APB
+logic, with two exceptions: the ``wk_preg`` tags are also registered
+predecoded, one gate from the pins, and the predictor's bank grant, with each
+bank's word and tag, is formed from the dispatch lanes' ``disp_valid`` and
+``load``, ``thread`` and ``pc`` fields before its registers. The APB
 inputs reach the ``pclk`` flops through one level of access decoding.
 
 .. list-table::

@@ -55,12 +55,13 @@ head row index. It is a row number modulo 64 and can advance once a cycle.
      - Work
    * - 0
      - port
-     - ``disp_*`` is registered at the north edge. The predictor bank address
-       is taken straight from each lane's ``thread`` and ``pc`` fields at the
-       port and goes to the bank macros in this cycle.
+     - ``disp_*`` is registered at the north edge. The predictor registers
+       the group's bank grant, lowest load first, and each bank's word and
+       tag.
    * - 1
      - RT
-     - Predictor data, tag compare and bank-conflict select. RTT read on 12
+     - Predictor bank read on the falling edge, tag compare in each bank
+       and latency select. RTT read on 12
        ports. In-group and group-to-group source and destination compares.
        Scoreboard clear of the group's destinations.
    * - 2
@@ -553,11 +554,18 @@ ready after reset. The dispatch clear in cycle 1 makes a destination not ready
 and cancels any timed set of that register still pending. An op with ``ext`` =
 0 that is selected in cycle s sets its destination ready for selection in
 cycle s + ``lat``. The timed sets are carried by a delay line or a countdown
-for each register. A flush leaves them alone, because an op that has issued
+for each register. The countdown's fire is held in a flop of its own, set
+from the next state, so the scoreboard and the sources' select take it
+without the compare of the count. A flush leaves them alone, because an op that has issued
 will still produce its result, and its surviving consumers must become ready.
 A register that rename gives out again is handled by the dispatch clear, which
 cancels the old pending set. A registered tag (port cycle t) makes its
-register ready for selection in cycle t + 2.
+register ready for selection in cycle t + 2. Each tag is registered twice at
+the pins: as it arrives, for the entries' compares, and predecoded into 8, 8
+and 4 one-hot lines of bits 7:5, 4:2 and 1:0, so that the scoreboard's set
+of a register is an AND of three flops. The select ports' destinations are
+predecoded the same way from the entries' flops, for the latency-1 sets and
+the stage of the timed ones.
 
 Buffer entries compare their sources against both kinds of wakeup every cycle.
 The row being loaded compares its sources against that cycle's select and tag
@@ -609,9 +617,26 @@ within 1% to 12% of fully distributed ones, closest when each thread has a
 module to itself. That work is about branch prediction, and its argument is
 applied to a table of load latencies.
 
-The bank address comes straight from the port in cycle 0, and the tag compare
-and bank-conflict select finish in RT. The expected latency is registered at
-the end of cycle 1, so ROW starts from flops. It is ``MISS_DIST`` for a
+The bank grant (lowest load of the group first), and for each bank the word
+and tag of the load that it serves, are formed from the ports and
+registered at the end of cycle 0. The banks are clocked on the falling edge,
+so each bank reads its word in the middle of RT. Its data, the compare with
+the registered tag in each bank, the select of each lane's bank and the
+latency select take the second half of the cycle, and the expected latency
+is registered at the end of cycle 1, so ROW starts from flops as before. The
+port path ends at flops with the 542 ps that the input delay leaves, in
+place of the bank pins with their 50 ps of setup. From the flops, the
+address has half a cycle, which it needs only in part, and the data the
+other half. The banks' clock is tapped so that their edge comes about 30 ps
+before the predictor's flops, which gives the data's half that time, and
+the bank pins' 50 ps hold is met by the half cycle, without delay cells.
+
+Training writes and the init sweep run one cycle behind the ports, as the
+reads do: the east-edge registers of the load-outcome message feed a second
+register in the predictor, and the bank sees the sweep state of the cycle
+before. Every bank operation therefore meets the same group as when the banks
+were addressed from the ports, and the predicted latencies and the events that
+the counters see are unchanged. It is ``MISS_DIST`` for a
 predicted miss and ``HIT_LAT`` otherwise. A load that meets a busy bank or a
 tag miss gets ``HIT_LAT``.
 
@@ -809,7 +834,7 @@ dense to be packed.
 
 Pins are placed by script from the port list, on legal tracks. On the north
 edge, each lane's ``thread``, load and ``pc`` bits stand at the west end over
-the predictors, since they address the banks in cycle 0. The register fields
+the predictors, whose input registers they feed. The register fields
 of all six lanes come next, over the table's region, and the other dispatch
 bits fill the edge east of it.
 
@@ -973,9 +998,10 @@ output and setup) leaves about 790 ps of logic and wire.
 Port delays count from the mean clock arrival at the block's registers. This
 models rename and register read on the same clock spine, so the insertion
 delay cancels. After the 30 ps uncertainty, each port has the time below
-inside the block. Every port is registered at its pins, except that each
-lane's ``thread`` and ``pc`` bits also reach the predictor macros' address
-pins in cycle 0.
+inside the block. Every port is registered at its pins. The wakeup tags are also registered
+predecoded, one gate from the pins, and the dispatch lanes' valid, load,
+``thread`` and ``pc`` bits form the predictor's bank grant before its
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -987,8 +1013,8 @@ pins in cycle 0.
    * - ``disp_valid``, ``disp_uop``
      - 380 ps
      - 542 ps
-     - Pin to the input register, and for ``thread`` and ``pc`` pin to the
-       predictor macros' address pins
+     - Pin to the input register, and for the predictor's bits through the
+       bank grant and word select to its registers
    * - ``disp_ready``
      - 380 ps
      - 542 ps
@@ -1024,10 +1050,13 @@ The tight paths inside are these.
 * ROW. With the predictor inside ROW, the predictor read (240 ps), its route,
   the hit select, a load's stamp and two in-group uses, the cap and the RTT
   write fanout add up to about 1,100 ps against 875 by hand estimate. The
-  predictor address therefore comes from the port in cycle 0 and the hit
-  select finishes in RT.
-  ROW then starts from flops, and a load followed by two in-group uses needs
-  about 800 ps.
+  predictor read and the hit select therefore finish in RT, the read on the
+  falling edge. ROW then starts from flops, and a load followed by two
+  in-group uses needs about 800 ps.
+* The predictor in RT. From the group's flops to the bank pins (clock to
+  output, the bank-conflict select, the wire and 50 ps of setup) and from the
+  bank's falling edge to the latency register (240 ps of read, the entry
+  select, the tag compare and the latency select) each have half the cycle.
 * The allocator loop: occupancy read, find-first and update in one cycle.
 * The head advance: the enable fans out to all issue-buffer flops and to the
   read-address select of the array macros, and is budgeted as one net with its

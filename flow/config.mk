@@ -95,9 +95,10 @@ export SCAN_OUT_CELL = BUFx4f_ASAP7_75t_R
 # Repair
 # Hold is repaired to a small margin at both corners, and port budgets follow
 # the tree, so repair after the tree runs in POST_CTS_TCL once the
-# constraints are read again.
+# constraints are read again. Setup is repaired towards the 48 ps that the
+# kit-update ECO needs and more, since the update cost 50 to 62 ps at SS.
 export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Clock tree
@@ -114,6 +115,16 @@ export CTS_MAX_SLEW = 60
 export CTS_CELLS = BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export CTS_MACRO_CELL = BUFx16f_ASAP7_75t_SL
+# The predictor banks take the falling edge, through an inverting leaf cell
+# each and one buffer at their middle (115 ps for both at SS in t06, where a
+# BUFx16f tapped within 100 um left the banks 7 ps after the flops), clocked
+# 30 ps ahead of the predictor's flops. With the register leaves spread over
+# about 40 ps, a larger lead breaks the skew limit of 60 ps.
+export CTS_MACRO_INV_CELL = INVx13_ASAP7_75t_SL
+export BANK_DRIVER_CELL = BUFx24_ASAP7_75t_SL
+export BANK_DRIVER_DELAY = 110
+export BANK_CLOCK_LEAD = 30
+export BANK_TAP_REACH = 160
 # Two trunk buffers, one at the clock pin and one at the load centre, since
 # the wide M6 and M7 wire between them costs less than a third buffer did.
 export TRUNK_STEP = 240
@@ -136,7 +147,7 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # wires that routing made long (r08: -131 ps through three x1 gates of
 # 170 ps each), which repair on extracted wires mends.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_done.tcl
-export ROUTED_SETUP_MARGIN = 20
+export ROUTED_SETUP_MARGIN = 65
 export ROUTED_HOLD_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
 

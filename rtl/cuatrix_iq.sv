@@ -93,9 +93,9 @@ module cuatrix_iq #(
   logic [5:0]   row_valid;
   logic [767:0] row_uop;
   logic [11:0]  row_ig_hit;
-  logic [35:0]  row_ig_lane;
+  logic [71:0]  row_ig_lane;
   logic [11:0]  row_gg_hit;
-  logic [35:0]  row_gg_lane;
+  logic [71:0]  row_gg_lane;
   logic [11:0]  row_src_now;
   logic [71:0]  row_src_stamp;
   logic [35:0]  row_pred_lat;

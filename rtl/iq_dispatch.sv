@@ -22,9 +22,9 @@ module iq_dispatch (
   output logic [5:0]   row_valid,
   output logic [767:0] row_uop,
   output logic [11:0]  row_ig_hit,
-  output logic [35:0]  row_ig_lane,
+  output logic [71:0]  row_ig_lane,
   output logic [11:0]  row_gg_hit,
-  output logic [35:0]  row_gg_lane,
+  output logic [71:0]  row_gg_lane,
   output logic [5:0]   alloc_valid,
   output logic [767:0] alloc_uop,
 
@@ -104,10 +104,12 @@ module iq_dispatch (
   end
 
   // Source compares in RT
+  // The producing lane of each source is kept one-hot, the youngest match
+  // winning, so that ROW selects with it directly.
   logic [11:0]      ig_hit;
-  logic [11:0][2:0] ig_lane;
+  logic [11:0][5:0] ig_lane;
   logic [11:0]      gg_hit;
-  logic [11:0][2:0] gg_lane;
+  logic [11:0][5:0] gg_lane;
 
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane
     for (genvar src = 0; src < 2; src++) begin : g_src
@@ -136,15 +138,15 @@ module iq_dispatch (
       assign gg_hit[K] = |gg_match;
 
       always_comb begin
-        ig_lane[K] = '0;
-        gg_lane[K] = '0;
-        for (int other = 0; other < 6; other++) begin
-          if (ig_match[other]) begin
-            ig_lane[K] = 3'(other);
-          end
-          if (gg_match[other]) begin
-            gg_lane[K] = 3'(other);
-          end
+        logic ig_later;
+        logic gg_later;
+        ig_later = 1'b0;
+        gg_later = 1'b0;
+        for (int other = 5; other >= 0; other--) begin
+          ig_lane[K][other] = ig_match[other] & ~ig_later;
+          gg_lane[K][other] = gg_match[other] & ~gg_later;
+          ig_later          = ig_later | ig_match[other];
+          gg_later          = gg_later | gg_match[other];
         end
       end
     end
@@ -159,9 +161,9 @@ module iq_dispatch (
     logic [127:0] row_op;
     logic [127:0] alloc_op;
     logic [1:0]   ig_hit_q;
-    logic [5:0]   ig_lane_q;
+    logic [11:0]  ig_lane_q;
     logic [1:0]   gg_hit_q;
-    logic [5:0]   gg_lane_q;
+    logic [11:0]  gg_lane_q;
 
     iq_icg u_rt_gate (
       .clk     (clk),
@@ -204,9 +206,9 @@ module iq_dispatch (
     assign row_uop[128*lane +: 128]   = row_op;
     assign alloc_uop[128*lane +: 128] = alloc_op;
     assign row_ig_hit[2*lane +: 2]    = ig_hit_q;
-    assign row_ig_lane[6*lane +: 6]   = ig_lane_q;
+    assign row_ig_lane[12*lane +: 12] = ig_lane_q;
     assign row_gg_hit[2*lane +: 2]    = gg_hit_q;
-    assign row_gg_lane[6*lane +: 6]   = gg_lane_q;
+    assign row_gg_lane[12*lane +: 12] = gg_lane_q;
   end
 
 endmodule

@@ -134,6 +134,32 @@ module iq_head #(
 
   assign ev_load_miss = lm_valid_q & lm_miss_q;
 
+  // Wakeup tags, also predecoded for the scoreboard
+  // Bits 7:5, 4:2 and 1:0 of each tag become 8, 8 and 4 one-hot lines, with
+  // the valid bit folded into the first, so that the scoreboard's set of a
+  // register is an AND of three flops and the raw tag flops only feed the
+  // entries' compares.
+  logic [7:0] wk_high_q [6];
+  logic [7:0] wk_mid_q [6];
+  logic [3:0] wk_low_q [6];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 6; i++) begin
+      if (reset) begin
+        wk_high_q[i] <= '0;
+      end else begin
+        wk_high_q[i] <= {8{wk_valid[i]}} & (8'd1 << wk_preg[8*i+5 +: 3]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 6; i++) begin
+      wk_mid_q[i] <= 8'd1 << wk_preg[8*i+2 +: 3];
+      wk_low_q[i] <= 4'd1 << wk_preg[8*i +: 2];
+    end
+  end
+
   // Buffer state: entries 0..SLOTS-1 are row H, SLOTS..2*SLOTS-1 row H+1
   logic [127:0]      entry_uop [BUFFER];
   logic [BUFFER-1:0] entry_valid;
@@ -220,6 +246,22 @@ module iq_head #(
   logic [3:0] wake_lat [PORTS];
   logic [PORTS-1:0] wake_now;
   logic [PORTS-1:0] wake_timed;
+  logic [7:0] wake_high [PORTS];
+  logic [7:0] wake_mid [PORTS];
+  logic [3:0] wake_low [PORTS];
+
+  // Destinations predecoded from the entries' flops, beside the select
+  logic [7:0] entry_dst_high [BUFFER];
+  logic [7:0] entry_dst_mid [BUFFER];
+  logic [3:0] entry_dst_low [BUFFER];
+
+  always_comb begin
+    for (int e = 0; e < BUFFER; e++) begin
+      entry_dst_high[e] = 8'd1 << entry_uop[e][DST+5 +: 3];
+      entry_dst_mid[e]  = 8'd1 << entry_uop[e][DST+2 +: 3];
+      entry_dst_low[e]  = 4'd1 << entry_uop[e][DST +: 2];
+    end
+  end
 
   always_comb begin
     logic [127:0] uop;
@@ -230,6 +272,9 @@ module iq_head #(
       sel_uop[128*p +: 128]  = '0;
       wake_dst[p]            = '0;
       wake_lat[p]            = '0;
+      wake_high[p]           = '0;
+      wake_mid[p]            = '0;
+      wake_low[p]            = '0;
       wake_now[p]            = 1'b0;
       wake_timed[p]          = 1'b0;
       for (int e = 0; e < BUFFER; e++) begin
@@ -239,6 +284,9 @@ module iq_head #(
         sel_uop[128*p +: 128] = sel_uop[128*p +: 128] | ({128{grant[p][e]}} & uop);
         wake_dst[p]           = wake_dst[p] | ({8{grant[p][e]}} & uop[DST +: 8]);
         wake_lat[p]           = wake_lat[p] | ({4{grant[p][e]}} & uop[LAT +: 4]);
+        wake_high[p]          = wake_high[p] | ({8{grant[p][e]}} & entry_dst_high[e]);
+        wake_mid[p]           = wake_mid[p] | ({8{grant[p][e]}} & entry_dst_mid[e]);
+        wake_low[p]           = wake_low[p] | ({4{grant[p][e]}} & entry_dst_low[e]);
         wake_now[p]           = wake_now[p] | (grant[p][e] & sets & short_lat);
         wake_timed[p]         = wake_timed[p] | (grant[p][e] & sets & ~short_lat);
       end
@@ -250,22 +298,39 @@ module iq_head #(
   // its register with lat-3, which fires at 0, in cycle s+lat-1. No clear of
   // the register can come in the select cycle, because rename reuses a
   // register only once its producer has left the queue.
+  // The stage also holds the destination predecoded, with the valid bit in
+  // its first lines, and the count's compares with 0 and 1 ahead of time.
   logic [PORTS-1:0] stage_valid;
   logic [7:0]       stage_dst [PORTS];
-  logic [3:0]       stage_count [PORTS];
+  logic [7:0]       stage_high [PORTS];
+  logic [7:0]       stage_mid [PORTS];
+  logic [3:0]       stage_low [PORTS];
+  logic [PORTS-1:0] stage_zero;
+  logic [PORTS-1:0] stage_one;
+  logic [3:0]       stage_left [PORTS];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        stage_high[p] <= '0;
+      end
     end else begin
       stage_valid <= wake_timed;
+      for (int p = 0; p < PORTS; p++) begin
+        stage_high[p] <= {8{wake_timed[p]}} & wake_high[p];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      stage_dst[p]   <= wake_dst[p];
-      stage_count[p] <= wake_lat[p] - 4'd2;
+      stage_dst[p]  <= wake_dst[p];
+      stage_mid[p]  <= wake_mid[p];
+      stage_low[p]  <= wake_low[p];
+      stage_zero[p] <= (wake_lat[p] == 4'd2);
+      stage_one[p]  <= (wake_lat[p] == 4'd3);
+      stage_left[p] <= wake_lat[p] - 4'd3;
     end
   end
 
@@ -283,8 +348,14 @@ module iq_head #(
   logic [3:0]      timed_count [REGS];
 
   always_comb begin
-    logic hit;
+    logic       hit;
+    logic [2:0] high;
+    logic [2:0] mid;
+    logic [1:0] low;
     for (int r = 0; r < REGS; r++) begin
+      high           = 3'(r >> 5);
+      mid            = 3'(r >> 2);
+      low            = 2'(r);
       clear_hit[r]   = 1'b0;
       tag_hit[r]     = 1'b0;
       now_hit[r]     = 1'b0;
@@ -293,28 +364,37 @@ module iq_head #(
       timed_count[r] = '0;
       for (int i = 0; i < 6; i++) begin
         clear_hit[r] = clear_hit[r] | (sbclr_valid[i] & (sbclr_preg[8*i +: 8] == 8'(r)));
-        tag_hit[r]   = tag_hit[r] | (wk_valid_q[i] & (wk_preg_q[8*i +: 8] == 8'(r)));
+        tag_hit[r]   = tag_hit[r] | (wk_high_q[i][high] & wk_mid_q[i][mid] & wk_low_q[i][low]);
       end
       for (int p = 0; p < PORTS; p++) begin
-        hit            = stage_valid[p] & (stage_dst[p] == 8'(r));
-        now_hit[r]     = now_hit[r] | (wake_now[p] & (wake_dst[p] == 8'(r)));
-        stage_hit[r]   = stage_hit[r] | (hit & (stage_count[p] == 4'd0));
-        hit            = hit & (stage_count[p] != 4'd0);
+        hit            = stage_high[p][high] & stage_mid[p][mid] & stage_low[p][low];
+        now_hit[r]     = now_hit[r] | (wake_now[p] & wake_high[p][high] & wake_mid[p][mid] & wake_low[p][low]);
+        stage_hit[r]   = stage_hit[r] | (hit & stage_zero[p]);
+        hit            = hit & ~stage_zero[p];
         timed_hit[r]   = timed_hit[r] | hit;
-        timed_count[r] = timed_count[r] | ({4{hit}} & (stage_count[p] - 4'd1));
+        timed_count[r] = timed_count[r] | ({4{hit}} & stage_left[p]);
       end
-      timer_fire[r] = timer_pending[r] & (timer_count[r] == 4'd0);
       board_seen[r] = board[r] | timer_fire[r] | tag_hit[r] | stage_hit[r];
     end
   end
 
+  // A timer fires when its pending count reads 0. The fire is registered from
+  // the next state, so the board and the board view take it from a flop.
   always_ff @(posedge clk) begin
     if (reset) begin
       board         <= '1;
       timer_pending <= '0;
+      timer_fire    <= '0;
     end else begin
       board         <= ~clear_hit & (board_seen | now_hit);
       timer_pending <= ~clear_hit & (timed_hit | (timer_pending & ~timer_fire));
+      for (int r = 0; r < REGS; r++) begin
+        if (timed_hit[r]) begin
+          timer_fire[r] <= ~clear_hit[r] & (timed_count[r] == 4'd0);
+        end else begin
+          timer_fire[r] <= ~clear_hit[r] & timer_pending[r] & ~timer_fire[r] & (timer_count[r] == 4'd1);
+        end
+      end
     end
   end
 
@@ -358,7 +438,7 @@ module iq_head #(
         end
         for (int p = 0; p < PORTS; p++) begin
           now_match = now_match | (wake_now[p] & (wake_dst[p] == preg));
-          tag_match = tag_match | (stage_valid[p] & (stage_count[p] == 4'd0) & (stage_dst[p] == preg));
+          tag_match = tag_match | (stage_valid[p] & stage_zero[p] & (stage_dst[p] == preg));
         end
         view_ready[k][s] = ~view_src_valid[k][s] | board_view[preg] | tag_match | now_match;
         miss_match       = miss_match | (view_src_valid[k][s] & tracked(preg[7:6]) & (preg == lm_preg_q));

@@ -1,9 +1,11 @@
 // Load-latency predictor: eight single-port banks, four per thread, indexed by
-// the PC bits of each load. The lowest load of a group in each bank reads it in
-// the dispatch cycle, straight from the ports, and the tag compare in RT gives
-// the latency registered for ROW. Outcome messages wait in one buffer per thread
-// until their bank has a cycle without a read, and after reset a sweep clears
-// every word while all loads are predicted to hit.
+// the PC bits of each load. The bank grant of a group (lowest load first) is
+// registered at the ports, and in RT each bank reads its word on the falling
+// edge, so the tag compare still gives the latency registered for ROW at the
+// end of RT. Outcome messages wait in one buffer per thread until their bank
+// has a cycle without a read, and after reset a sweep clears every word while
+// all loads are predicted to hit. Training and the sweep run one cycle behind
+// the ports, as the reads do.
 module iq_lpred (
   input  logic         clk,
   input  logic         reset,
@@ -41,11 +43,13 @@ module iq_lpred (
 
   // Bank arbitration, lowest lane first
   // The grant of a lane looks at the requests of the lanes below it in
-  // parallel, since these bits come straight from the ports.
+  // parallel, since these bits come straight from the ports. The grant and
+  // each bank's word and tag are registered at the ports, and the banks take
+  // them in RT.
   logic [7:0][5:0] request;
   logic [7:0][5:0] grant;
-  logic [7:0]      read;
-  logic [5:0]      reader;
+  logic [7:0][7:0] grant_word;
+  logic [7:0][1:0] grant_tag;
 
   always_comb begin
     logic lower;
@@ -53,27 +57,72 @@ module iq_lpred (
       for (int lane = 0; lane < 6; lane++) begin
         request[b][lane] = load[lane] & (bank[lane] == 3'(b));
       end
+      grant_word[b] = '0;
+      grant_tag[b]  = '0;
       for (int lane = 0; lane < 6; lane++) begin
         lower = 1'b0;
         for (int below = 0; below < lane; below++) begin
           lower = lower | request[b][below];
         end
         grant[b][lane] = request[b][lane] & ~lower;
+        grant_word[b]  = grant_word[b] | (word[lane] & {8{grant[b][lane]}});
+        grant_tag[b]   = grant_tag[b] | (tag[lane] & {2{grant[b][lane]}});
       end
-      read[b] = |request[b];
     end
   end
+
+  // Group registers for RT
+  logic [5:0]      load_q;
+  logic [7:0][5:0] grant_q;
+  logic [7:0]      read_q;
+  logic [7:0][7:0] read_word;
+  logic [7:0][1:0] read_tag;
+  logic            lane_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_q  <= '0;
+      grant_q <= '0;
+      read_q  <= '0;
+    end else begin
+      load_q  <= load;
+      grant_q <= grant;
+      for (int b = 0; b < 8; b++) begin
+        read_q[b] <= |request[b];
+      end
+    end
+  end
+
+  iq_icg u_lane_gate (
+    .clk     (clk),
+    .en      (|load),
+    .test_en (scan_en),
+    .gclk    (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    read_word <= grant_word;
+    read_tag  <= grant_tag;
+  end
+
+  // Reads of the group in RT
+  logic [7:0] read;
+  logic [5:0] reader;
+
+  assign read = read_q;
 
   always_comb begin
     reader = '0;
     for (int b = 0; b < 8; b++) begin
-      reader = reader | grant[b];
+      reader = reader | grant_q[b];
     end
   end
 
-  // Init sweep
+  // Init sweep, with the copy that the banks see a cycle later
   logic       sweep;
   logic [7:0] sweep_word;
+  logic       bank_sweep;
+  logic [7:0] bank_sweep_word;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -83,6 +132,36 @@ module iq_lpred (
       sweep      <= (sweep_word != 8'd255);
       sweep_word <= sweep_word + 8'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_sweep      <= 1'b1;
+      bank_sweep_word <= '0;
+    end else begin
+      bank_sweep      <= sweep;
+      bank_sweep_word <= sweep_word;
+    end
+  end
+
+  // Outcome messages, a cycle behind the east-edge register like the reads
+  logic        outcome_valid;
+  logic        outcome_miss;
+  logic        outcome_thread;
+  logic [11:0] outcome_pc;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outcome_valid <= 1'b0;
+    end else begin
+      outcome_valid <= lm_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    outcome_miss   <= lm_miss_q;
+    outcome_thread <= lm_thread_q;
+    outcome_pc     <= lm_pc_q;
   end
 
   // Waiting training writes, one per thread
@@ -97,8 +176,8 @@ module iq_lpred (
   logic            lost;
 
   for (genvar thread = 0; thread < 2; thread++) begin : g_wait
-    assign drain[thread]  = wait_valid[thread] & ~sweep & ~read[4*thread + 32'(wait_bank[thread])];
-    assign arrive[thread] = lm_valid_q & (lm_thread_q == 1'(thread));
+    assign drain[thread]  = wait_valid[thread] & ~bank_sweep & ~read[4*thread + 32'(wait_bank[thread])];
+    assign arrive[thread] = outcome_valid & (outcome_thread == 1'(thread));
     assign take[thread]   = arrive[thread] & (~wait_valid[thread] | drain[thread]);
 
     always_ff @(posedge clk) begin
@@ -111,10 +190,10 @@ module iq_lpred (
 
     always_ff @(posedge clk) begin
       if (take[thread]) begin
-        wait_bank[thread] <= lm_pc_q[1:0];
-        wait_word[thread] <= lm_pc_q[9:2];
-        wait_tag[thread]  <= lm_pc_q[11:10];
-        wait_miss[thread] <= lm_miss_q;
+        wait_bank[thread] <= outcome_pc[1:0];
+        wait_word[thread] <= outcome_pc[9:2];
+        wait_tag[thread]  <= outcome_pc[11:10];
+        wait_miss[thread] <= outcome_miss;
       end
     end
   end
@@ -122,6 +201,10 @@ module iq_lpred (
   assign lost = |(arrive & ~take);
 
   // Banks
+  // The banks take their address on the falling edge, half a cycle after the
+  // group's flops, and their data reaches the latency register half a cycle
+  // later. Their inputs change only after a rising edge, so the 50 ps hold of
+  // the bank pins is met without delay cells.
   logic [7:0][3:0]  entry;
   logic [7:0][27:0] spare;
 
@@ -132,25 +215,19 @@ module iq_lpred (
     logic        ce;
     logic        we;
     logic [7:0]  addr;
-    logic [7:0]  read_word;
     logic [31:0] wdata;
     logic [31:0] rdata;
 
     assign write = drain[THREAD] & (wait_bank[THREAD] == 2'(b % 4));
-    assign ce    = sweep | read[b] | write;
-    assign we    = sweep | ~read[b];
+    assign ce    = bank_sweep | read[b] | write;
+    assign we    = bank_sweep | ~read[b];
 
-    always_comb begin
-      read_word = '0;
-      for (int lane = 0; lane < 6; lane++) begin
-        read_word = read_word | (word[lane] & {8{grant[b][lane]}});
-      end
-    end
+    assign addr  = bank_sweep ? bank_sweep_word : (read[b] ? read_word[b] : wait_word[THREAD]);
+    assign wdata = bank_sweep ? 32'd0 : {28'd0, wait_miss[THREAD], wait_tag[THREAD], 1'b1};
 
-    assign addr  = sweep ? sweep_word : (read[b] ? read_word : wait_word[THREAD]);
-    assign wdata = sweep ? 32'd0 : {28'd0, wait_miss[THREAD], wait_tag[THREAD], 1'b1};
-
-    iq_sram_sp u_sram (
+    iq_sram_sp #(
+      .FALLING (1)
+    ) u_sram (
       .clk   (clk),
       .ce    (ce),
       .we    (we),
@@ -163,48 +240,30 @@ module iq_lpred (
     assign spare[b] = rdata[31:4];
   end
 
-  // Dispatch-cycle results for RT
-  logic [5:0]      load_q;
-  logic [5:0]      reader_q;
-  logic            sweep_q;
-  logic [5:0][2:0] bank_q;
-  logic [5:0][1:0] tag_q;
-  logic            lane_clk;
-
-  iq_icg u_lane_gate (
-    .clk     (clk),
-    .en      (|load),
-    .test_en (scan_en),
-    .gclk    (lane_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      load_q   <= '0;
-      reader_q <= '0;
-      sweep_q  <= 1'b1;
-    end else begin
-      load_q   <= load;
-      reader_q <= reader;
-      sweep_q  <= sweep;
-    end
-  end
-
-  always_ff @(posedge lane_clk) begin
-    bank_q <= bank;
-    tag_q  <= tag;
-  end
-
   // Tag compare and latency
+  // Each bank compares its entry with its reader's tag, so that only one bit
+  // per bank is left to select once the data is out.
+  logic [7:0]      bank_miss;
+  logic            predict_on;
   logic [5:0]      predict_miss;
   logic [5:0][5:0] latency;
 
-  for (genvar lane = 0; lane < 6; lane++) begin : g_lat
-    logic [3:0] hit_entry;
+  assign predict_on = ~bank_sweep & cfg_pred_en;
 
-    assign hit_entry          = entry[bank_q[lane]];
-    assign predict_miss[lane] = reader_q[lane] & ~sweep_q & cfg_pred_en & hit_entry[0] & hit_entry[3] & (hit_entry[2:1] == tag_q[lane]);
-    assign latency[lane]      = predict_miss[lane] ? cfg_miss_dist : {2'b00, cfg_hit_lat};
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_miss[b] = predict_on & entry[b][0] & entry[b][3] & (entry[b][2:1] == read_tag[b]);
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      predict_miss[lane] = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        predict_miss[lane] = predict_miss[lane] | (grant_q[b][lane] & bank_miss[b]);
+      end
+      latency[lane] = predict_miss[lane] ? cfg_miss_dist : {2'b00, cfg_hit_lat};
+    end
   end
 
   logic rt_clk;
@@ -220,23 +279,20 @@ module iq_lpred (
     row_pred_lat <= latency;
   end
 
-  // Conflicts: losing loads and lost writes, both a cycle late
-  logic       lost_q;
+  // Conflicts: losing loads and lost writes
   logic [2:0] conflicts;
 
   always_comb begin
-    conflicts = {2'b00, lost_q};
+    conflicts = {2'b00, lost};
     for (int lane = 0; lane < 6; lane++) begin
-      conflicts = conflicts + {2'b00, load_q[lane] & ~reader_q[lane]};
+      conflicts = conflicts + {2'b00, load_q[lane] & ~reader[lane]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      lost_q           <= 1'b0;
       ev_pred_conflict <= '0;
     end else begin
-      lost_q           <= lost;
       ev_pred_conflict <= conflicts;
     end
   end

@@ -19,9 +19,9 @@ module iq_rowcalc (
   input  logic [11:0]  row_src_now,
   input  logic [71:0]  row_src_stamp,
   input  logic [11:0]  row_ig_hit,
-  input  logic [35:0]  row_ig_lane,
+  input  logic [71:0]  row_ig_lane,
   input  logic [11:0]  row_gg_hit,
-  input  logic [35:0]  row_gg_lane,
+  input  logic [71:0]  row_gg_lane,
   input  logic [35:0]  row_pred_lat,
 
   output logic [5:0]   rtt_wr_valid,
@@ -99,8 +99,8 @@ module iq_rowcalc (
       gg_offset = '0;
       gg_stamp  = '0;
       for (int lane = 0; lane < 6; lane++) begin
-        gg_offset = gg_offset | (prev_offset[lane] & {6{row_gg_lane[3*k +: 3] == 3'(lane)}});
-        gg_stamp  = gg_stamp | (prev_stamp[lane] & {6{row_gg_lane[3*k +: 3] == 3'(lane)}});
+        gg_offset = gg_offset | (prev_offset[lane] & {6{row_gg_lane[6*k + lane]}});
+        gg_stamp  = gg_stamp | (prev_stamp[lane] & {6{row_gg_lane[6*k + lane]}});
       end
     end
 
@@ -134,9 +134,12 @@ module iq_rowcalc (
   for (genvar k = 0; k < 12; k++) begin : g_producer
     for (genvar lane = 0; lane < 6; lane++) begin : g_lane
       if (lane < k/2) begin : g_older
-        assign producer[k][lane] = row_ig_hit[k] & (row_ig_lane[3*k +: 3] == 3'(lane));
+        assign producer[k][lane] = row_ig_lane[6*k + lane];
       end else begin : g_none
+        logic unused_lane;
+
         assign producer[k][lane] = 1'b0;
+        assign unused_lane       = row_ig_lane[6*k + lane];
       end
     end
 
@@ -294,6 +297,6 @@ module iq_rowcalc (
     assign unused_fields[lane] = ^{row_uop[128*lane +: 19], row_uop[128*lane+28 +: 3], row_uop[128*lane+35], row_uop[128*lane+37 +: 91]};
   end
 
-  assign unused_inputs = ^{unused_fields, row_ig_lane[5:0], reset, flush_valid, flush_thread};
+  assign unused_inputs = ^{unused_fields, reset, flush_valid, flush_thread};
 
 endmodule

@@ -66,9 +66,15 @@ foreach mode {func shift} {
         set slew [expr {max($slew, [get_property $pin slew_max])}]
         incr sinks
     }
+    # A macro behind an inverting leaf (the predictor banks) acts on the falling edge.
     foreach pin [get_pins -hierarchical {*/clk */wclk */rclk}] {
         if {[lsearch -exact [get_property $pin clocks] [get_clocks clk]] < 0} continue
-        set arrival [get_property $pin arrival_max_rise]
+        set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {[string match INV* [get_property $leaf ref_name]]} {
+            set arrival [expr {[get_property $pin arrival_max_rise] - $half}]
+        } else {
+            set arrival [get_property $pin arrival_max_rise]
+        }
         set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
         set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
         set slew [expr {max($slew, [get_property $pin slew_max])}]

@@ -51,43 +51,63 @@ proc driver_of {net} {
 # one on slowed its flops by up to 170 ps. Each macro gets a leaf buffer of its
 # own instead, beside its clock pins and fed from the net that feeds the leaf
 # buffer nearest to it, so that it is clocked with the flops around it.
-set macro_master [[ord::get_db] findMaster $::env(CTS_MACRO_CELL)]
-set macro_pins [dict create]
-foreach {inst_name pin_name net_name} $::macro_clocks {
-    dict lappend macro_pins $inst_name $pin_name $net_name
-}
-dict for {inst_name pins} $macro_pins {
-    set inst [$block findInst $inst_name]
-    lassign $pins pin_name net_name
-    lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
-    set net [$block findNet $net_name]
-    set feed $net
-    set best_distance -1
-    foreach leaf [leaf_nets $net] {
-        set driver [driver_of $leaf]
-        if {$driver eq ""} continue
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set feed [$input getNet]
-            set best_distance $distance
+proc hang_macro_clocks {want_inverted} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set macro_master [[ord::get_db] findMaster $::env(CTS_MACRO_CELL)]
+    set macro_inverter [[ord::get_db] findMaster $::env(CTS_MACRO_INV_CELL)]
+    set macro_pins [dict create]
+    foreach {inst_name pin_name net_name inverted} $::macro_clocks {
+        if {$inverted != $want_inverted} continue
+        dict lappend macro_pins $inst_name $pin_name $net_name
+    }
+    dict for {inst_name pins} $macro_pins {
+        set inst [$block findInst $inst_name]
+        lassign $pins pin_name net_name
+        lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
+        set net [$block findNet $net_name]
+        set feed $net
+        set best_distance -1
+        foreach leaf [leaf_nets $net] {
+            set driver [driver_of $leaf]
+            if {$driver eq ""} continue
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+            lassign [$driver getAvgXY] found x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set feed [$input getNet]
+                set best_distance $distance
+            }
         }
+        set name [regsub -all {[^A-Za-z0-9]+} $inst_name _]
+        if {$want_inverted} {
+            set buffer [odb::dbInst_create $block $macro_inverter "clkinv_macro_$name"]
+        } else {
+            set buffer [odb::dbInst_create $block $macro_master "clkbuf_macro_$name"]
+        }
+
+        # Beside the macro, on the side of its clock pin
+        set box [$inst getBBox]
+        if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+            set x [expr {[$box xMax] + round(3.0 * $dbu)}]
+        } else {
+            set x [expr {[$box xMin] - round(3.0 * $dbu)}]
+        }
+        $buffer setLocation $x [expr {round($pin_y)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set macro_net [odb::dbNet_create $block "[$buffer getName]_net"]
+        $macro_net setSigType CLOCK
+        [$buffer findITerm Y] connect $macro_net
+        foreach {pin_name net_name} $pins {
+            [$inst findITerm $pin_name] connect $macro_net
+        }
+        puts "cts: $inst_name clock pins on [$buffer getName], fed from [$feed getName]"
     }
-    set buffer [odb::dbInst_create $block $macro_master "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"]
-    set west [expr {[[$inst getBBox] xMin] - round(3.0 * [$block getDbUnitsPerMicron])}]
-    $buffer setLocation $west [expr {round($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
-    set macro_net [odb::dbNet_create $block "[$buffer getName]_net"]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm Y] connect $macro_net
-    foreach {pin_name net_name} $pins {
-        [$inst findITerm $pin_name] connect $macro_net
-    }
-    puts "cts: $inst_name clock pins on [$buffer getName], fed from [$feed getName]"
 }
+
+hang_macro_clocks 0
 global_connect
 
 # Leaf buffers of the table region
@@ -140,10 +160,149 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_PATH)
 set_propagated_clock [all_clocks]
+
+# Falling-edge macros
+# The predictor banks take the falling edge, each through an inverting leaf
+# cell beside it. Evened with the tree, their edge came 126 ps after the flops
+# that take their data (t02), tapped beside the nearest leaf 64 ps after
+# (t03), and with seven cells on one leaf net 96 ps after (t04). Here one
+# buffer at the middle of the banks drives the eight cells, and it is tapped
+# from the clock net whose arrival lets the banks' edge come BANK_CLOCK_LEAD
+# ps before the mean arrival at the predictor's flops. The lead moves time
+# from the half cycle of the address, which is short, to that of the data,
+# and is bounded by the clock's skew limit. The buffer's and cells' delay is
+# first estimated, then measured, and the tap taken again.
+proc clock_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} { return "" }
+    return $arrival
+}
+
+proc mean_arrival {pattern falling} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical $pattern] {
+        if {![string match u_lpred.* [get_full_name $pin]]} continue
+        if {!$falling && ![get_property $pin is_register_clock]} continue
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "cts: no clock pin $pattern in u_lpred"
+    }
+    set mean [expr {$sum / $count}]
+    if {$falling} {
+        set mean [expr {$mean - [get_property [get_clocks clk] period] / 2.0}]
+    }
+    return $mean
+}
+
+proc nearest_tap {taps x y reach arrival} {
+    set best ""
+    set best_miss 0
+    foreach tap $taps {
+        lassign $tap net tap_x tap_y tap_arrival
+        if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} continue
+        set miss [expr {abs($tap_arrival - $arrival)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $tap
+            set best_miss $miss
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no clock net within reach of the predictor banks"
+    }
+    return $best
+}
+
+proc hang_falling_macros {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$::env(BANK_TAP_REACH) * $dbu}]
+    set inverter [[ord::get_db] findMaster $::env(CTS_MACRO_INV_CELL)]
+    set driver [[ord::get_db] findMaster $::env(BANK_DRIVER_CELL)]
+
+    set target [expr {[mean_arrival */CLK 0] - $::env(BANK_CLOCK_LEAD)}]
+
+    # Clock nets that could feed the banks' buffer, with their arrival
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(clkbuf|clk_trunk)_} [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set arrival [clock_arrival [get_pins [$inst getName]/Y]]
+        if {$arrival eq ""} continue
+        lassign [$output getAvgXY] found x y
+        lappend taps [list [$output getNet] $x $y $arrival]
+    }
+
+    # Buffer, net and one inverting cell beside each bank
+    set bank_net [odb::dbNet_create $block clk_banks]
+    $bank_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    set banks 0
+    foreach {inst_name pin_name net_name inverted} $::macro_clocks {
+        if {!$inverted} continue
+        set inst [$block findInst $inst_name]
+        lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
+        set name [regsub -all {[^A-Za-z0-9]+} $inst_name _]
+        set cell [odb::dbInst_create $block $inverter "clkinv_macro_$name"]
+        set box [$inst getBBox]
+        if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+            set x [expr {[$box xMax] + round(3.0 * $dbu)}]
+        } else {
+            set x [expr {[$box xMin] - round(3.0 * $dbu)}]
+        }
+        $cell setLocation $x [expr {round($pin_y)}]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $bank_net
+        set macro_net [odb::dbNet_create $block "[$cell getName]_net"]
+        $macro_net setSigType CLOCK
+        [$cell findITerm Y] connect $macro_net
+        [$inst findITerm $pin_name] connect $macro_net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + round($pin_y)}]
+        incr banks
+    }
+    set centre_x [expr {$sum_x / $banks}]
+    set centre_y [expr {$sum_y / $banks}]
+    set buffer [odb::dbInst_create $block $driver clkbuf_banks]
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $bank_net
+
+    # Tap by the estimated delay of buffer and cells, then by the measured one
+    set delay $::env(BANK_DRIVER_DELAY)
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        lassign [nearest_tap $taps $centre_x $centre_y $reach [expr {$target - $delay}]] feed x y arrival
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $feed
+        estimate_parasitics -placement
+        set banks_at [mean_arrival */clk 1]
+        set delay [expr {$banks_at - $arrival}]
+        puts [format "cts: pass %d, bank buffer tapped from %s at %.1f ps, banks clocked at %.1f ps, aim %.1f ps" \
+            $pass [$feed getName] $arrival $banks_at $target]
+    }
+}
+
+hang_falling_macros
+global_connect
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # Repair keeps every cell where it stands, so that the registers stay by the
-# leaves of the tree that was built for them.
+# leaves of the tree that was built for them. A layout tool can set its price
+# of period first.
+if {[info exists ::env(REPAIR_PRICE_HOOK)] && $::env(REPAIR_PRICE_HOOK) ne ""} {
+    source $::env(REPAIR_PRICE_HOOK)
+}
 repair_timing_helper -skip_cell_moves -skip_placing_again
 detailed_placement
 check_placement -verbose

@@ -32,8 +32,11 @@ proc clock_sinks {net} {
 # Macro clock pins
 # The tree builder would give the 20 macros a tree of their own, clocked well
 # before the flops around them. Their clock pins come off here, and
-# cts_done.tcl hangs each on the nearest leaf of the register tree.
+# cts_done.tcl hangs each on the nearest leaf of the register tree. The
+# predictor banks take the falling edge through an inverter of the netlist,
+# which goes too: each of them gets an inverting leaf cell instead.
 set ::macro_clocks {}
+set clock_inverters {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [$inst getITerms] {
@@ -42,11 +45,32 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL"} {
             error "cts: [$inst getName] has no clock net"
         }
-        lappend ::macro_clocks [$inst getName] [[$pin getMTerm] getName] [$net getName]
+        set inverted 0
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set driver_inst [$driver getInst]
+            if {[string match INV* [[$driver_inst getMaster] getName]]} {
+                set inverted 1
+                set net [[$driver_inst findITerm A] getNet]
+                if {[lsearch -exact $clock_inverters $driver_inst] < 0} {
+                    lappend clock_inverters $driver_inst
+                }
+            }
+        }
+        lappend ::macro_clocks [$inst getName] [[$pin getMTerm] getName] [$net getName] $inverted
         $pin disconnect
     }
 }
-puts "cts: [expr {[llength $::macro_clocks] / 3}] macro clock pins taken off the tree"
+foreach inverter $clock_inverters {
+    set output [[$inverter findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1} {
+        error "cts: clock inverter [$inverter getName] drives more than macro clock pins"
+    }
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $output
+}
+puts "cts: [expr {[llength $::macro_clocks] / 4}] macro clock pins taken off the tree,\
+    [llength $clock_inverters] clock inverters removed"
 
 # Load centre of clk
 set port_net [[$block findBTerm clk] getNet]
