@@ -34,3 +34,20 @@ e04,7402696 on the r13 layout,6,eco,-66.6,,5.1,,0 router markers,,129534,12.47,E
 r13s,7402696 on r13's layout,6,signoff-partial,-14.7,-0.23,1.0,,,,,,signoff run --only slack electrical of trial r13: setup SS -14.7 ps (36 endpoints; release 1.0 -17.2); electrical passes
 e04s,7402696 on r13's layout,6,signoff-partial,-64.5,-3.88,2.1,,,,,,signoff run --only slack electrical of trial e04: ECO setup SS -64.5 ps (220 endpoints; release 1.0 -79.6) from disp_valid[5] to bank 7's enable; electrical passes (the two pending slew rows stale)
 r14,a797992 with one delay buffer before each predictor bank clock,6,route,-44.8,-4.58,5.1,,,,,,bank clocks 25 ps later at SS (they stood 38.7 ps before the ports' reference); after the tree -74.8 (s06 -105.2) but 61 hold buffers after the tree and routed repair ended at -44.8 at bank 7's enable (r13 -15.9); not committed
+t01,4532ab8 with setup margins 60 and 65 ps,6,route,-12.7,-0.39,5.7,388,,,,,release 1.0's RTL with setup margins 60 ps after the tree and 65 ps after routing; after the tree -61.5 (ROW) and the repair stopped at the default price of period
+t02,uncommitted (port bits registered and grant in RT; scoreboard change),6,cts,-133.9,,,,,,,,predictor bank data to row_pred_lat with the banks evened with the tree 126 ps after the capturing flops; repair gave up on the other classes
+t03,uncommitted (grant from flops and per-bank tag compare; price 20),6,route,-78.0,-4.54,6.6,68,,,,,scoreboard classes gone (+20.5 ps and up); banks 64 ps late on a leaf net
+t04,uncommitted (grant word and tag registered at the ports; closing every end within reach),6,route,-102.3,,5.1,86,,,,,seven bank inverters on one leaf net left the banks 96 ps late; every other class but ROW at +25 ps or better
+t05,uncommitted (one-hot producer lanes),6,cts,,,,,,,,,stopped: same bank tap as t04
+t06,25cc13e's RTL with one BUFx16f for the bank inverters,6,route,-11.5,-0.19,6.6,124,,,,,banks 7 ps after the predictor's flops; own clock report skew 41.1 ps at SS
+t06s,25cc13e's RTL on t06's layout,6,signoff-partial,-7.0,-0.064,6.8,,,,,,signoff run --only slack electrical: setup SS -7.0 ps (18 endpoints) from a bank's data to row_pred_lat; next class +26.5 ps (ROW); electrical passes
+t06e,25cc13e's RTL on t06's layout,6,eco,-13.4,,22.5,,0 router markers,,,,kit-update ECO (layout tool's figures): swaps -16.7 ps; 11621 swapped 132 resized 245 added
+t06es,25cc13e's RTL on t06's layout,6,signoff-partial,-7.9,-0.115,6.5,,,,,,ECO signoff run --only slack electrical: setup SS -7.9 ps (20 endpoints) on the same predictor path; the kit update cost 0.9 ps there and 15 to 62 ps on ROW and head classes; electrical passes
+t07,25cc13e,6,route,24.2,0,5.2,149,,,,13.79,banks tapped from the trunk's end; own checks pass but the clock report (skew 70.2 ps at SS over 60); ECO in the layout tool +5.2 ps
+t08,uncommitted (lead bound 45 ps before the latest register),6,cts,,,,,,,,,stopped: the bound would not have bound
+t09,uncommitted (lead bound 24 ps before the latest register),6,cts,-34.5,,,,,,,,stopped: the second pass took a farther tap (147 ps to the banks) and left them 13 ps late
+t10,this commit's settings before the taps were kept to ungated nets,6,route,7.3,0,6.9,113,,,,14.75,banks 5 ps before the predictor's flops by the estimate; own checks pass (clock SS 341.3/47.7 ps); routed base utilization 70.6%
+t10s,t10's layout,6,signoff-partial,12.4,0,6.8,,,,,,signoff run --only slack electrical: setup SS met at +12.4 ps (bank data to row_pred_lat); next class +27.2 ps (ROW); electrical passes; the pending setup row failed as stale
+t10e,t10's layout,6,eco,1.6,,23.3,,0 router markers,,,14.64,kit-update ECO (layout tool's figures): swaps -34.1 ps; 12314 swapped 231 resized 257 added; ECO own checks pass but the floorplan check (utilization 71.0% over 70%)
+t11,this commit (to the tree),6,cts,,,,,,,,,the taps kept to ungated nets: the same bank tap as t10 (clknet_1_0__f_clk_trunk_net_1, banks at 305.5 ps); stopped after the tap
+t10es,t10's layout,6,signoff-partial,9.2,0,6.7,,,,,,ECO signoff run --only slack electrical: setup SS met at +9.2 ps (the same predictor path; the kit update cost 3.2 ps there and 9 to 27 ps on ROW's classes); electrical passes; the pending setup row failed as stale

@@ -313,11 +313,12 @@ foreach supply {VDD VSS} {
 
 # Scan chains
 # Traced from scan_in[i] through the SI pins to scan_out[i], with buffers and
-# inverters seen through. Every scan flop lies on one chain, a chain keeps to
+# inverters seen through, the clock inverters (CKINVDC) too, which the
+# repairs also use on data nets. Every scan flop lies on one chain, a chain keeps to
 # one clock, and a synchronizer's first stage is always followed by its
 # second stage.
 proc transparent {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 proc sinks_through {net} {
     set found {}

@@ -170,19 +170,20 @@ set_propagated_clock [all_clocks]
 # from the clock net whose arrival lets the banks' edge come BANK_CLOCK_LEAD
 # ps before the mean arrival at the predictor's flops. The lead moves time
 # from the half cycle of the address, which is short, to that of the data,
-# and is bounded by the clock's skew limit. The buffer's and cells' delay is
-# first estimated, then measured, and the tap taken again.
+# and is bounded by the clock's skew limit. The nearest taps by an estimate
+# of the buffer's and cells' delay are tried in turn, and the one whose
+# measured arrival at the banks comes nearest is kept.
 proc clock_arrival {pin} {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} { return "" }
     return $arrival
 }
 
-proc mean_arrival {pattern falling} {
+proc mean_arrival {pattern falling {scope u_lpred.*}} {
     set sum 0.0
     set count 0
     foreach pin [get_pins -hierarchical $pattern] {
-        if {![string match u_lpred.* [get_full_name $pin]]} continue
+        if {![string match $scope [get_full_name $pin]]} continue
         if {!$falling && ![get_property $pin is_register_clock]} continue
         set arrival [clock_arrival $pin]
         if {$arrival eq ""} continue
@@ -224,18 +225,39 @@ proc hang_falling_macros {} {
     set inverter [[ord::get_db] findMaster $::env(CTS_MACRO_INV_CELL)]
     set driver [[ord::get_db] findMaster $::env(BANK_DRIVER_CELL)]
 
-    set target [expr {[mean_arrival */CLK 0] - $::env(BANK_CLOCK_LEAD)}]
+    # The lead stops where the banks would stand more than BANK_SKEW_ROOM ps
+    # before the latest register (t07: a lead of 30 ps from the mean put them
+    # 70 ps before it after routing).
+    set latest 0.0
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![get_property $pin is_register_clock]} continue
+        set arrival [clock_arrival $pin]
+        if {$arrival ne "" && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    set target [expr {max([mean_arrival */CLK 0] - $::env(BANK_CLOCK_LEAD), $latest - $::env(BANK_SKEW_ROOM))}]
+    puts [format "cts: latest register clocked at %.1f ps" $latest]
 
-    # Clock nets that could feed the banks' buffer, with their arrival
+    # Clock nets that could feed the banks' buffer, with their arrival: the
+    # outputs of the tree's buffers reached from the clock pin through
+    # buffers alone, so that no clock gate stands before the banks
     set taps {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^(clkbuf|clk_trunk)_} [$inst getName]]} continue
-        set output [$inst findITerm Y]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set arrival [clock_arrival [get_pins [$inst getName]/Y]]
-        if {$arrival eq ""} continue
-        lassign [$output getAvgXY] found x y
-        lappend taps [list [$output getNet] $x $y $arrival]
+    set nets [list [[$block findBTerm clk] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lappend nets [$output getNet]
+            set arrival [clock_arrival [get_pins [$inst getName]/Y]]
+            if {$arrival eq ""} continue
+            lassign [$output getAvgXY] found x y
+            lappend taps [list [$output getNet] $x $y $arrival]
+        }
     }
 
     # Buffer, net and one inverting cell beside each bank
@@ -274,21 +296,41 @@ proc hang_falling_macros {} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $bank_net
 
-    # Tap by the estimated delay of buffer and cells, then by the measured one
-    set delay $::env(BANK_DRIVER_DELAY)
-    for {set pass 1} {$pass <= 2} {incr pass} {
-        lassign [nearest_tap $taps $centre_x $centre_y $reach [expr {$target - $delay}]] feed x y arrival
-        set input [$buffer findITerm A]
+    # The delay from the tap to the banks depends on the tap's place (t09:
+    # 117 ps from one net, 147 from the next), so the nearest candidates by
+    # the estimated delay are each tried and the banks' arrival measured.
+    set candidates {}
+    foreach tap $taps {
+        lassign $tap net x y arrival
+        if {abs($x - $centre_x) + abs($y - $centre_y) > $reach} continue
+        lappend candidates [list [expr {abs($arrival + $::env(BANK_DRIVER_DELAY) - $target)}] $tap]
+    }
+    if {![llength $candidates]} {
+        error "cts: no clock net within reach of the predictor banks"
+    }
+    set input [$buffer findITerm A]
+    set best ""
+    set best_miss 0
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::env(BANK_TAP_TRIES) - 1}]] {
+        lassign [lindex $candidate 1] feed x y arrival
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
         $input connect $feed
         estimate_parasitics -placement
         set banks_at [mean_arrival */clk 1]
-        set delay [expr {$banks_at - $arrival}]
-        puts [format "cts: pass %d, bank buffer tapped from %s at %.1f ps, banks clocked at %.1f ps, aim %.1f ps" \
-            $pass [$feed getName] $arrival $banks_at $target]
+        set miss [expr {abs($banks_at - $target)}]
+        puts [format "cts: bank buffer on %s (%.1f ps): banks clocked at %.1f ps, aim %.1f ps" \
+            [$feed getName] $arrival $banks_at $target]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $feed
+            set best_miss $miss
+        }
     }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    puts [format "cts: bank buffer tapped from %s, banks clocked at %.1f ps" [$best getName] [mean_arrival */clk 1]]
 }
 
 hang_falling_macros

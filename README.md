@@ -9,7 +9,7 @@ and up to six ops a cycle leave on six issue ports. The block is laid out
 flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 (`fakeregfile_64x64`) and 8 predictor macros (`fakeram7_256x32`).
 
-![Placed cells, macros and pins of the routed layout of s06 (release 1.0), byte for byte that of s05](doc/layout.png)
+![Placed cells, macros and pins of the routed layout of trial t10, the release 1.1 pipeline change (not a release)](doc/layout.png)
 
 **Not signed off.** Release 1.0 is commit 9d3bb6e. Its clean-checkout
 `make signoff` is run s06 (record `runs/s06-release-1.0.rst`), which took
@@ -35,18 +35,39 @@ committed after the release commit. A release commit now holds the
 `runs/signoff.csv` of its own run.
 
 After release 1.0 (commit 7402696), both routed repairs run ten rounds and
-price period at 20 times area. On trial layouts, by `signoff run --only
-slack,electrical`: the base misses setup at SS by 14.7 ps (trial r13), and
-the ECO on that layout by 64.5 ps with the slew limit met (trial e04).
-These trials ran at 4 threads and are not a release; `signoff/pending`
-now lists the state of this commit, without the ECO's slew rows (record
-`runs/r13-e03-repair-rounds-and-price.rst`).
+price period at 20 times area.
+
+Release 1.1 is in progress and not signed off. Its RTL change (commit
+25cc13e, design review rows DR-20 to DR-27) registers the predictor's bank
+grant at the ports and reads the banks on the falling edge, sets the
+scoreboard from predecoded tags, and gives ROW one-hot producer lanes. The
+flow now repairs setup to 60 ps after the tree and 65 ps after routing, at
+20 times area and closing every end within reach. On trial layouts, by
+`signoff run --only slack,electrical` (record
+`runs/t01-t11-release-1.1-pipeline.rst`):
+
+| Figure at SS | Release 1.0 (s06) | Trial t06 | Trial t10 (this commit's settings) |
+|---|---|---|---|
+| Base setup | -17.2 ps, 47 endpoints | -7.0 ps, 18 endpoints | +12.4 ps (met) |
+| Next class of the base | -6.3 ps | +26.5 ps (ROW) | +27.2 ps (ROW) |
+| ECO setup | -79.6 ps, 260 endpoints | -7.9 ps, 20 endpoints | +9.2 ps (met) |
+| Hold, both levels | met | met | +6.8 and +6.7 ps |
+| Electrical, both levels | ECO slew open | pass | pass |
+
+On t10's layout both levels meet setup at SS, with the predictor's data
+half (from a bank's falling edge to the latency register) the worst class
+and ROW the next. Every own check of t10 passes but the ECO's floorplan
+check, on utilization (71.0% against 50 to 70%), and the base's 48 ps margin
+for the kit update is not reached (+12.4 ps); both are in `signoff/pending`.
+This commit has had no whole sign-off run, so release 1.1 is not made.
 
 ## RTL freeze
 
-The RTL is frozen from commit 8294eda (see the plan, section RTL freeze).
-A later RTL change needs a reason from a report, a review or a failing test.
-The outline, a 260.172 x 132.03 um die, is frozen with it.
+Release 1.0's RTL was frozen from commit 8294eda. It is open again for the
+timing changes of release 1.1, each with its reason from release 1.0's
+sign-off report and its design review row, and a new freeze will be named
+here once the base timing holds. The outline, a 260.172 x 132.03 um die,
+stays frozen.
 
 ## Targets and results
 
