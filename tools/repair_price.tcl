@@ -5,5 +5,8 @@
 # worst end alone, and left classes 30 to 60 ps short behind a worse one
 # (t02), so it is told to close every end within reach as well. The settings
 # are kept in the database, so the repairs on global and detailed routes
-# take them too.
-set_opt_config -area_per_period 20 -close_reachable 1
+# take them too. The repairs also give slack beyond their target back for
+# area: with period at that price, trial t10's routed cells took 70.6% of the
+# core and its ECO 71.0%, over the floorplan check's 70%, and trial t12,
+# which spent the slack, took 70.1% with the same worst slack.
+set_opt_config -area_per_period 20 -close_reachable 1 -spend_slack 1
