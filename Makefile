@@ -23,16 +23,8 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Layout may use SLVT cells too. The flow's check holds their share to the
-# 32% that the design allows. It may also use the delay cells HB2xp67 to
-# HB4xp67, which the platform's *xp* pattern bars with the weak logic cells.
-# Hold repair put 5,651 buffers into trial t12, 2,315 of them in chains:
-# 3,294 BUFx2, which the kit update bans, 1,036 BUFx4, and 690 HB2xp67 and
-# 630 HB1xp67, which the layout tool's hold repair took despite the pattern.
-# At FF, HB4xp67 gives 4.8 ps of delay a site, and BUFx2 2.6. HB1xp67
-# stays barred, since the kit update bans it.
-LAYOUT_DONT_USE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* OAI*xp*_ASAP7* O2A1O1*xp*_ASAP7* \
-    HAxp*_ASAP7* HB1xp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* \
-    XNOR*xp*_ASAP7* XOR*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# 32% that the design allows.
+LAYOUT_DONT_USE := $(DONT_USE)
 
 include tools/tools.mk
 
@@ -85,7 +77,7 @@ PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/scripts/scan_stitch.tcl 
     flow/scripts/report_place.tcl
 CTS_INPUTS := $(STAMPS)/place flow/config.mk $(SDC_FILES) flow/scripts/cts_setup.tcl tools/clock_balance.tcl tools/repair_price.tcl \
     flow/scripts/cts_done.tcl
-ROUTE_INPUTS := $(STAMPS)/cts flow/config.mk flow/scripts/grt_setup.tcl flow/scripts/route_done.tcl \
+ROUTE_INPUTS := $(STAMPS)/cts flow/config.mk flow/scripts/grt_start.tcl flow/scripts/grt_setup.tcl flow/scripts/route_done.tcl \
     tools/routed_repair.tcl
 FINAL_INPUTS := $(STAMPS)/route flow/config.mk flow/scripts/final_setup.tcl
 

@@ -98,6 +98,14 @@ export SCAN_OUT_CELL = BUFx4f_ASAP7_75t_R
 # constraints are read again. Setup is repaired towards the 48 ps that the
 # kit-update ECO needs and more, since the update cost 50 to 62 ps at SS.
 export HOLD_SLACK_MARGIN = 5
+# Hold repair may use the delay cells HB2xp67 to HB4xp67, which the
+# platform's *xp* pattern bars with the weak logic cells; the repairs from the
+# tree on free them. At FF, HB4xp67 gives 4.8 ps of delay a site and BUFx2,
+# which the kit update bans, 2.6. Trial t12 had 5,651 hold buffers, 2,315 of
+# them in chains and 3,294 of them BUFx2. Freed for placement too (run s07a),
+# they changed its buffering and so the tree, whose predictor registers then
+# came 37 ps before the banks, which the bank reads could not afford.
+export HOLD_DELAY_CELLS = */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
 export SETUP_SLACK_MARGIN = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -145,7 +153,7 @@ export CTS_GATE_NETS = 0
 # because the placement estimate behind the tree read setup about 125 ps
 # better than the extracted layout did (r05).
 export SKIP_INCREMENTAL_REPAIR = 0
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_start.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
 

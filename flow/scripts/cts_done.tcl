@@ -345,6 +345,7 @@ report_clock_skew -digits 1
 if {[info exists ::env(REPAIR_PRICE_HOOK)] && $::env(REPAIR_PRICE_HOOK) ne ""} {
     source $::env(REPAIR_PRICE_HOOK)
 }
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper -skip_cell_moves -skip_placing_again
 detailed_placement
 check_placement -verbose

@@ -3,6 +3,9 @@
 # The routed database before the repair is kept for comparison.
 write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
+# Delay cells for hold
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
 # The layout tool's own repair on extracted wires, where it has one
 if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
     source $::env(ROUTED_REPAIR_HOOK)
