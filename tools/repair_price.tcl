@@ -5,8 +5,8 @@
 # worst end alone, and left classes 30 to 60 ps short behind a worse one
 # (t02), so it is told to close every end within reach as well. The settings
 # are kept in the database, so the repairs on global and detailed routes
-# take them too. The repairs also give slack beyond their target back for
-# area: with period at that price, trial t10's routed cells took 70.6% of the
-# core and its ECO 71.0%, over the floorplan check's 70%, and trial t12,
-# which spent the slack, took 70.1% with the same worst slack.
-set_opt_config -area_per_period 20 -close_reachable 1 -spend_slack 1
+# take them too. Trial t12 also gave the slack beyond the target back for
+# area (-spend_slack 1): its routed cells took 70.1% of the core against
+# t10's 70.6%, but its kit-update ECO ended 12.3 ps short on ROW (t10: met by
+# 1.6 ps), so the repairs keep that slack.
+set_opt_config -area_per_period 20 -close_reachable 1
