@@ -3,25 +3,21 @@ Cuatrix-IQ integration
 
 Cuatrix-IQ is the issue queue of one core, built as a flat hard block on
 ASAP7 that the parent places once for each core. The block is
-260.172 x 132.03 um, holds about 129,300 placed cells in s05 and 20 SRAM
+260.172 x 132.03 um, holds about 132,300 placed cells in s07 and 20 SRAM
 macros (12 ``fakeregfile_64x64`` in the array field and 8 ``fakeram7_256x32``
 for the predictor), and runs ``clk`` at 952 ps at SS (0.63 V, 100 C). Rename
 sits beyond its north edge and register read beyond its east edge. The ports
 and their behaviour are given in Cuatrix-IQ interface, and the design in
 Cuatrix-IQ plan.
 
-The figures on this page are those of s05, the release run of the base
-design (a clean-checkout ``make signoff`` of commit 862904a), recorded in the
-run record "s05: release run from a clean checkout, and the ECO on its layout
-(e02)". Release 1.0 is s06, a clean-checkout ``make signoff`` of commit
-9d3bb6e (run record "s06: release 1.0, both levels from a clean checkout"),
-whose base layout and ECO layout are byte for byte those of s05 and e02, so
-every figure marked s05 or e02 here is also s06's. Both levels ended in
-SIGNOFF OPEN. Of the base's checks 27 passed, and the one open item is a
-setup miss of 17.2 ps at SS, which is listed as pending (see `Port
-budgets`_). Figures of the ECO release are marked e02 or s06. The sign-off
-record that comes with each release always gives that release's own
-figures.
+The figures on this page are those of s07, the run of release 1.1 (a
+clean-checkout ``make signoff`` of commit 92f9c09), recorded in the run
+record "t12 and s07: the area of the repairs, and release 1.1's sign-off
+run". The base design ended in SIGNOFF PASS with every check of the sign-off
+command passed or not applicable, and so did the ECO release. Release 1.0
+(commit 9d3bb6e, run s06) is described in the run record "s06: release 1.0,
+both levels from a clean checkout". The sign-off record that comes with each
+release always gives that release's own figures.
 
 Releases and files
 ------------------
@@ -132,7 +128,7 @@ place of each pin.
        (130.1 um), and the pairs ``scan_in[c]``, ``scan_out[c]`` of chains 0
        to 14 spread from 39 to 258 um
 
-In the LEF of s05 the 84 predictor bits lie between x = 3.0 and 56.2 um on
+In the LEF of s07 the 84 predictor bits lie between x = 3.0 and 56.2 um on
 the north edge, the 162 register bits between 61.2 and 128.0 um, and
 ``disp_valid`` and the other dispatch bits from 130.0 um to the east end.
 That LEF has 1,746 signal pins, 851 of them on the east edge, one about every
@@ -155,7 +151,7 @@ The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The parent must therefore balance the registers of
 rename and register read on the shared spine to that arrival, so that the
 block's insertion delay cancels at the boundary. The table gives the arrival
-at the ``clk`` registers of s05, counted from the ``clk`` pin, with the mean
+at the ``clk`` registers of s07, counted from the ``clk`` pin, with the mean
 taken midway between early and late arrival by the sign-off command, and the
 earliest and latest arrival at any register or macro clock pin from the own
 clock report.
@@ -170,30 +166,31 @@ clock report.
      - Spread
      - ``pclk`` mean
    * - SS
-     - 298.0 ps
-     - 301.0 ps
-     - 343.5 ps
-     - 42.5 ps
-     - 53.8 ps
+     - 290.0 ps
+     - 292.0 ps
+     - 339.2 ps
+     - 47.2 ps
+     - 53.2 ps
    * - TT
-     - 238.5 ps
-     - 239.4 ps
-     - 280.1 ps
-     - 40.7 ps
-     - 42.4 ps
+     - 231.6 ps
+     - 228.8 ps
+     - 274.2 ps
+     - 45.5 ps
+     - 41.6 ps
    * - FF
-     - 207.3 ps
-     - 205.5 ps
-     - 247.3 ps
-     - 41.8 ps
-     - 36.4 ps
+     - 200.7 ps
+     - 195.1 ps
+     - 240.7 ps
+     - 45.6 ps
+     - 35.4 ps
 
 The two sources count derates and sinks differently, so the sign-off mean
-can lie below the earliest arrival of the clock report, as it does at SS and
-TT in s05. For balancing, use the mean. In s05 the 1,732 registers at the
-``clk`` ports stand within 16.7 ps of the mean at every corner (SS being the
-worst), against the 47.6 ps that sign-off allows. The limits inside the
-block are 380 ps of insertion delay and 60 ps of skew.
+can lie below the earliest arrival of the clock report, as it does at SS in
+s07. For balancing, use the mean. In s07 the 1,911 registers at the ``clk``
+ports stand within 19.3 ps of the mean at every corner (SS being the worst),
+against the 47.6 ps that sign-off allows in ``func``. The limits inside the
+block are 380 ps of insertion delay and 60 ps of skew. The earliest sinks
+are the predictor banks, clocked on the falling edge.
 
 Port budgets
 ------------
@@ -247,14 +244,17 @@ uncertainty and a 5% OCV derate inside.
      - one period of that clock, no hold check
 
 In ``shift`` both clocks run at 10 ns and every port gets 4 ns outside. Every
-output comes from a flop and every input ends at a register next to its pins,
-except ``disp_valid`` and each lane's ``thread``, ``load`` and ``pc`` bits,
-which also address and enable the predictor macros in the cycle in which they
-arrive. Those bits carry the worst setup path of s05 (``disp_valid[5]`` to the
-enable pin of a predictor macro, 17.2 ps short at SS, 47 endpoints missing in
-all), so the parent should keep them at or inside their 380 ps. Note that the
+output comes from a flop and every input ends at a register, most of them
+next to their pins. ``disp_valid`` and each lane's ``thread``, ``load`` and
+``pc`` bits first pass the predictor's bank grant and word and tag select,
+whose results are registered at the end of the arrival cycle (Cuatrix-IQ
+interface lists these exceptions). Their worst class in s07 is
+``disp_valid`` to the predictor's word registers, +40.7 ps at SS, so the
+parent should keep them at or inside their 380 ps. Note that the
 ``disp_valid`` pins stand at x = 130 um, east of the ready-time table and far
-from the predictors at the west end.
+from the predictors at the west end. The worst setup path of s07 lies inside
+the block, from a predictor bank's read data to the latency register
+(+7.6 ps at SS).
 
 Power
 -----
@@ -268,20 +268,20 @@ no signal router will reach them.
 .. list-table::
    :header-rows: 1
 
-   * - Figure of s05
+   * - Figure of s07
      - Value
    * - Power on the workload run, TT, ``clk`` at 952 ps
-     - 193.8 mW (711.3 nJ in 3,671 ns)
+     - 194.2 mW (713.1 nJ in 3,671 ns)
    * - of which the macros
-     - 143.2 mW
+     - 142.6 mW
    * - of which the clock tree
-     - 9.9 mW
+     - 11.1 mW
    * - Leakage at TT
-     - 2.8 mW
+     - 2.9 mW
    * - Static IR drop, ``VDD``
-     - 2.14% (15.0 mV), at an array macro
+     - 2.13% (14.9 mV), at an array macro
    * - Static IR drop, ``VSS``
-     - 1.92% (13.5 mV)
+     - 1.91% (13.4 mV)
 
 The drop is budgeted at 3% of 0.63 V (18.9 mV) a rail inside the block,
 measured from its M9 pins. The parent's own drop to those pins adds to it, so
@@ -307,17 +307,17 @@ in shift mode.
 
    * - Chains
      - Clock
-     - Flops in s05
+     - Flops in s07
    * - 0 to 14
      - ``clk``
-     - 683 or 684 each
+     - 721 or 722 each
    * - 15
      - ``pclk``
      - 84
 
 ASAP7 scan flops have only a QN output, so a chain inverts once for each
-flop. In s05 a chain of 683 flops inverts and one of 684 does not, and the
-own scan check shifted all 10,332 flops through their chains in 812 cycles at
+flop. In s07 a chain of 721 flops inverts and one of 722 does not, and the
+own scan check shifted all 10,904 flops through their chains in 850 cycles at
 10 ns. The chain lengths of a release are those of its netlist.
 
 Estimates and limits
@@ -326,9 +326,9 @@ Estimates and limits
 The macros ship one typical Liberty view, which the block's timing uses at
 every corner with twice the cells' derate (10%). Every figure that passes
 through a macro is therefore an estimate: setup and hold at SS and FF on
-macro paths (the worst setup path of s05 ends at a predictor macro), the
+macro paths (the worst setup path of s07 starts at a predictor macro), the
 timing models' arcs from ``disp_valid`` and ``disp_uop`` to the predictors
-and so their minimum period at SS, the macro power of 143.2 mW in s05, and so
+and so their minimum period at SS, the macro power of 142.6 mW in s07, and so
 the total power and the IR drop.
 
 The timing models leave out path exceptions that use ``-to`` or
@@ -336,13 +336,15 @@ The timing models leave out path exceptions that use ``-to`` or
 inputs. Arcs of those ports may therefore be tighter in the model than in the
 block's own constraints. The SDC by mode keeps them.
 
-Built from the s05 layout, the models give ``clk`` a minimum period of
-967.7 ps at SS, 734.3 ps at TT and 674.9 ps at FF (estimates). These include
-the block's 30 ps setup uncertainty. At SS the figure is 952 ps plus the
-15.7 ps by which the SS model session misses setup (17.2 ps in sign-off), and
-a release that meets timing has 952 ps or less there. The arcs of the ports carry no
-clock uncertainty (a model written without it has the same port arcs), so the
-parent adds its own at the boundary.
+Built from the s07 layout, the models give ``clk`` a minimum period of
+989.2 ps at SS, 897.4 ps at TT and 854.1 ps at FF (estimates). The SS figure
+does not agree with the block's own timing: the SS model's session meets
+952 ps with 4.3 ps to spare, and ``report_clock_min_period`` on the same
+layout and wires reads 945.3 ps. The cause has not been found, so the
+parent should take the period from the sign-off record (952 ps met at SS)
+and treat the models' minimum period as unverified. The arcs of the ports
+carry no clock uncertainty (a model written without it has the same port
+arcs), so the parent adds its own at the boundary.
 
 The hand-off sessions extract the wires themselves, and the model sessions
 also leave out the port driver, so their worst slacks differ from those of
@@ -351,66 +353,65 @@ sign-off. The figures of record are those of sign-off.
 .. list-table::
    :header-rows: 1
 
-   * - Session of s05
+   * - Session of s07
      - Setup
      - Hold
    * - Timing model, SS (no port driver)
-     - -15.7 ps
-     - -9.9 ps
+     - +4.3 ps
+     - +19.0 ps
    * - Timing model, TT (no port driver)
-     - +135.3 ps
-     - -3.3 ps
+     - +53.2 ps
+     - +14.1 ps
    * - Timing model, FF (no port driver)
-     - +216.7 ps
-     - -2.7 ps
+     - +74.4 ps
+     - +7.1 ps
    * - SDC of ``func``, SS
-     - -21.4 ps
-     - +11.3 ps
+     - +3.3 ps
+     - +27.7 ps
    * - SDC of ``shift``, SS
-     - +4,985.6 ps
-     - +11.3 ps
+     - +4,527.3 ps
+     - +27.7 ps
    * - Sign-off, ``func``, SS / TT / FF
-     - -17.2 / +131.8 / +210.8 ps
-     - +14.1 / +9.6 / +1.0 ps
+     - +7.6 / +55.8 / +76.1 ps
+     - +27.4 / +16.3 / +7.4 ps
 
-Without the driver every model session has a hold miss, 9.9 ps at SS, which
-the SDC session at SS with the driver does not show. A parent path with no
-delay and a sharp edge can therefore miss hold at the block's inputs by that
-much, and the parent's own driver and wire must cover it.
+No model session misses hold in s07. Release 1.0's models missed it by up
+to 9.9 ps without the port driver, which the parent's own driver and wire
+had to cover.
 
-The ECO release is built by e02 (commit 4d7a024) on the routed database of
-s05, and again, byte for byte, by s06. The ECO swapped 12,335 banned cells
-for their nearest allowed cells, and its repair resized 70 and added 4. The
-second routing call left no router markers. Its sign-off in s06, on the
-updated kit and the scaled extraction rules, ended in SIGNOFF OPEN with 27
+The ECO release is built in s07 on the routed database of the base. The ECO
+swapped 11,303 banned cells for their nearest allowed cells, and its repair
+resized 239 and added 317; it left no router markers. Its sign-off, on the
+updated kit and the scaled extraction rules, ended in SIGNOFF PASS with 29
 checks passed. Figures on macro paths are estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure of s06, ECO sign-off
+   * - Figure of s07, ECO sign-off
      - SS
      - TT
      - FF
    * - Setup slack, func
-     - -79.6 ps (pending)
-     - +114.8 ps
-     - +199.4 ps
+     - +6.6 ps
+     - +54.4 ps
+     - +74.8 ps
    * - Hold slack, func and shift
-     - +18.9 ps
-     - +9.0 ps
-     - +2.6 ps
+     - +34.1 ps
+     - +18.1 ps
+     - +7.6 ps
    * - Mean ``clk`` arrival at the registers
-     - 306.4 ps
-     - 245.3 ps
-     - 213.2 ps
+     - 297.2 ps
+     - 237.3 ps
+     - 205.6 ps
 
-Shift mode has +5.05 ns of setup at SS. Five pins break the 320 ps slew
-limit at SS (383.2 ps at worst), which is pending; TT and FF are within it.
-Drop is 2.15% on VDD and 1.93% on VSS, and the power at the workload
-196.3 mW at TT (143.4 mW in the macros). The worst setup path moves from
-the predictor enables of the base to the head's scoreboard compares, from
-``u_head.wk_preg_q[13]`` to ``u_head.board[106]``; the port budgets are
-those of the base. ``make handoff-eco`` writes the ECO views beside this
-sign-off record; its model sessions read -100.2 ps of setup at SS (the
-layout tool's own timing, without the port driver).
+Shift mode has +4.53 ns of setup at SS, and no pin breaks a slew or
+capacitance limit. Drop is 2.14% on VDD and 1.91% on VSS, and the power at
+the workload 196.3 mW at TT (142.8 mW in the macros). The worst setup path
+is that of the base, from a predictor bank's read data to the latency
+register. The port budgets are those of the base, and the ``clk`` port
+registers stand within 25.3 ps of the mean in ``func`` (at SS). ``make handoff-eco`` writes the
+ECO views beside this sign-off record; its model sessions read setup +3.0,
++51.6 and +73.0 ps and hold +17.2, +16.1 and +7.3 ps at SS, TT and FF. The
+ECO's own floorplan check reads 70.8% utilization of the routed core against
+its 70%, which is listed as pending.

@@ -1079,15 +1079,16 @@ critical paths. SLVT must stay at or below 32% of the instances.
 RTL freeze
 ----------
 
-Release 1.0's RTL was frozen from commit 8294eda, whose change made the
-head compare this cycle's wakeup tags with each source directly and gave the
-predictor a parallel bank grant, both for timing. A later change to ``rtl/``
-needs a reason from a report, a review or a failing test, named in its
-commit. Release 1.1 reopened the RTL for its timing changes (commit 25cc13e,
-design review rows DR-20 to DR-27); its freeze is named here once the base
-timing holds. The outline stays frozen: a die of 260.172 x 132.03 um with
-the core 2.16 um inside it, 12 array macros in three rows from x = 140.4 um and the 8
-predictor macros against the west edge (``flow/config.mk``).
+Release 1.1's RTL is frozen from commit 25cc13e. Its change registers the
+predictor's bank grant, words and tags at the ports and reads the banks on
+the falling edge, sets the scoreboard from predecoded tags, and gives ROW
+one-hot producer lanes (design review rows DR-20 to DR-27). The base meets
+setup at SS with it in the release run s07. Release 1.0's RTL was frozen
+from commit 8294eda. A later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, named in its commit. The outline stays
+frozen: a die of 260.172 x 132.03 um with the core 2.16 um inside it, 12
+array macros in three rows from x = 140.4 um and the 8 predictor macros
+against the west edge (``flow/config.mk``).
 
 ECO plan
 --------

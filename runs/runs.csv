@@ -51,3 +51,9 @@ t10s,t10's layout,6,signoff-partial,12.4,0,6.8,,,,,,signoff run --only slack ele
 t10e,t10's layout,6,eco,1.6,,23.3,,0 router markers,,,14.64,kit-update ECO (layout tool's figures): swaps -34.1 ps; 12314 swapped 231 resized 257 added; ECO own checks pass but the floorplan check (utilization 71.0% over 70%)
 t11,this commit (to the tree),6,cts,,,,,,,,,the taps kept to ungated nets: the same bank tap as t10 (clknet_1_0__f_clk_trunk_net_1, banks at 305.5 ps); stopped after the tap
 t10es,t10's layout,6,signoff-partial,9.2,0,6.7,,,,,,ECO signoff run --only slack electrical: setup SS met at +9.2 ps (the same predictor path; the kit update cost 3.2 ps there and 9 to 27 ps on ROW's classes); electrical passes; the pending setup row failed as stale
+t12,t11's placement with the repairs giving slack beyond their target back for area,6,route,7.7,0,,,0,,,,routed utilization 70.1% (t10 70.6%); 5651 hold buffers of which 3294 BUFx2 and 2315 in chains
+t12e,t12's layout,6,eco,-12.3,,22.8,,0 router markers,,,,kit-update ECO (layout tool's figures): swaps -20.2 ps; repaired -12.3 ps on ROW (prev_stamp[29] to alloc_target); 12601 swapped 212 resized 197 added; ECO floorplan check 70.5%; the slack setting was taken back
+s07a,86026f5,6,route,-13.5,,,,0,,,,clean make signoff stopped after the flow: delay cells HB2xp67 to HB4xp67 freed for the whole layout; 3521 hold cells; routed utilization 69.5%; another bank tap and early latency registers: bank reads -13.5 ps (29 ends)
+s07b,461e707,6,place,,,,,,,,,clean make signoff stopped in placement: the slack setting of t12 was taken back first
+s07,92f9c09,6,signoff,7.6,0,7.4,,0,17174,132283,14.58,release 1.1: make signoff from a clean checkout of both levels (3 h 11 min); SIGNOFF PASS cuatrix_iq (28 passed); every own check and self-test passes; routed utilization 70.4%; make handoff-base passes
+s07e,92f9c09,6,signoff,6.6,0,7.6,,0,17296,132600,14.47,release 1.1 ECO in s07: 11303 swapped 239 resized 317 added; SIGNOFF PASS cuatrix_iq_eco (29 passed); ECO own checks pass but the floorplan check (utilization 70.8% over 70%) so make exits 2; make handoff-eco passes

@@ -9,72 +9,82 @@ and up to six ops a cycle leave on six issue ports. The block is laid out
 flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 (`fakeregfile_64x64`) and 8 predictor macros (`fakeram7_256x32`).
 
-![Placed cells, macros and pins of the routed layout of trial t10, the release 1.1 pipeline change (not a release)](doc/layout.png)
+![Placed cells, macros and pins of release 1.1's routed layout (run s07)](doc/layout.png)
 
-**Not signed off.** Release 1.0 is commit 9d3bb6e. Its clean-checkout
-`make signoff` is run s06 (record `runs/s06-release-1.0.rst`), which took
-both levels through in 3 hours 52 minutes and ended with exit status 0:
+**Release 1.1** is run s07, a clean-checkout `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` of commit 92f9c09 (record
+`runs/t12-s07-release-1.1.rst`), which took both levels through in
+3 hours 11 minutes. The release commit, tagged `release-1.1`, adds that run's
+`runs/signoff.csv` and its records to 92f9c09 and changes nothing else that
+the build reads.
 
-- `cuatrix_iq`, the base design: SIGNOFF OPEN, 27 checks passed, open only
-  the setup miss at SS of 17.2 ps (47 endpoints, from `disp_valid` to the
-  predictor banks' enables).
+- `cuatrix_iq`, the base design: SIGNOFF PASS, 28 checks passed and 6 not
+  applicable, and every own check and self-test passes.
 - `cuatrix_iq_eco`, the same routed database after the late kit update:
-  SIGNOFF OPEN, 27 checks passed, open setup at SS (-79.6 ps, 260 endpoints)
-  and the slew limit at SS on 5 pins (383 ps against 320 ps).
+  SIGNOFF PASS, 29 checks passed and 5 not applicable.
 
-Every open item stood in release 1.0's `signoff/pending` with its figure
-and cause, and every own check of both levels passes. Neither level passed its whole run,
-so `signoff run --release` was not run. `make handoff` built the views of
-both releases from s06.
+Every own check of the ECO passes but its floorplan check, which reads 70.8%
+utilization of the routed core against the check's 50 to 70%
+(`eco_floorplan`), so `make signoff` ended with status 2. The base keeps
++7.6 ps of setup at SS for the kit update, where 48 ps were aimed at
+(`eco_setup_margin`). Both items stand in `signoff/pending` with their best
+figures, after three attempts each, so release 1.1 is not signed off as a
+whole, and `signoff run --release` has not been run. `make handoff` built
+the views of both levels from s07, and each passed its check.
 
-A plain `make signoff` of 9d3bb6e, without `--record`, does not end as
-stated above. It repeats s06's figures, but the base verdict is SIGNOFF
-FAIL on `record` (four figures missing from `runs/signoff.csv`), and make
-exits with status 2, because the `runs/signoff.csv` that s06 wrote was
-committed after the release commit. A release commit now holds the
-`runs/signoff.csv` of its own run.
-
-After release 1.0 (commit 7402696), both routed repairs run ten rounds and
-price period at 20 times area.
-
-Release 1.1 is in progress and not signed off. Its RTL change (commit
-25cc13e, design review rows DR-20 to DR-27) registers the predictor's bank
-grant at the ports and reads the banks on the falling edge, sets the
-scoreboard from predecoded tags, and gives ROW one-hot producer lanes. The
-flow now repairs setup to 60 ps after the tree and 65 ps after routing, at
-20 times area and closing every end within reach. On trial layouts, by
-`signoff run --only slack,electrical` (record
-`runs/t01-t11-release-1.1-pipeline.rst`):
-
-| Figure at SS | Release 1.0 (s06) | Trial t06 | Trial t10 (this commit's settings) |
-|---|---|---|---|
-| Base setup | -17.2 ps, 47 endpoints | -7.0 ps, 18 endpoints | +12.4 ps (met) |
-| Next class of the base | -6.3 ps | +26.5 ps (ROW) | +27.2 ps (ROW) |
-| ECO setup | -79.6 ps, 260 endpoints | -7.9 ps, 20 endpoints | +9.2 ps (met) |
-| Hold, both levels | met | met | +6.8 and +6.7 ps |
-| Electrical, both levels | ECO slew open | pass | pass |
-
-On t10's layout both levels meet setup at SS, with the predictor's data
-half (from a bank's falling edge to the latency register) the worst class
-and ROW the next. Every own check of t10 passes but the ECO's floorplan
-check, on utilization (71.0% against 50 to 70%), and the base's 48 ps margin
-for the kit update is not reached (+12.4 ps); both are in `signoff/pending`.
-This commit has had no whole sign-off run, so release 1.1 is not made.
+Release 1.0 is commit 9d3bb6e (run s06, record `runs/s06-release-1.0.rst`):
+both levels ended in SIGNOFF OPEN on setup at SS (base -17.2 ps, ECO
+-79.6 ps, and 5 slew pins in the ECO), and a plain `make signoff` of that
+commit ends in SIGNOFF FAIL on `record`, since its `runs/signoff.csv` was
+committed after it. Its figures are kept below.
 
 ## RTL freeze
 
-Release 1.0's RTL was frozen from commit 8294eda. It is open again for the
-timing changes of release 1.1, each with its reason from release 1.0's
-sign-off report and its design review row, and a new freeze will be named
-here once the base timing holds. The outline, a 260.172 x 132.03 um die,
-stays frozen.
+Release 1.1's RTL is frozen from commit 25cc13e: the predictor's bank grant,
+words and tags registered at the ports with the banks read on the falling
+edge, the scoreboard set from predecoded tags, and one-hot producer lanes in
+ROW (design review rows DR-20 to DR-27). Release 1.0's RTL was frozen from
+commit 8294eda. The outline, a 260.172 x 132.03 um die, stays frozen.
 
 ## Targets and results
 
-All figures are those of s06 (release 1.0, commit 9d3bb6e), which repeat
-s05's and e02's exactly: the sign-off command's, and those of the
-own checks where it measures nothing. Figures that rest on the macros'
-typical-only Liberty are estimates.
+Figures of release 1.1 are those of s07: the sign-off command's, and those
+of the own checks where it measures nothing. Figures that rest on the
+macros' typical-only Liberty are estimates.
+
+| Target | Required | Base, s07 | ECO, s07 | Status |
+|---|---|---|---|---|
+| Setup, `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | +7.6 ps, from a predictor bank's read data to `u_lpred.row_pred_lat`; +55.8 ps TT, +76.1 ps FF; shift mode +4.53 ns | +6.6 ps on the same path; +54.4 ps TT, +74.8 ps FF; shift mode +4.53 ns | met |
+| Setup margin for the kit-update ECO | about 5% (48 ps) at SS | +7.6 ps (best +12.4 ps, trial t10) | the update cost 1.0 ps on the worst class and 13 to 43 ps on the others | open (pending) |
+| Hold | 8 ps uncertainty, every corner and mode | +27.4 ps SS, +16.3 ps TT, +7.4 ps FF, in both modes | +34.1 ps SS, +18.1 ps TT, +7.6 ps FF, in both modes | met |
+| Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6 and 6 (workload run) | same RTL; gate-level simulation of the ECO netlist passes | met |
+| Dispatch to issue, independent op, idle queue | 8 cycles | 8 cycles (bench) | same RTL | met |
+| Clock insertion delay (own clock report) | at most 380 ps | 339.2 ps SS, 274.2 TT, 240.7 FF | 349.2 ps SS, 282.3 TT, 247.7 FF | met |
+| Clock skew (own clock report) | at most 60 ps | 47.2 ps SS, 45.5 TT, 45.6 FF | 51.4 ps SS, 47.3 TT, 47.6 FF | met |
+| Clock-pin slew (own clock report) | at most 60 ps at TT | 29.7 ps TT (37.4 SS) | 30.0 ps TT (42.4 SS) | met |
+| SLVT share | at most 32% of instances | 14.58% | 14.47% | met |
+| Banned cells after the kit update | none | present in the base layout | 0 (own check); 11,859 changed instances: 5,843 BUFx2 to BUFx3, 4,748 INVxp33 to INVxp67, 639 HB1xp67 to HB2xp67, 99 SLVT scan flops to LVT, 239 resized, 317 added | met |
+| Routing | M2 to M7 signals, 0 violations | 0 violations, routing check passes | 0 router markers; routing check passes | met |
+| DRC and LVS | no class beyond a stock block's; LVS clean | drc and lvs pass | drc and lvs pass | met |
+| Static IR drop | 3% per rail | 2.13% VDD, 1.91% VSS | 2.14% VDD, 1.91% VSS | met |
+| Power on the workload, TT | estimate | 194.2 mW (142.6 mW in the macros) | 196.3 mW (142.8 mW in the macros) | estimate |
+| Outline and utilization | about 2:1, 56% at the start | 260.172 x 132.03 um die; 64.9% of the core in the placed design, 70.4% routed | unchanged (frozen check); 70.8% routed, over the floorplan check's 70% | ECO open (pending) |
+| Pin sides and layers | as specified | floorplan check: 0 misses | floorplan check on the routed ECO DEF: no other miss; die, 20 macros and 1,748 pins as in the frozen layout; frozen check of the sign-off command passes | met |
+| Size | below 110,000 synthesized cells | 101,052 synthesized cells and 132,283 placed at `SLOTS` = 6, the bottom of its range, with 20 macros where the planned 12 slots would have 32 | same netlist with 11,859 changed instances | met |
+| Coverage | 90% lines and branches | 100% and 100% | same RTL | met |
+| Mutants | 85% of all, 70% of control | 27 of 30, 18 of 20; the five survivors of the locked bench are listed in `runs/t01-t11-release-1.1-pipeline.rst` | same RTL | met |
+| Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | equiv, rtl and frozen pass | met |
+| Scan | 16 chains shift | all 10,904 flops shift through their chains | all 10,904 flops on their chains (floorplan check) | met |
+| Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing, frozen pass | met |
+
+The design is flat, built in one level, so flat timing across a hierarchy
+does not apply. What stays open, and why, is in `signoff/pending`.
+
+## Release 1.0 figures
+
+Release 1.0 (commit 9d3bb6e) as run s06 gave these figures, which repeat
+s05's and e02's exactly. After it (commit 7402696) both routed repairs run
+ten rounds and price period at 20 times area.
 
 | Target | Required | Base, s06 | ECO, s06 | Status |
 |---|---|---|---|---|
@@ -101,12 +111,10 @@ typical-only Liberty are estimates.
 | Scan | 16 chains shift | all 10,332 flops shift through their chains | all 10,332 flops on their chains (floorplan check) | met |
 | Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench pass | crossings, clocks, sdc, constrained, exceptions, corners, parasitics, gatesim, bench, frozen pass; electrical open on slew at SS (5 pins, worst 383 ps against 320 ps, pending) | base met; ECO open |
 
-The design is flat, built in one level, so flat timing across a hierarchy
-does not apply. What stays open, and why, is in `signoff/pending`. Five
-layout attempts on the setup miss at SS are recorded in `runs/` (s04, r10,
-r12, and r13 and r14 after release 1.0). Up to release 1.0 the layout tool did not
-take the repair price that the flow passed it as a make variable; the hooks
-now set it (see `tools/README.rst`).
+Five layout attempts on release 1.0's setup miss at SS are recorded in
+`runs/` (s04, r10, r12, r13 and r14). Up to release 1.0 the layout tool did
+not take the repair price that the flow passed it as a make variable; the
+hooks now set it (see `tools/README.rst`).
 
 ## Layout of the repository
 
