@@ -354,6 +354,13 @@ items stay open, each after three attempts (``signoff/pending``):
   ECO still met setup by 6.6 ps. The bank read's half cycle bounds it, and
   the next step is RTL (the latency select out of that half cycle).
 
-``signoff run --release`` was not part of s07. The five mutants that survive
+``signoff run --release`` on ``cuatrix_iq_eco``, at the release commit
+(a3101ad) on s07's build, ended in SIGNOFF PASS in 70 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cuatrix_iq_eco: 30 passed; not applicable: antenna,
+             rebuilt, levels, faults
+
+``signoff run --release`` on ``cuatrix_iq`` has not been run yet. The five mutants that survive
 the locked bench are listed in the record of t01 to t11; they are the same
 in s07.
