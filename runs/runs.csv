@@ -57,4 +57,5 @@ s07a,86026f5,6,route,-13.5,,,,0,,,,clean make signoff stopped after the flow: de
 s07b,461e707,6,place,,,,,,,,,clean make signoff stopped in placement: the slack setting of t12 was taken back first
 s07,92f9c09,6,signoff,7.6,0,7.4,,0,17174,132283,14.58,release 1.1: make signoff from a clean checkout of both levels (3 h 11 min); SIGNOFF PASS cuatrix_iq (28 passed); every own check and self-test passes; routed utilization 70.4%; make handoff-base passes
 s07e,92f9c09,6,signoff,6.6,0,7.6,,0,17296,132600,14.47,release 1.1 ECO in s07: 11303 swapped 239 resized 317 added; SIGNOFF PASS cuatrix_iq_eco (29 passed); ECO own checks pass but the floorplan check (utilization 70.8% over 70%) so make exits 2; make handoff-eco passes
-s07r,a3101ad on s07's build,6,release,6.6,0,7.6,,0,17296,132600,14.47,signoff run --release on cuatrix_iq_eco: SIGNOFF PASS (30 passed; record compared against runs/signoff.csv); --release on cuatrix_iq not run yet
+s07r,a3101ad on s07's build,6,release,6.6,0,7.6,,0,17296,132600,14.47,signoff run --release on cuatrix_iq_eco: SIGNOFF PASS (30 passed; record compared against runs/signoff.csv); --release on cuatrix_iq follows in s07rb
+s07rb,0f2c5cc on s07's build,6,release,7.6,0,7.4,,0,17174,132283,14.58,signoff run --release on cuatrix_iq: SIGNOFF PASS (29 passed; record compared against runs/signoff.csv)

@@ -29,10 +29,10 @@ utilization of the routed core against the check's 50 to 70%
 +7.6 ps of setup at SS for the kit update, where 48 ps were aimed at
 (`eco_setup_margin`). Both items stand in `signoff/pending` with their best
 figures, after three attempts each, so release 1.1 is not signed off as a
-whole. `signoff run --release` on `cuatrix_iq_eco`, at the release commit
-and on s07's build, ended in SIGNOFF PASS (30 checks passed, `record` among
-them); on `cuatrix_iq` it has not been run yet. `make handoff` built the
-views of both levels from s07, and each passed its check.
+whole. `signoff run --release`, at the release commit and on s07's build,
+ended in SIGNOFF PASS on `cuatrix_iq_eco` (30 checks passed, `record` among
+them) and in SIGNOFF PASS on `cuatrix_iq` (29 checks passed). `make handoff`
+built the views of both levels from s07, and each passed its check.
 
 Release 1.0 is commit 9d3bb6e (run s06, record `runs/s06-release-1.0.rst`):
 both levels ended in SIGNOFF OPEN on setup at SS (base -17.2 ps, ECO
