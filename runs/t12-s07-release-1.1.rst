@@ -361,6 +361,8 @@ items stay open, each after three attempts (``signoff/pending``):
     SIGNOFF PASS cuatrix_iq_eco: 30 passed; not applicable: antenna,
              rebuilt, levels, faults
 
-``signoff run --release`` on ``cuatrix_iq``, in the same way, ended in SIGNOFF PASS in 85 minutes (29 checks passed). The five mutants that survive
+``signoff run --release`` on ``cuatrix_iq``, in the same way, ended in SIGNOFF PASS in 85 minutes (29 checks passed).
+
+The five mutants that survive
 the locked bench are listed in the record of t01 to t11; they are the same
 in s07.
