@@ -76,7 +76,7 @@ FLOORPLAN_INPUTS := $(RESULTS)/1_synth.v $(SDC_FILES) flow/config.mk \
 PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/scripts/scan_stitch.tcl \
     flow/scripts/report_place.tcl
 CTS_INPUTS := $(STAMPS)/place flow/config.mk $(SDC_FILES) flow/scripts/cts_setup.tcl tools/clock_balance.tcl tools/repair_price.tcl \
-    flow/scripts/cts_done.tcl
+    flow/scripts/cts_done.tcl flow/scripts/scan_reorder.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/config.mk flow/scripts/grt_start.tcl flow/scripts/grt_setup.tcl flow/scripts/route_done.tcl \
     tools/routed_repair.tcl
 FINAL_INPUTS := $(STAMPS)/route flow/config.mk flow/scripts/final_setup.tcl

@@ -728,7 +728,12 @@ The block has full scan with 16 chains: 15 in the ``clk`` domain and one in
 9 us. The scan ports stand in the RTL with ``scan_out`` tied low. The scan
 stage swaps the flops for scan flops after the floorplan and stitches the
 chains by location after the first global placement, and ``scan_en`` gets a
-buffer tree.
+buffer tree. Once the clock tree is built, each chain is ordered again by the
+tree's leaves, ahead of the timing repair: the flops of one leaf follow each
+other, the leaves in the order in which the chain first reached them, and the
+chain keeps its flops, its length and both its ends. A shift path between two
+flops of one leaf needs no hold cell, where one between two leaves often
+does.
 
 ASAP7 scan flops have only a QN output, so each flop inverts the chain. A
 pattern comes out of a chain inverted once for each flop it passed, and the

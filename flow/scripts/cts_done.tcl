@@ -153,6 +153,9 @@ if {[info exists ::env(CLOCK_TREE_HOOK)] && $::env(CLOCK_TREE_HOOK) ne ""} {
     source $::env(CLOCK_TREE_HOOK)
 }
 
+# Scan chains in the order of the tree's leaves, ahead of the repair
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Timing repair
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now that the tree is built, so the constraints are read again.
