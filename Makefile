@@ -78,6 +78,7 @@ PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/scripts/scan_stitch.tcl 
 CTS_INPUTS := $(STAMPS)/place flow/config.mk $(SDC_FILES) flow/scripts/cts_setup.tcl tools/clock_balance.tcl tools/repair_price.tcl \
     flow/scripts/cts_done.tcl flow/scripts/scan_reorder.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/config.mk flow/scripts/grt_start.tcl flow/scripts/grt_setup.tcl flow/scripts/route_done.tcl \
+    flow/scripts/vt_margin.tcl \
     tools/routed_repair.tcl
 FINAL_INPUTS := $(STAMPS)/route flow/config.mk flow/scripts/final_setup.tcl
 

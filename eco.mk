@@ -41,13 +41,14 @@ $(ECO_KIT)/config.mk: eco/kit_update.tcl
 
 # Swaps, repair and reroute of the changed nets (the base database must exist:
 # make gds)
-$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(ECO_KIT)/config.mk eco/eco.tcl $(ECO_REPAIR_HOOK) $(ECO_ROUTE_FINISH_HOOK) flow/scripts/grt_setup.tcl
+$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(ECO_KIT)/config.mk eco/eco.tcl $(ECO_REPAIR_HOOK) $(ECO_ROUTE_FINISH_HOOK) flow/scripts/grt_setup.tcl \
+        flow/scripts/vt_margin.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_final.*
 	ECO_PLATFORM_DIR=$(ECO_KIT) ECO_START_DB=$(ECO_START) ECO_SDC=$(RESULTS)/6_final.sdc \
 	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
 	ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
-	ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_ROUTE_SETUP=flow/scripts/grt_setup.tcl \
+	ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_ROUTE_SETUP=flow/scripts/grt_setup.tcl ECO_VT_MARGIN=flow/scripts/vt_margin.tcl \
 	ECO_MIN_LAYER=M2 ECO_MIN_CLOCK_LAYER=M4 ECO_MAX_LAYER=M7 ECO_ROUTE_ITERATIONS=30 \
 	ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_RCX_RULES=$(ECO_KIT)/rcx_patterns.rules \
 	    $(call layout_run,eco/eco.tcl,$(ECO_LOGS)/eco.log)

@@ -1079,7 +1079,12 @@ Vt mix
 ~~~~~~
 
 LVT is the base, RVT is used where slack allows, and SLVT only on measured
-critical paths. SLVT must stay at or below 32% of the instances.
+critical paths. SLVT must stay at or below 32% of the instances. Once the
+design is routed, each logic cell on the worst paths to an end with less than
+60 ps of setup slack at SS takes its SLVT twin, whose layout is the same,
+ahead of the repair on extracted wires (``flow/scripts/vt_margin.tcl``).
+Registers, clock cells, clock gates, delay cells and hold buffers keep their
+threshold.
 
 RTL freeze
 ----------
@@ -1120,8 +1125,10 @@ extraction rules would have let the ECO's repair time wires 12% light.
 
 The ECO works on the frozen routed database. The frozen RTL and scripts stay as
 they are, so that make rebuilds that database. The ECO script swaps the banned
-cells, repairs timing at the new capacitance, reroutes incrementally and
-reports each instance it changed. It keeps the outline, the pins and the
+cells, gives the logic cells on paths under its setup margin of 20 ps their
+SLVT twins (a change of size with the same layout, as in the base), repairs
+timing at the new capacitance, reroutes incrementally and reports each
+instance it changed. It keeps the outline, the pins and the
 macro placement, and it must leave no banned instance. This ECO needs no RTL
 change. A change of RTL or tests would be a patch in ``eco/`` that make applies
 to a copy. The ECO release (``cuatrix_iq_eco``) has a sign-off configuration

@@ -166,6 +166,12 @@ puts "eco: $markers router markers left"
 # legalized and routed, so this is the first point it can be read.
 report_slack swapped
 
+# SLVT on the paths under the ECO's setup margin: a change of threshold is one
+# of size, with the same layout, so nothing moves or is routed again.
+source $::env(ECO_VT_MARGIN)
+vt_margin_run slow $::env(ECO_SETUP_MARGIN)
+report_slack threshold
+
 # Repair on extracted wires by the router's own command, where it has one
 if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
     source $::env(ECO_REPAIR_HOOK)

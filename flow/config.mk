@@ -164,6 +164,9 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_done.tcl
 export ROUTED_SETUP_MARGIN = 65
 export ROUTED_HOLD_MARGIN = 5
+# Ahead of that repair, logic cells on paths with less setup slack than this
+# (ps, at the slow corner) take their SLVT twins (flow/scripts/vt_margin.tcl).
+export VT_MARGIN_SLACK = 60
 export SKIP_REPORT_METRICS = 1
 
 # Final report
