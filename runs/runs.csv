@@ -59,3 +59,8 @@ s07,92f9c09,6,signoff,7.6,0,7.4,,0,17174,132283,14.58,release 1.1: make signoff 
 s07e,92f9c09,6,signoff,6.6,0,7.6,,0,17296,132600,14.47,release 1.1 ECO in s07: 11303 swapped 239 resized 317 added; SIGNOFF PASS cuatrix_iq_eco (29 passed); ECO own checks pass but the floorplan check (utilization 70.8% over 70%) so make exits 2; make handoff-eco passes
 s07r,a3101ad on s07's build,6,release,6.6,0,7.6,,0,17296,132600,14.47,signoff run --release on cuatrix_iq_eco: SIGNOFF PASS (30 passed; record compared against runs/signoff.csv); --release on cuatrix_iq follows in s07rb
 s07rb,0f2c5cc on s07's build,6,release,7.6,0,7.4,,0,17174,132283,14.58,signoff run --release on cuatrix_iq: SIGNOFF PASS (29 passed; record compared against runs/signoff.csv)
+t13,fe9cbe4 from s07's placement,6,route,16.5,0,9.9,,0,16806,,,scan chains ordered by clock leaf after the tree; hold cells 3339 (s07 4225); routed utilization 69.3% (s07 70.4%); setup and hold by signoff run --only slack
+t13e,t13's layout,6,eco,-10.8,,33.5,,0 router markers,16895,,,kit-update ECO (layout tool's figures): repaired -10.8 ps on ROW (prev_stamp[31] to write_stamp[22]); 9382 swapped 103 resized 256 added; utilization 69.6% by own count; the same with the layout tool's high effort
+t13v,t13's layout with a30a417's ECO,6,eco,7.8,,33.5,,0 router markers,,,,ECO with the SLVT pass at its 20 ps margin ahead of its repair: 944 cells to SLVT; 9392 swapped 944 resized 0 added
+t14,a30a417 from t13's tree,6,route,16.4,0,10.4,,0,16788,,,SLVT pass at 60 ps after detailed routing (3003 cells); routed utilization 69.2%; by signoff run --only slack every class but the bank reads (+16.4) has +66.9 ps or more
+t14e,t14's layout,6,eco,7.3,,33.5,,0 router markers,,126307,16.36,kit-update ECO (layout tool's figures): 9 cells to SLVT; 9381 swapped 9 resized 0 added; own checks: utilization 69.4%; 0 banned; vt-mix 16.36%
