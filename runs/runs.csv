@@ -64,3 +64,5 @@ t13e,t13's layout,6,eco,-10.8,,33.5,,0 router markers,16895,,,kit-update ECO (la
 t13v,t13's layout with a30a417's ECO,6,eco,7.8,,33.5,,0 router markers,,,,ECO with the SLVT pass at its 20 ps margin ahead of its repair: 944 cells to SLVT; 9392 swapped 944 resized 0 added
 t14,a30a417 from t13's tree,6,route,16.4,0,10.4,,0,16788,,,SLVT pass at 60 ps after detailed routing (3003 cells); routed utilization 69.2%; by signoff run --only slack every class but the bank reads (+16.4) has +66.9 ps or more
 t14e,t14's layout,6,eco,7.3,,33.5,,0 router markers,,126307,16.36,kit-update ECO (layout tool's figures): 9 cells to SLVT; 9381 swapped 9 resized 0 added; own checks: utilization 69.4%; 0 banned; vt-mix 16.36%
+s08,a30a417,6,signoff,16.4,0,10.4,,0,16788,126287,16.43,release 1.2: make signoff from a clean checkout (2 h 40 min); SIGNOFF PASS cuatrix_iq (28 passed); every own check and self-test passes; routed utilization 69.2%; every class but the bank reads +66.9 ps or more; make handoff-base passes
+s08e,a30a417,6,signoff,14.4,0,11.9,,0,16852,126287,16.36,release 1.2 ECO in s08: 9381 swapped 9 resized 0 added; SIGNOFF FAIL cuatrix_iq_eco on rtl alone (the RTL reader crashed with signal 11; 28 passed); every ECO own check passes (utilization 69.4%) so make exits 2 on the rtl error

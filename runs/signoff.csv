@@ -3,33 +3,33 @@ cuatrix_iq,bench_cycles,3856
 cuatrix_iq,bench_dispatch_per_cycle,6
 cuatrix_iq,bench_issue_per_cycle,6
 cuatrix_iq,bench_miss_reinserted,71
-cuatrix_iq,cell_area_um2,17173.8
+cuatrix_iq,cell_area_um2,16787.5
 cuatrix_iq,core_area_um2,32674.9
 cuatrix_iq,die_area_um2,34350.5
 cuatrix_iq,excepted_endpoints,23816
 cuatrix_iq,exceptions,9
-cuatrix_iq,hold_slack_ns,0.007385
+cuatrix_iq,hold_slack_ns,0.010355
 cuatrix_iq,max_delays_ns,24.952
 cuatrix_iq,period_ns,0.952
-cuatrix_iq,power_mw,194.236
-cuatrix_iq,setup_slack_ns,0.007594
+cuatrix_iq,power_mw,193.829
+cuatrix_iq,setup_slack_ns,0.016426
 cuatrix_iq,synth_cells,101052
 cuatrix_iq,timed_endpoints,59274
-cuatrix_iq,wire_length_um,1.2734e+06
+cuatrix_iq,wire_length_um,1.23857e+06
 cuatrix_iq_eco,bench_cycles,3856
 cuatrix_iq_eco,bench_dispatch_per_cycle,6
 cuatrix_iq_eco,bench_issue_per_cycle,6
 cuatrix_iq_eco,bench_miss_reinserted,71
-cuatrix_iq_eco,cell_area_um2,17295.8
+cuatrix_iq_eco,cell_area_um2,16851.9
 cuatrix_iq_eco,core_area_um2,32674.9
 cuatrix_iq_eco,die_area_um2,34350.5
 cuatrix_iq_eco,excepted_endpoints,23816
 cuatrix_iq_eco,exceptions,9
-cuatrix_iq_eco,hold_slack_ns,0.007633
+cuatrix_iq_eco,hold_slack_ns,0.011937
 cuatrix_iq_eco,max_delays_ns,24.952
 cuatrix_iq_eco,period_ns,0.952
-cuatrix_iq_eco,power_mw,196.287
-cuatrix_iq_eco,setup_slack_ns,0.006616
+cuatrix_iq_eco,power_mw,195.682
+cuatrix_iq_eco,setup_slack_ns,0.014369
 cuatrix_iq_eco,synth_cells,101052
 cuatrix_iq_eco,timed_endpoints,59274
-cuatrix_iq_eco,wire_length_um,1.28271e+06
+cuatrix_iq_eco,wire_length_um,1.24367e+06
