@@ -3,20 +3,21 @@ Cuatrix-IQ integration
 
 Cuatrix-IQ is the issue queue of one core, built as a flat hard block on
 ASAP7 that the parent places once for each core. The block is
-260.172 x 132.03 um, holds about 132,300 placed cells in s07 and 20 SRAM
+260.172 x 132.03 um, holds about 126,300 placed cells in s08 and 20 SRAM
 macros (12 ``fakeregfile_64x64`` in the array field and 8 ``fakeram7_256x32``
 for the predictor), and runs ``clk`` at 952 ps at SS (0.63 V, 100 C). Rename
 sits beyond its north edge and register read beyond its east edge. The ports
 and their behaviour are given in Cuatrix-IQ interface, and the design in
 Cuatrix-IQ plan.
 
-The figures on this page are those of s07, the run of release 1.1 (a
-clean-checkout ``make signoff`` of commit 92f9c09), recorded in the run
-record "t12 and s07: the area of the repairs, and release 1.1's sign-off
-run". The base design ended in SIGNOFF PASS with every check of the sign-off
-command passed or not applicable, and so did the ECO release. Release 1.0
-(commit 9d3bb6e, run s06) is described in the run record "s06: release 1.0,
-both levels from a clean checkout". The sign-off record that comes with each
+The figures on this page are those of s08, the run of release 1.2 (a
+clean-checkout ``make signoff`` of commit a30a417), recorded in the run
+record "s08: release 1.2 from a clean checkout". The base design ended in
+SIGNOFF PASS with every check of the sign-off command passed or not
+applicable, and so did the ECO release. Release 1.1 (tag ``release-1.1``,
+run s07) is described in the run record "t12 and s07: the area of the
+repairs, and release 1.1's sign-off run", and release 1.0 (commit 9d3bb6e,
+run s06) in "s06: release 1.0, both levels from a clean checkout". The sign-off record that comes with each
 release always gives that release's own figures.
 
 Releases and files
@@ -128,7 +129,7 @@ place of each pin.
        (130.1 um), and the pairs ``scan_in[c]``, ``scan_out[c]`` of chains 0
        to 14 spread from 39 to 258 um
 
-In the LEF of s07 the 84 predictor bits lie between x = 3.0 and 56.2 um on
+In the LEF of s08 the 84 predictor bits lie between x = 3.0 and 56.2 um on
 the north edge, the 162 register bits between 61.2 and 128.0 um, and
 ``disp_valid`` and the other dispatch bits from 130.0 um to the east end.
 That LEF has 1,746 signal pins, 851 of them on the east edge, one about every
@@ -151,7 +152,7 @@ The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The parent must therefore balance the registers of
 rename and register read on the shared spine to that arrival, so that the
 block's insertion delay cancels at the boundary. The table gives the arrival
-at the ``clk`` registers of s07, counted from the ``clk`` pin, with the mean
+at the ``clk`` registers of s08, counted from the ``clk`` pin, with the mean
 taken midway between early and late arrival by the sign-off command, and the
 earliest and latest arrival at any register or macro clock pin from the own
 clock report.
@@ -166,28 +167,28 @@ clock report.
      - Spread
      - ``pclk`` mean
    * - SS
-     - 290.0 ps
-     - 292.0 ps
-     - 339.2 ps
-     - 47.2 ps
-     - 53.2 ps
+     - 290.6 ps
+     - 290.9 ps
+     - 341.3 ps
+     - 50.4 ps
+     - 53.3 ps
    * - TT
-     - 231.6 ps
-     - 228.8 ps
-     - 274.2 ps
-     - 45.5 ps
+     - 232.2 ps
+     - 230.3 ps
+     - 276.0 ps
+     - 45.7 ps
      - 41.6 ps
    * - FF
-     - 200.7 ps
-     - 195.1 ps
-     - 240.7 ps
-     - 45.6 ps
-     - 35.4 ps
+     - 201.3 ps
+     - 196.7 ps
+     - 242.8 ps
+     - 46.1 ps
+     - 35.5 ps
 
 The two sources count derates and sinks differently, so the sign-off mean
 can lie below the earliest arrival of the clock report, as it does at SS in
-s07. For balancing, use the mean. In s07 the 1,911 registers at the ``clk``
-ports stand within 19.3 ps of the mean at every corner (SS being the worst),
+s08. For balancing, use the mean. In s08 the 1,911 registers at the ``clk``
+ports stand within 21.9 ps of the mean at every corner (SS being the worst),
 against the 47.6 ps that sign-off allows in ``func``. The limits inside the
 block are 380 ps of insertion delay and 60 ps of skew. The earliest sinks
 are the predictor banks, clocked on the falling edge.
@@ -248,13 +249,13 @@ output comes from a flop and every input ends at a register, most of them
 next to their pins. ``disp_valid`` and each lane's ``thread``, ``load`` and
 ``pc`` bits first pass the predictor's bank grant and word and tag select,
 whose results are registered at the end of the arrival cycle (Cuatrix-IQ
-interface lists these exceptions). Their worst class in s07 is
-``disp_valid`` to the predictor's word registers, +40.7 ps at SS, so the
-parent should keep them at or inside their 380 ps. Note that the
+interface lists these exceptions). Their worst class in s08 is
+``disp_uop`` to the predictor's word registers, +66.9 ps at SS (+30.7 ps in
+the ECO release), so the parent should keep them at or inside their 380 ps. Note that the
 ``disp_valid`` pins stand at x = 130 um, east of the ready-time table and far
-from the predictors at the west end. The worst setup path of s07 lies inside
+from the predictors at the west end. The worst setup path of s08 lies inside
 the block, from a predictor bank's read data to the latency register
-(+7.6 ps at SS).
+(+16.4 ps at SS).
 
 Power
 -----
@@ -268,10 +269,10 @@ no signal router will reach them.
 .. list-table::
    :header-rows: 1
 
-   * - Figure of s07
+   * - Figure of s08
      - Value
    * - Power on the workload run, TT, ``clk`` at 952 ps
-     - 194.2 mW (713.1 nJ in 3,671 ns)
+     - 193.8 mW (711.6 nJ in 3,671 ns)
    * - of which the macros
      - 142.6 mW
    * - of which the clock tree
@@ -307,7 +308,7 @@ in shift mode.
 
    * - Chains
      - Clock
-     - Flops in s07
+     - Flops in s08
    * - 0 to 14
      - ``clk``
      - 721 or 722 each
@@ -316,7 +317,7 @@ in shift mode.
      - 84
 
 ASAP7 scan flops have only a QN output, so a chain inverts once for each
-flop. In s07 a chain of 721 flops inverts and one of 722 does not, and the
+flop. In s08 a chain of 721 flops inverts and one of 722 does not, and the
 own scan check shifted all 10,904 flops through their chains in 850 cycles at
 10 ns. The chain lengths of a release are those of its netlist.
 
@@ -326,9 +327,9 @@ Estimates and limits
 The macros ship one typical Liberty view, which the block's timing uses at
 every corner with twice the cells' derate (10%). Every figure that passes
 through a macro is therefore an estimate: setup and hold at SS and FF on
-macro paths (the worst setup path of s07 starts at a predictor macro), the
+macro paths (the worst setup path of s08 starts at a predictor macro), the
 timing models' arcs from ``disp_valid`` and ``disp_uop`` to the predictors
-and so their minimum period at SS, the macro power of 142.6 mW in s07, and so
+and so their minimum period at SS, the macro power of 142.6 mW in s08, and so
 the total power and the IR drop.
 
 The timing models leave out path exceptions that use ``-to`` or
@@ -336,13 +337,13 @@ The timing models leave out path exceptions that use ``-to`` or
 inputs. Arcs of those ports may therefore be tighter in the model than in the
 block's own constraints. The SDC by mode keeps them.
 
-Built from the s07 layout, the models give ``clk`` a minimum period of
-989.2 ps at SS, 897.4 ps at TT and 854.1 ps at FF (estimates). The SS figure
+Built from the s08 layout, the models give ``clk`` a minimum period of
+976.3 ps at SS, 890.6 ps at TT and 844.7 ps at FF (estimates). The SS figure
 does not agree with the block's own timing: the SS model's session meets
-952 ps with 4.3 ps to spare, and ``report_clock_min_period`` on the same
-layout and wires reads 945.3 ps. The cause has not been found, so the
-parent should take the period from the sign-off record (952 ps met at SS)
-and treat the models' minimum period as unverified. The arcs of the ports
+952 ps with 10.8 ps to spare, and ``report_clock_min_period`` on the same
+layout reads 932.5 ps (s07: 989.2 ps against 945.3 ps). The cause has not
+been found, so the parent should take the period from the sign-off record
+(952 ps met at SS) and treat the models' minimum period as unverified. The arcs of the ports
 carry no clock uncertainty (a model written without it has the same port
 arcs), so the parent adds its own at the boundary.
 
@@ -353,65 +354,71 @@ sign-off. The figures of record are those of sign-off.
 .. list-table::
    :header-rows: 1
 
-   * - Session of s07
+   * - Session of s08
      - Setup
      - Hold
    * - Timing model, SS (no port driver)
-     - +4.3 ps
-     - +19.0 ps
+     - +10.8 ps
+     - +20.0 ps
    * - Timing model, TT (no port driver)
-     - +53.2 ps
-     - +14.1 ps
+     - +56.6 ps
+     - +15.9 ps
    * - Timing model, FF (no port driver)
-     - +74.4 ps
-     - +7.1 ps
+     - +79.1 ps
+     - +10.6 ps
    * - SDC of ``func``, SS
-     - +3.3 ps
-     - +27.7 ps
+     - +9.8 ps
+     - +28.2 ps
    * - SDC of ``shift``, SS
-     - +4,527.3 ps
-     - +27.7 ps
+     - +4,533.8 ps
+     - +28.2 ps
    * - Sign-off, ``func``, SS / TT / FF
-     - +7.6 / +55.8 / +76.1 ps
-     - +27.4 / +16.3 / +7.4 ps
+     - +16.4 / +59.7 / +81.4 ps
+     - +27.4 / +16.3 / +10.4 ps
 
-No model session misses hold in s07. Release 1.0's models missed it by up
+No model session misses hold in s08. Release 1.0's models missed it by up
 to 9.9 ps without the port driver, which the parent's own driver and wire
 had to cover.
 
-The ECO release is built in s07 on the routed database of the base. The ECO
-swapped 11,303 banned cells for their nearest allowed cells, and its repair
-resized 239 and added 317; it left no router markers. Its sign-off, on the
-updated kit and the scaled extraction rules, ended in SIGNOFF PASS with 29
-checks passed. Figures on macro paths are estimates.
+The ECO release is built in s08 on the routed database of the base. The ECO
+swapped 9,381 banned cells for their nearest allowed cells and gave 9 cells
+on paths under its 20 ps margin their SLVT twins; its repair added nothing,
+and it left no router markers. On the updated kit and the scaled extraction
+rules, 28 checks of its sign-off passed in s08, and ``rtl`` failed when the
+RTL reader that the sign-off command runs crashed. ``signoff run --release``
+on the same build then passed all 30 checks, ``rtl`` among them, and its
+record is the one handed over with the ECO release. Figures on
+macro paths are estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure of s07, ECO sign-off
+   * - Figure of s08, ECO sign-off
      - SS
      - TT
      - FF
    * - Setup slack, func
-     - +6.6 ps
-     - +54.4 ps
-     - +74.8 ps
+     - +14.4 ps
+     - +58.3 ps
+     - +79.7 ps
    * - Hold slack, func and shift
-     - +34.1 ps
-     - +18.1 ps
-     - +7.6 ps
+     - +33.9 ps
+     - +18.0 ps
+     - +11.9 ps
    * - Mean ``clk`` arrival at the registers
-     - 297.2 ps
-     - 237.3 ps
-     - 205.6 ps
+     - 297.5 ps
+     - 237.6 ps
+     - 206.0 ps
 
-Shift mode has +4.53 ns of setup at SS, and no pin breaks a slew or
+Shift mode has +4.54 ns of setup at SS, and no pin breaks a slew or
 capacitance limit. Drop is 2.14% on VDD and 1.91% on VSS, and the power at
-the workload 196.3 mW at TT (142.8 mW in the macros). The worst setup path
+the workload 195.7 mW at TT (142.7 mW in the macros). The worst setup path
 is that of the base, from a predictor bank's read data to the latency
-register. The port budgets are those of the base, and the ``clk`` port
-registers stand within 25.3 ps of the mean in ``func`` (at SS). ``make handoff-eco`` writes the
-ECO views beside this sign-off record; its model sessions read setup +3.0,
-+51.6 and +73.0 ps and hold +17.2, +16.1 and +7.3 ps at SS, TT and FF. The
-ECO's own floorplan check reads 70.8% utilization of the routed core against
-its 70%, which is listed as pending.
+register; the next class, ``disp_uop`` to the predictor's word registers,
+has +30.7 ps. The port budgets are those of the base, and the ``clk`` port
+registers stand within 25.9 ps of the mean in ``func`` (at SS). The ECO's
+own floorplan check reads 69.4% utilization of the routed core.
+``make handoff-eco`` writes the ECO views beside the sign-off record of the
+``--release`` run; its model sessions read setup +8.2, +54.7 and +77.6 ps and
+hold +24.9, +16.6 and +10.1 ps at SS, TT and FF, and its SDC session of
+``func`` +7.2 and +33.5 ps.

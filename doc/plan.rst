@@ -1093,7 +1093,8 @@ Release 1.1's RTL is frozen from commit 25cc13e. Its change registers the
 predictor's bank grant, words and tags at the ports and reads the banks on
 the falling edge, sets the scoreboard from predecoded tags, and gives ROW
 one-hot producer lanes (design review rows DR-20 to DR-27). The base meets
-setup at SS with it in the release run s07. Release 1.0's RTL was frozen
+setup at SS with it in the release runs s07 and s08 (releases 1.1 and
+1.2). Release 1.0's RTL was frozen
 from commit 8294eda. A later change to ``rtl/`` needs a reason from a
 report, a review or a failing test, named in its commit. The outline stays
 frozen: a die of 260.172 x 132.03 um with the core 2.16 um inside it, 12

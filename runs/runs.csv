@@ -66,3 +66,4 @@ t14,a30a417 from t13's tree,6,route,16.4,0,10.4,,0,16788,,,SLVT pass at 60 ps af
 t14e,t14's layout,6,eco,7.3,,33.5,,0 router markers,,126307,16.36,kit-update ECO (layout tool's figures): 9 cells to SLVT; 9381 swapped 9 resized 0 added; own checks: utilization 69.4%; 0 banned; vt-mix 16.36%
 s08,a30a417,6,signoff,16.4,0,10.4,,0,16788,126287,16.43,release 1.2: make signoff from a clean checkout (2 h 40 min); SIGNOFF PASS cuatrix_iq (28 passed); every own check and self-test passes; routed utilization 69.2%; every class but the bank reads +66.9 ps or more; make handoff-base passes
 s08e,a30a417,6,signoff,14.4,0,11.9,,0,16852,126287,16.36,release 1.2 ECO in s08: 9381 swapped 9 resized 0 added; SIGNOFF FAIL cuatrix_iq_eco on rtl alone (the RTL reader crashed with signal 11; 28 passed); every ECO own check passes (utilization 69.4%) so make exits 2 on the rtl error
+s08r,bac96e1 on s08's build,6,release,14.4,0,11.9,,0,16852,126287,16.36,signoff run --release on cuatrix_iq_eco: SIGNOFF PASS (30 passed; rtl and record among them); make handoff-eco passes

@@ -142,3 +142,26 @@ SS, ps):
 The update costs 26 to 43 ps on every class but the bank reads, whose data
 cells are SLVT and none of them banned. The base keeps 48 ps or more on every class but that one
 (``eco_setup_margin``).
+
+``signoff run --release`` on the ECO
+------------------------------------
+
+The first ``signoff run --release`` on ``cuatrix_iq_eco`` was started
+without ``--out`` and so emptied s08's sign-off folder of that level before
+it was stopped, 7 seconds in; its figures had been read out before. It then
+ran whole at commit bac96e1 (which adds s08's ``runs/signoff.csv``) on s08's
+build, from 03:54 to 05:02::
+
+    PASS  rtl          7 of 7 items passed, 1983 s
+    PASS  sdc          21 of 21 items passed, 4047 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cuatrix_iq_eco: 30 passed; not applicable: antenna,
+             rebuilt, levels, faults
+
+So the crash of the RTL reader did not repeat on the same build. ``make
+handoff-eco`` then wrote the ECO views from that record and passed its check
+(1,746 signal ports agree); its model sessions read setup +8.2, +54.7 and
++77.6 ps and hold +24.9, +16.6 and +10.1 ps at SS, TT and FF.
+``signoff run --release`` on the base was not run for release 1.2, and no
+clean ``make signoff`` of the release commit has yet passed at both levels
+in one run.

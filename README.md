@@ -9,40 +9,51 @@ and up to six ops a cycle leave on six issue ports. The block is laid out
 flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 (`fakeregfile_64x64`) and 8 predictor macros (`fakeram7_256x32`).
 
-![Placed cells, macros and pins of release 1.1's routed layout (run s07)](doc/layout.png)
+![Placed cells, macros and pins of release 1.2's routed layout (run s08)](doc/layout.png)
 
-**Release 1.1** is run s07, a clean-checkout `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` of commit 92f9c09 (record
-`runs/t12-s07-release-1.1.rst`), which took both levels through in
-3 hours 11 minutes. The release commit, tagged `release-1.1`, adds that run's
-`runs/signoff.csv` and its records to 92f9c09 and changes nothing else that
-the build reads.
+**Release 1.2** is run s08, a clean-checkout `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` of commit a30a417 (record `runs/s08-release-1.2.rst`),
+which took both levels through in 2 hours 40 minutes. Its RTL is release
+1.1's. The layout orders the scan chains by clock leaf once the tree is
+built, and gives the logic cells on paths short of the setup margin their
+SLVT twins, in the base after routing and in the ECO ahead of its repair
+(trials t13 and t14, `runs/t13-t14-scan-order-and-slvt.rst`). The release
+commit, tagged `release-1.2`, adds s08's `runs/signoff.csv` and the records
+and documents; nothing that the build reads differs from a30a417.
 
 - `cuatrix_iq`, the base design: SIGNOFF PASS, 28 checks passed and 6 not
   applicable, and every own check and self-test passes.
 - `cuatrix_iq_eco`, the same routed database after the late kit update:
-  SIGNOFF PASS, 29 checks passed and 5 not applicable.
+  SIGNOFF FAIL in s08 on the `rtl` check alone, because the RTL reader that
+  the sign-off command runs crashed (signal 11, no output) three minutes into
+  the run; the base's `rtl` check on the same RTL passed in the same run.
+  The other 28 checks passed, and every own check of the ECO passes, its
+  floorplan check now among them (69.4% utilization). `signoff run
+  --release` on `cuatrix_iq_eco`, at commit bac96e1 on s08's build, then
+  ended in SIGNOFF PASS with 30 checks passed, `rtl` and `record` among
+  them, so the crash did not repeat.
 
-Every own check of the ECO passes but its floorplan check, which reads 70.8%
-utilization of the routed core against the check's 50 to 70%
-(`eco_floorplan`), so `make signoff` ended with status 2. The base keeps
-+7.6 ps of setup at SS for the kit update, where 48 ps were aimed at
-(`eco_setup_margin`). Both items stand in `signoff/pending` with their best
-figures, after three attempts each, so release 1.1 is not signed off as a
-whole. `signoff run --release`, at the release commit and on s07's build,
-ended in SIGNOFF PASS on `cuatrix_iq_eco` (30 checks passed, `record` among
-them) and in SIGNOFF PASS on `cuatrix_iq` (29 checks passed). `make handoff`
-built the views of both levels from s07, and each passed its check.
+`make signoff` of a30a417 therefore ended with status 2. The base keeps
++16.4 ps of setup at SS on the predictor's bank reads for the kit update,
+where 48 ps are aimed at, and +66.9 ps or more on every other class
+(`eco_setup_margin` in `signoff/pending`, after four attempts), so release
+1.2 is not signed off as a whole. `make handoff` built the views of both
+levels from s08 (the ECO's from its `--release` record), and each passed its
+check. `signoff run --release` on the base was not run for release 1.2.
 
-Release 1.0 is commit 9d3bb6e (run s06, record `runs/s06-release-1.0.rst`):
-both levels ended in SIGNOFF OPEN on setup at SS (base -17.2 ps, ECO
--79.6 ps, and 5 slew pins in the ECO), and a plain `make signoff` of that
-commit ends in SIGNOFF FAIL on `record`, since its `runs/signoff.csv` was
-committed after it. Its figures are kept below.
+Release 1.1 is tag `release-1.1` (commit a3101ad, run s07, record
+`runs/t12-s07-release-1.1.rst`): both levels at SIGNOFF PASS and
+`signoff run --release` passed on each, with the ECO's floorplan check at
+70.8% utilization against its 70%. Release 1.0 is commit 9d3bb6e (run s06,
+record `runs/s06-release-1.0.rst`): both levels ended in SIGNOFF OPEN on
+setup at SS (base -17.2 ps, ECO -79.6 ps, and 5 slew pins in the ECO), and a
+plain `make signoff` of that commit ends in SIGNOFF FAIL on `record`, since
+its `runs/signoff.csv` was committed after it. The figures of both are kept
+below.
 
 ## RTL freeze
 
-Release 1.1's RTL is frozen from commit 25cc13e: the predictor's bank grant,
+The RTL of releases 1.1 and 1.2 is frozen from commit 25cc13e: the predictor's bank grant,
 words and tags registered at the ports with the banks read on the falling
 edge, the scoreboard set from predecoded tags, and one-hot producer lanes in
 ROW (design review rows DR-20 to DR-27). Release 1.0's RTL was frozen from
@@ -50,9 +61,41 @@ commit 8294eda. The outline, a 260.172 x 132.03 um die, stays frozen.
 
 ## Targets and results
 
-Figures of release 1.1 are those of s07: the sign-off command's, and those
+Figures of release 1.2 are those of s08: the sign-off command's, and those
 of the own checks where it measures nothing. Figures that rest on the
 macros' typical-only Liberty are estimates.
+
+| Target | Required | Base, s08 | ECO, s08 | Status |
+|---|---|---|---|---|
+| Setup, `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | +16.4 ps, from a predictor bank's read data to `u_lpred.row_pred_lat`; +59.7 ps TT, +81.4 ps FF; shift mode +4.54 ns | +14.4 ps on the same path; +58.3 ps TT, +79.7 ps FF; shift mode +4.54 ns | met |
+| Setup margin for the kit-update ECO | about 5% (48 ps) at SS | +16.4 ps on the bank reads (SLVT already); +66.9 ps or more on every other class | the update cost the bank reads 2.0 ps and the other classes 26 to 43 ps | open (pending) |
+| Hold | 8 ps uncertainty, every corner and mode | +27.4 ps SS, +16.3 ps TT, +10.4 ps FF, in both modes | +33.9 ps SS, +18.0 ps TT, +11.9 ps FF, in both modes | met |
+| Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6 and 6 (workload run) | same RTL; gate-level simulation of the ECO netlist passes | met |
+| Dispatch to issue, independent op, idle queue | 8 cycles | 8 cycles (bench) | same RTL | met |
+| Clock insertion delay (own clock report) | at most 380 ps | 341.3 ps SS, 276.0 TT, 242.8 FF | 351.6 ps SS, 284.2 TT, 249.9 FF | met |
+| Clock skew (own clock report) | at most 60 ps | 50.4 ps SS, 45.7 TT, 46.1 FF | 53.6 ps SS, 48.0 TT, 48.3 FF | met |
+| Clock-pin slew (own clock report) | at most 60 ps at TT | 28.4 ps TT (36.5 SS) | 28.9 ps TT (37.9 SS) | met |
+| SLVT share | at most 32% of instances | 16.43% | 16.36% | met |
+| Banned cells after the kit update | none | present in the base layout | 0 (own check); 9,390 changed instances: 4,111 BUFx2 to BUFx3, 4,863 INVxp33 to INVxp67, 308 HB1xp67 to HB2xp67, 99 SLVT scan flops to LVT, 9 to SLVT, none added | met |
+| Routing | M2 to M7 signals, 0 violations | 0 violations, routing check passes | 0 router markers; routing check passes | met |
+| DRC and LVS | no class beyond a stock block's; LVS clean | drc and lvs pass | drc and lvs pass | met |
+| Static IR drop | 3% per rail | 2.13% VDD, 1.91% VSS | 2.14% VDD, 1.91% VSS | met |
+| Power on the workload, TT | estimate | 193.8 mW (142.6 mW in the macros) | 195.7 mW (142.7 mW in the macros) | estimate |
+| Outline and utilization | about 2:1, 56% at the start | 260.172 x 132.03 um die; 64.9% of the core in the placed design, 69.2% routed | unchanged (frozen check); 69.4% routed (floorplan check) | met |
+| Pin sides and layers | as specified | floorplan check: 0 misses | floorplan check on the routed ECO DEF: 0 misses; die, 20 macros and 1,748 pins as in the frozen layout; frozen check of the sign-off command passes | met |
+| Size | below 110,000 synthesized cells | 101,052 synthesized cells and 126,287 placed at `SLOTS` = 6, the bottom of its range, with 20 macros where the planned 12 slots would have 32 | same netlist with 9,390 changed instances | met |
+| Coverage | 90% lines and branches | 100% and 100% | same RTL | met |
+| Mutants | 85% of all, 70% of control | 27 of 30, 18 of 20; the five survivors of the locked bench are listed in `runs/t01-t11-release-1.1-pipeline.rst` | same RTL | met |
+| Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | equiv and frozen pass; rtl failed in s08 on a crash of the RTL reader and passed in the `--release` run on the same build | met (s08's own run failed on the crash) |
+| Scan | 16 chains shift | all 10,904 flops shift through their chains, ordered by clock leaf | all 10,904 flops on their chains (floorplan check) | met |
+| Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing, frozen pass | met |
+
+The design is flat, built in one level, so flat timing across a hierarchy
+does not apply. What stays open, and why, is in `signoff/pending`.
+
+## Release 1.1 figures
+
+Release 1.1 (tag `release-1.1`) as run s07 gave these figures.
 
 | Target | Required | Base, s07 | ECO, s07 | Status |
 |---|---|---|---|---|
@@ -78,9 +121,6 @@ macros' typical-only Liberty are estimates.
 | Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | equiv, rtl and frozen pass | met |
 | Scan | 16 chains shift | all 10,904 flops shift through their chains | all 10,904 flops on their chains (floorplan check) | met |
 | Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing, frozen pass | met |
-
-The design is flat, built in one level, so flat timing across a hierarchy
-does not apply. What stays open, and why, is in `signoff/pending`.
 
 ## Release 1.0 figures
 
