@@ -18,8 +18,9 @@ which took both levels through in 2 hours 40 minutes. Its RTL is release
 built, and gives the logic cells on paths short of the setup margin their
 SLVT twins, in the base after routing and in the ECO ahead of its repair
 (trials t13 and t14, `runs/t13-t14-scan-order-and-slvt.rst`). The release
-commit, tagged `release-1.2`, adds s08's `runs/signoff.csv` and the records
-and documents; nothing that the build reads differs from a30a417.
+commit, tagged `release-1.2`, adds s08's `runs/signoff.csv`, the pending
+list, the records and documents to a30a417; no script, setting or source of
+the build differs.
 
 - `cuatrix_iq`, the base design: SIGNOFF PASS, 28 checks passed and 6 not
   applicable, and every own check and self-test passes.
