@@ -141,7 +141,8 @@ Clocks
 
 ``clk`` enters at the southwest corner and ``pclk`` (10 ns) on the west edge.
 The two are asynchronous, and the block synchronizes every crossing inside,
-so the parent needs no relation between them.
+so the parent needs no relation between them. ``pclk`` may stop between APB
+accesses, but it must run during either reset (see `Resets and scan`_).
 
 The eight predictor banks are clocked on the falling edge of ``clk``, so
 the block times two half-cycle paths around them at a 50% duty cycle. The

@@ -93,7 +93,8 @@ inputs reach the ``pclk`` flops through one level of access decoding.
    * - ``pclk``
      - in
      - 1
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, asynchronous to ``clk``; it may stop between
+       accesses, and runs during either reset
    * - ``preset_n``
      - in
      - 1
@@ -200,8 +201,8 @@ load outcome does not lower it by itself.
    * - Cause
      - Cycles with ``disp_ready`` = 0
    * - ``clk`` reset
-     - From at most 3 cycles after ``rst_n`` falls until at most 6 cycles
-       after it rises (see `Resets`_)
+     - From the fourth or fifth edge after ``rst_n`` falls until at most 6
+       cycles after it rises (see `Resets`_)
    * - A short column
      - Every cycle after one in which a slot column has fewer free slots than
        the reserve (see `Capacity`_). This takes at least 47 ops in one
@@ -462,24 +463,29 @@ uses it synchronously.
      - 4 ``pclk`` cycles
      - The APB side of the handshake
 
-``rst_n`` alone. Within 3 cycles of ``rst_n`` falling, ``disp_ready`` and
-every ``iss_valid`` bit are 0, and they stay 0 until the reset has ended; every
-op in the queue is dropped and every register becomes ready. Inputs on
-``wk_*``, ``lm_*`` and ``fl_*`` are ignored. ``disp_ready`` rises within 6
-cycles after ``rst_n`` rises. The APB side keeps running: an access that
-overlaps the reset either completes normally before the reset takes effect or
-completes with ``apb_pslverr`` = 1 and no effect, and an access whose setup
-phase begins within 4 ``pclk`` cycles after ``rst_n`` rises may still complete
-with ``apb_pslverr`` = 1 and no effect. Later accesses complete normally and
-see reset values. The minimum length lets the APB side see the reset and
-withdraw any request before the ``clk`` side leaves it.
+``rst_n`` alone. From the fourth ``clk`` edge after ``rst_n`` falls (the
+fifth if it falls within a setup time of an edge), ``disp_ready`` and every
+``iss_valid`` bit are 0; a group transferred at an earlier edge is dropped
+with the queue. Both stay 0 until the reset has ended. Every op in the queue
+is dropped and every register becomes ready. Inputs on ``wk_*``, ``lm_*`` and
+``fl_*`` are ignored. ``disp_ready`` rises within 6 cycles after ``rst_n``
+rises. The APB side keeps running. An access that overlaps the reset
+completes normally, when the ``clk`` side performs it before the reset takes
+effect or after it has ended, or completes with ``apb_pslverr`` = 1 and no
+effect. An access whose setup phase begins within 4 ``pclk`` cycles after
+``rst_n`` rises may still complete with ``apb_pslverr`` = 1 and no effect.
+Later accesses complete normally and see reset values. The minimum length
+lets the APB side see the reset and withdraw any request before the ``clk``
+side leaves it.
 
-``preset_n`` alone. From the third ``pclk`` edge after ``preset_n`` falls,
-``apb_pready`` is 0, and it stays 0 while ``preset_n`` is low and for up to 3
-``pclk`` cycles after it rises; an access whose access phase is still
-held then is served normally. A write in flight when ``preset_n`` falls may or
-may not take effect, and a read in flight is dropped. The queue, ``CONFIG``
-and the counters are not touched.
+``preset_n`` alone. From the fourth ``pclk`` edge after ``preset_n`` falls
+(the fifth if it falls within a setup time of an edge), ``apb_pready`` is 0;
+an access that ends at an earlier edge has completed normally.
+``apb_pready`` stays 0 while ``preset_n`` is low and for up to 3 ``pclk``
+cycles after it rises, and an access whose access phase is still held then is
+served normally. A write
+in flight when ``preset_n`` falls may or may not take effect, and a read in
+flight is dropped. The queue, ``CONFIG`` and the counters are not touched.
 
 Both together. The queue and the registers start from their reset values, and
 the first access after both have ended completes normally or, within the window
@@ -509,7 +515,7 @@ Requests that meet
        that owned it uses another. Order in the column is free
    * - APB access during a ``clk`` reset
      - Completes with ``apb_pslverr`` = 1 and no effect, or normally if it was
-       answered before the reset took effect
+       performed before the reset took effect or after it ended
    * - APB access during a ``pclk`` reset
      - Held by ``apb_pready`` = 0
    * - Flush shadow on ``iss_*``

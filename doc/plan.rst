@@ -674,9 +674,10 @@ Clocks and resets
 -----------------
 
 ``clk`` has a period of 952 ps. ``pclk`` is the APB clock, 10 ns, asynchronous
-to ``clk``. ``CONFIG`` and the counters live in the ``clk`` domain. The two
-modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
-``scan_en`` = 1, and in ``func`` ``scan_en`` is held at 0.
+to ``clk``. It may stop between accesses, and runs during either reset.
+``CONFIG`` and the counters live in the ``clk`` domain. The two modes are
+``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with ``scan_en``
+= 1, and in ``func`` ``scan_en`` is held at 0.
 
 The APB side in ``pclk`` talks to the registers through a four-phase,
 return-to-zero request and acknowledge handshake through ``iq_sync``. Address,
