@@ -287,8 +287,8 @@ Flush
 ``fl_valid`` in cycle f flushes thread ``fl_thread``.
 
 * An op of that thread accepted in cycle f or earlier that has not appeared
-  on ``iss_*`` by cycle f + 1 never appears. Ops selected in cycle f can
-  still appear in cycle f + 1: execution must drop them.
+  on ``iss_*`` by cycle f + 1 never appears. Ops selected in cycle f still
+  appear in cycle f + 1: execution must drop them.
 * A group transferred in cycle f loses its ops of the flushed thread and keeps
   those of the other thread.
 * From cycle f + 1, rename withdraws the flushed thread's ops that it was
@@ -296,7 +296,8 @@ Flush
   cycle f + 1 as a new op.
 * Readiness that issued ops of the flushed thread have already started still
   takes effect. Execution sends no wakeup tag or load message for a flushed op
-  after cycle f.
+  after cycle f. Whether an op that appeared by cycle f counts as flushed is
+  execution's choice; the queue works with either.
 
 A flush can come in every cycle, for either thread.
 
