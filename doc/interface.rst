@@ -241,10 +241,11 @@ from an earlier ``ext`` = 0 producer of the same register that has not yet
 taken effect. Rename never reuses a register while an op that reads or writes
 it is still in the queue, so these cases arise only after a flush.
 
-Latency. An op accepted in cycle d whose sources are all ready appears on its
-port in cycle d + 8 when the queue is otherwise idle. Under load it can be
-later, for these reasons only: an older ready op of the same port, a head
-row that still holds ops, or a row that was full.
+Latency. An op accepted in cycle d whose sources are all ready for an op
+appearing in cycle d appears on its port in cycle d + 8 when the queue is
+otherwise idle. Under load it can be later, for these reasons only: an older
+ready op of the same port, a head row that still holds ops, or a row that was
+full.
 
 Dependent ops are placed by expected ready time. In a light-load run, a
 consumer of an ``ext`` = 0 producer with latency L, dispatched in the same
@@ -273,13 +274,17 @@ Load outcome
 
 A message on ``lm_*`` in cycle t reports whether the load with destination
 ``lm_preg`` hit or missed. Execution sends it before the load's wakeup tag,
-and sends at most one a cycle. A miss marks the register as missed, so ops
-that read it and are dispatched later are placed ``MISS_DIST`` rows ahead of
-the head until the load's tag arrives. Ops in the two head rows that wait on
-the register are sent back through the reinsertion lane to row H +
-``MISS_DIST``. An op that is selected in the cycle that the miss takes effect
-issues normally. Every message, hit or miss, trains the predictor entry of
-``lm_thread`` and ``lm_pc``. None of this changes the readiness rules above.
+and sends at most one a cycle. ``lm_miss`` = 1 is sent only for a load with
+``ext`` = 1. A miss marks the register as missed until the load's tag
+arrives. Ops that read it and are dispatched in that time are placed
+``MISS_DIST`` rows ahead of the head of the cycle after acceptance, so that
+in an otherwise idle queue such an op accepted in cycle d, once its source is
+ready, appears in cycle d + 1 + ``MISS_DIST``, and not before d + 8. A message
+in cycle t takes effect in cycle t + 2: an op selected then issues normally,
+and ops that still wait on the register in the head rows are sent back
+through the reinsertion lane to row H + ``MISS_DIST``. Every message, hit or
+miss, trains the predictor entry of ``lm_thread`` and ``lm_pc``. None of this
+changes the readiness rules above.
 
 Flush
 -----
@@ -509,8 +514,9 @@ Requests that meet
    * - Wakeup tag and dispatch clear of one register
      - See `Readiness and issue`_: the tag counts only when it comes after the
        dispatch cycle
-   * - Load miss and selection of a dependent in one cycle
-     - The selected op issues; only ops left waiting are sent back
+   * - Load miss taking effect in the cycle a dependent is selected
+     - The selected op issues; only ops left waiting are sent back (see
+       `Load outcome`_)
    * - Reinsertion and dispatch on one column
      - Both are placed; the reinsertion takes the column and the dispatch lane
        that owned it uses another. Order in the column is free
