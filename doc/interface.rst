@@ -395,7 +395,8 @@ whose ``apb_paddr`` bits 1:0 are not 0 has no effect and answers with
      - ``PRED_CONFLICTS``
      - RW
      - 0
-     - Loads that met a busy predictor bank, and training writes lost
+     - Loads that lost their bank to a lower lane of their group (whatever
+       ``PRED_EN``, the clearing or ``dst_v``), and training writes lost
    * - 0x05C
      - ``FLUSHES``
      - RW
@@ -444,11 +445,12 @@ is valid, the tag matches and the miss bit is set; its destination is then
 expected ``MISS_DIST`` cycles after its row, and otherwise ``HIT_LAT``. Each
 bank does one read or one write a cycle. Of the loads in one group that share
 a bank, the lowest lane reads and the others get ``HIT_LAT`` and count in
-``PRED_CONFLICTS``. A load outcome message writes its entry in the first cycle
-that the bank is not read; each thread holds one waiting write, and a message
-that finds it full is lost and counted. After a ``clk`` reset the predictor
-clears its entries in 256 cycles, during which every load gets ``HIT_LAT``.
-The predictor only moves ops between rows: it never changes what issues.
+``PRED_CONFLICTS``. After a ``clk`` reset the predictor clears its entries in
+256 cycles, during which every load gets ``HIT_LAT``. A load outcome message
+writes its entry in the first cycle after the clearing in which the bank is
+not read; each thread holds one waiting write, and a message that finds it
+full is lost and counted. The predictor only moves ops between rows: it never
+changes what issues.
 
 Resets
 ------

@@ -637,13 +637,14 @@ register in the predictor, and the bank sees the sweep state of the cycle
 before. Every bank operation therefore meets the same group as when the banks
 were addressed from the ports, and the predicted latencies and the events that
 the counters see are unchanged. It is ``MISS_DIST`` for a
-predicted miss and ``HIT_LAT`` otherwise. A load that meets a busy bank or a
-tag miss gets ``HIT_LAT``.
+predicted miss and ``HIT_LAT`` otherwise. A load that loses its bank to a
+lower lane of its group, or whose tag does not match, gets ``HIT_LAT``.
 
-A load-outcome message trains its entry with a full-word write in a cycle in
-which the bank is not read. One waiting write is held for each thread, and a
-write lost to a full buffer counts in ``PRED_CONFLICTS``. After reset an init
-sweep writes 0 to all 256 words of the eight banks in 256 cycles.
+A load-outcome message trains its entry with a full-word write in the first
+cycle after the init sweep in which the bank is not read. One waiting write
+is held for each thread, and a write lost to a full buffer counts in
+``PRED_CONFLICTS``. After reset an init sweep writes 0 to all 256 words of the
+eight banks in 256 cycles.
 
 Sizing parameter SLOTS
 ----------------------
