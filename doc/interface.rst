@@ -520,8 +520,10 @@ Requests that meet
      - The selected op issues; only ops left waiting are sent back (see
        `Load outcome`_)
    * - Reinsertion and dispatch on one column
-     - Both are placed; the reinsertion takes the column and the dispatch lane
-       that owned it uses another. Order in the column is free
+     - Both are placed. At ``SLOTS`` = 6 the reinsertion waits for a cycle in
+       which its column's lane brings no op (see `Capacity`_); otherwise it
+       takes the column and the lane that owned it uses another. Order in the
+       column is free.
    * - APB access during a ``clk`` reset
      - Completes with ``apb_pslverr`` = 1 and no effect, or normally if it was
        performed before the reset took effect or after it ended
