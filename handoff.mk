@@ -19,7 +19,8 @@ handoff_libs_FF := $(FAST_LIBS)
 handoff_kit_libs = $(foreach lib,$(handoff_libs_$(1)),$(firstword \
     $(wildcard $(2)/lib/NLDM/$(notdir $(lib)) $(2)/lib/NLDM/$(notdir $(lib:.gz=))) $(2)/lib/NLDM/$(notdir $(lib))))
 
-# $(1) release, $(2) its results folder, $(3) the target that builds it, $(4) its kit
+# $(1) release, $(2) its results folder, $(3) the target that builds it, $(4) its kit,
+# $(5) its sign-off limits
 # The results are named by their absolute paths, so that make takes them as
 # they are and never starts the flow to renew them.
 define handoff_release
@@ -36,7 +37,7 @@ $(1)_views := $$($(1)_out)/$(DESIGN).gds $$($(1)_out)/$(DESIGN).lef \
 
 .PHONY: $(3) handoff-inputs-$(1)
 $(3): $$($(1)_views)
-	python3 scripts/handoff_check.py $$($(1)_out)
+	python3 scripts/handoff_check.py --limits $(5) $$($(1)_out)
 	@grep -E '^(Verdict|Checks failed)' $$($(1)_out)/signoff.txt
 
 # Every view needs the routed release and its sign-off record, so a missing
@@ -92,5 +93,5 @@ $$($(1)_out)/$(DESIGN)_$(2).lib $$($(1)_out)/$(DESIGN)_$(2).spef &: \
 	grep '^handoff:' $$($(1)_work)/corner_$(2).log
 endef
 
-$(eval $(call handoff_release,$(DESIGN),$(RESULTS),handoff-base,$(PLATFORM_DIR)))
-$(eval $(call handoff_release,$(DESIGN)_eco,$(ECO_RESULTS),handoff-eco,$(ECO_KIT)))
+$(eval $(call handoff_release,$(DESIGN),$(RESULTS),handoff-base,$(PLATFORM_DIR),signoff/$(DESIGN).limits.toml))
+$(eval $(call handoff_release,$(DESIGN)_eco,$(ECO_RESULTS),handoff-eco,$(ECO_KIT),signoff/$(DESIGN)_eco.limits.toml))
