@@ -58,11 +58,13 @@ $$($(1)_out)/$(DESIGN).lef $$($(1)_out)/$(DESIGN).v $$($(1)_out)/$(DESIGN)_suppl
 	    $$(call layout_run,scripts/handoff_layout.tcl,$$($(1)_work)/layout.log,$(HANDOFF_THREADS))
 	grep '^handoff:' $$($(1)_work)/layout.log
 
-# Constraints for the timing models, without the port driver
-$$($(1)_work)/model/constraints/func.sdc: $(SDC_FILES) | handoff-inputs-$(1)
+# Constraints for the timing models, without the port driver, and the driver
+# alone for the models' minimum period
+$$($(1)_work)/model/constraints/func.sdc $$($(1)_work)/model/port_drivers.sdc &: $(SDC_FILES) | handoff-inputs-$(1)
 	@mkdir -p $$(@D)
 	for file in $(SDC_FILES); do sed '/^set_driving_cell/d' $$$$file > $$(@D)/$$$$(basename $$$$file); done
 	! grep -l set_driving_cell $$(@D)/*.sdc
+	grep -h '^set_driving_cell' $(SDC_FILES) > $$($(1)_work)/model/port_drivers.sdc
 
 $$(foreach corner,$(handoff_corners),$$(eval $$(call handoff_corner,$(1),$$(corner))))
 
@@ -82,16 +84,25 @@ endef
 # Each corner is written in a session of its own: with several corners
 # loaded, the fast model takes the slow clock-to-output and hides hold misses
 # at the parent.
+# The model writer's view and the minimum periods that the session measured
+# stay in the work folder, and handoff_period.py writes the view handed off.
 # $(1) release, $(2) corner
 define handoff_corner
-$$($(1)_out)/$(DESIGN)_$(2).lib $$($(1)_out)/$(DESIGN)_$(2).spef &: \
-        $$(wildcard $$($(1)_db)) $$($(1)_work)/model/constraints/func.sdc scripts/handoff_corner.tcl | handoff-inputs-$(1)
-	@mkdir -p $$(@D)
+$$($(1)_work)/$(DESIGN)_$(2).model.lib $$($(1)_work)/$(DESIGN)_$(2).periods $$($(1)_out)/$(DESIGN)_$(2).spef &: \
+        $$(wildcard $$($(1)_db)) $$($(1)_work)/model/constraints/func.sdc $$($(1)_work)/model/port_drivers.sdc \
+        scripts/handoff_corner.tcl | handoff-inputs-$(1)
+	@mkdir -p $$($(1)_out) $$($(1)_work)
 	HANDOFF_CORNER=$(2) HANDOFF_DB=$$($(1)_db) HANDOFF_OUT=$$($(1)_out) HANDOFF_LIBS="$$(call handoff_kit_libs,$(2),$$($(1)_kit))" \
 	HANDOFF_RULES=$$($(1)_kit)/rcx_patterns.rules HANDOFF_MODEL_SDC=$$($(1)_work)/model \
+	HANDOFF_MODEL=$$($(1)_work)/$(DESIGN)_$(2).model.lib HANDOFF_PERIODS=$$($(1)_work)/$(DESIGN)_$(2).periods \
 	    $$(call layout_run,scripts/handoff_corner.tcl,$$($(1)_work)/corner_$(2).log,$(HANDOFF_THREADS))
 	grep '^handoff:' $$($(1)_work)/corner_$(2).log
+
+$$($(1)_out)/$(DESIGN)_$(2).lib: $$($(1)_work)/$(DESIGN)_$(2).model.lib $$($(1)_work)/$(DESIGN)_$(2).periods \
+        scripts/handoff_period.py scripts/handoff_check.py
+	python3 scripts/handoff_period.py $$< $$(word 2,$$^) $$@
 endef
 
 $(eval $(call handoff_release,$(DESIGN),$(RESULTS),handoff-base,$(PLATFORM_DIR),signoff/$(DESIGN).limits.toml))
 $(eval $(call handoff_release,$(DESIGN)_eco,$(ECO_RESULTS),handoff-eco,$(ECO_KIT),signoff/$(DESIGN)_eco.limits.toml))
+
