@@ -239,7 +239,7 @@ include handoff.mk
 # which the own checks read at the same time.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
-OWN_CHECKS := clock-report checks check-floorplan selftest selftest-clock-report selftest-floorplan
+OWN_CHECKS := clock-report checks check-floorplan selftest selftest-clock-report selftest-floorplan selftest-handoff
 ECO_CORES ?= 4
 signoff:
 	$(MAKE) --no-print-directory gds picture

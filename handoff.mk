@@ -106,3 +106,9 @@ endef
 $(eval $(call handoff_release,$(DESIGN),$(RESULTS),handoff-base,$(PLATFORM_DIR),signoff/$(DESIGN).limits.toml))
 $(eval $(call handoff_release,$(DESIGN)_eco,$(ECO_RESULTS),handoff-eco,$(ECO_KIT),signoff/$(DESIGN)_eco.limits.toml))
 
+# Self-test of the hand-off check: a release whose SS model states a minimum
+# period above the limits' clk period must fail it, and the same release with
+# the period set by handoff_period.py must pass
+.PHONY: selftest-handoff
+selftest-handoff:
+	python3 scripts/handoff_selftest.py --limits signoff/$(DESIGN).limits.toml $(HANDOFF)/selftest
