@@ -88,7 +88,6 @@ package iq_model_pkg;
     int lane;
     longint group;
     longint d;
-    int depth;
 
     bit exact;
     longint e;
@@ -130,7 +129,6 @@ package iq_model_pkg;
       flushed = 0;
       shadow = -1;
       reported = 0;
-      depth = 0;
     endfunction
 
     function string name();
@@ -175,6 +173,7 @@ module automatic iq_model;
   int loose_count;
   int loads_in_bank[2][4];
   longint groups;
+  int group_inserts;
   iq_op issued_now[$];
   iq_op flushed_now[$];
 
@@ -560,6 +559,15 @@ module automatic iq_model;
     for (int t = 0; t < 2; t++) for (int b = 0; b < 4; b++) loads_in_bank[t][b] = 0;
     groups++;
     group = groups;
+
+    // Ops of the group that reach the slot search
+    group_inserts = 0;
+    for (int lane = 0; lane < 6; lane++) begin
+      if (!valid[lane] || dropped_by_reset) continue;
+      if (fl_valid && uops[128*lane] == fl_thread && !reset_ignores_inputs()) continue;
+      group_inserts++;
+    end
+
     for (int lane = 0; lane < 6; lane++) begin
       iq_op op;
       if (!valid[lane]) continue;
@@ -595,7 +603,6 @@ module automatic iq_model;
     longint due = op.d + 8;
     bit exact = 1;
     string why = "";
-    int depth = 0;
 
     // Predictor
     if (op.load) begin
@@ -637,7 +644,6 @@ module automatic iq_model;
           why = "its producer's expected latency is not known";
           continue;
         end
-        if (w.group == group && w.depth + 1 > depth) depth = w.depth + 1;
         if (ready > due) due = ready;
       end else begin
         exact = 0;
@@ -649,11 +655,6 @@ module automatic iq_model;
         end
       end
     end
-    op.depth = depth;
-    if (exact && depth > 2) begin
-      exact = 0;
-      why = "in-group chain deeper than two";
-    end
     if (exact && due > op.d + 8 + EXACT_REACH) begin
       exact = 0;
       why = "expected row beyond the cap";
@@ -663,9 +664,13 @@ module automatic iq_model;
       why = loose_count > 0 ? "the queue holds ops without a stated cycle" : "after a flush or reset";
     end
 
-    // Rows and ports shared with ops already due
+    // Rows and ports shared with ops already due. Ops due in one cycle share a row, and an op
+    // is bumped only when every free slot of that row is in a column that another insert of
+    // its cycle takes. It therefore keeps its row while the row has a free slot for each op
+    // of its group.
     if (exact) begin
       int slot = int'(due % RING);
+      int older = 0;
       for (int k = 0; k < ring[slot].size(); k++) begin
         iq_op other = ring[slot][k];
         if (other.e != due || !other.exact || other.issued || other.gone) continue;
@@ -674,9 +679,12 @@ module automatic iq_model;
           why = "another op is due on its port in the same cycle";
           demote(other, "another op is due on its port in the same cycle");
         end else if (other.group != group) begin
-          exact = 0;
-          why = "its row holds ops of another group";
+          older++;
         end
+      end
+      if (exact && slots - older < group_inserts) begin
+        exact = 0;
+        why = $sformatf("its row has %0d free slots for a group of %0d", slots - older, group_inserts);
       end
       if (!exact) demote_from(due + 1, "two ops compete in one row");
     end
