@@ -146,6 +146,8 @@ module automatic cuatrix_iq_tb;
   longint watchdog = 100000;
   longint trace_from = -1;
   int bench_errors = 0;
+  int cases_run = 0;
+  int case_failures = 0;
 
   // Random numbers (xorshift), so that runs repeat on every simulator
   longint unsigned rng_state = 64'h2545_F491_4F6C_DD1D;
@@ -863,6 +865,7 @@ module automatic cuatrix_iq_tb;
     cycle++;
     model.start_cycle(cycle, rst_n);
     if (cycle == 1 || (model.reset_fall == cycle - 3 && model.in_reset)) bench_reset_state();
+    case_watch();
     model.check_outputs(disp_ready, iss_valid, iss_uop);
     check_disp_ready();
 
@@ -1212,6 +1215,7 @@ module automatic cuatrix_iq_tb;
              model.apb_accesses, model.errors + bench_errors);
     $display("disp_ready low in %0d cycles, %0d of them with fewer than %0d ops for a waiting reinsertion",
              ready_low_cycles, gap_lows, CROWDED_OPS);
+    if (cases_run > 0) $display("directed cases with stated cycles: %0d of %0d failed", case_failures, cases_run);
     if (model.errors == 0 && bench_errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1530,8 +1534,344 @@ module automatic cuatrix_iq_tb;
     wait_directed();
   endtask
 
+  // Directed cases with stated cycles. At the end of a case one line per op gives its
+  // expected and observed issue cycle, counted from the cycle d of the case's first group.
+  typedef struct {
+    int label;
+    string what;
+    int group;
+    int early;
+    int late;
+  } case_op_t;
+
+  case_op_t case_ops[$];
+  bit case_told[$];
+  string case_name = "";
+  int case_label = 1000;
+  logic [31:0] case_bumps;
+
+  // The op in L[k] joins the open case, in the group dispatched in d + group, and is due in
+  // d + early to d + late. Returns its label.
+  function int case_op(int k, string what, int group, int early, int late);
+    L[k].label = case_label;
+    case_ops.push_back('{case_label, what, group, early, late});
+    case_told.push_back(0);
+    case_label++;
+    return case_label - 1;
+  endfunction
+
+  task automatic case_begin(string name);
+    drain(400);
+    case_ops.delete();
+    case_told.delete();
+    apb_read(12'h054, case_bumps);
+    case_name = name;
+  endtask
+
+  task automatic case_end(bit bumps_fixed);
+    string name = case_name;
+    logic [31:0] bumps;
+    longint base = NEVER;
+    bit pass = 1;
+    wait_directed();
+    drain(800);
+    apb_read(12'h054, bumps);
+    foreach (case_ops[k]) begin
+      iq_op op;
+      if (!label_id.exists(case_ops[k].label)) continue;
+      op = model.ops[label_id[case_ops[k].label]];
+      if (op.d - case_ops[k].group < base) base = op.d - case_ops[k].group;
+    end
+    cases_run++;
+    foreach (case_ops[k]) begin
+      case_op_t c = case_ops[k];
+      iq_op op;
+      string expected;
+      string observed;
+      bit ok;
+      if (!label_id.exists(c.label)) begin
+        bench_fail($sformatf("CASE %s: %s was not accepted", name, c.what));
+        pass = 0;
+        continue;
+      end
+      op = model.ops[label_id[c.label]];
+      expected = $sformatf("d+%0d", c.early);
+      if (c.late != c.early) expected = $sformatf("d+%0d to d+%0d", c.early, c.late);
+      observed = "never";
+      if (op.issued) observed = $sformatf("d+%0d", op.i - base);
+      ok = op.issued && op.i >= base + c.early && op.i <= base + c.late;
+      if (op.d != base + c.group) begin
+        bench_fail($sformatf("CASE %s: %s was dispatched in d+%0d, meant for d+%0d", name, c.what, op.d - base, c.group));
+        pass = 0;
+      end
+      $display("CASE %s: %s expected %s, observed %s%s", name, c.what, expected, observed, verdict(ok));
+      if (!ok) begin
+        bench_fail($sformatf("CASE %s: %s appeared in %s, expected %s", name, c.what, observed, expected));
+        pass = 0;
+      end
+    end
+    if (bumps_fixed) begin
+      $display("CASE %s: BUMPS rose by %0d, expected 0%s", name, bumps - case_bumps, verdict(bumps == case_bumps));
+      if (bumps != case_bumps) begin
+        bench_fail($sformatf("CASE %s: BUMPS rose by %0d although every target row had room", name, bumps - case_bumps));
+        pass = 0;
+      end
+    end
+    if (pass) $display("CASE %s PASS (d = cycle %0d)", name, base);
+    else $display("CASE %s FAIL (d = cycle %0d)", name, base);
+    if (!pass) case_failures++;
+    case_name = "";
+  endtask
+
+  function string verdict(bit ok);
+    string text = "";
+    if (!ok) text = " FAIL";
+    return text;
+  endfunction
+
+  // An op of the open case that leaves its window is reported at once, because the model's
+  // error in the same cycle ends a Verilator run at the default error limit
+  function void case_watch();
+    if (case_name == "") return;
+    foreach (case_ops[k]) begin
+      case_op_t c = case_ops[k];
+      iq_op op;
+      longint base;
+      bit here = 0;
+      if (case_told[k] || !label_id.exists(c.label) || !model.ops.exists(label_id[c.label])) continue;
+      op = model.ops[label_id[c.label]];
+      if (op.issued) continue;
+      base = op.d - c.group;
+      for (int p = 0; p < 6; p++) if (iss_valid[p] && iss_uop[128*p + 49 +: 32] == op.id) here = 1;
+      if (here && (cycle < base + c.early || cycle > base + c.late)) begin
+        $display("CASE %s: %s expected d+%0d, observed d+%0d FAIL", case_name, c.what, c.late, cycle - base);
+        case_told[k] = 1;
+      end else if (!here && cycle == base + c.late) begin
+        $display("CASE %s: %s expected d+%0d, not seen by then FAIL", case_name, c.what, c.late);
+        case_told[k] = 1;
+      end
+    end
+  endfunction
+
+  // A reader of a labelled op, or of lane j of its own group when label < 0
+  function void case_reader(int k, int label, int j, bit t, int port, int lat);
+    L[k] = lane_op(t, port, lat);
+    L[k].src0_kind = (label < 0) ? S_LANE : S_LABEL;
+    L[k].src0_arg = (label < 0) ? j : label;
+    L[k].dst_kind = D_NONE;
+  endfunction
+
+  // Consumers of one producer that meet in its target row from two or three groups. The row
+  // always keeps a free slot in a column that no other insert of the cycle takes, so no op
+  // is bumped and each consumer appears exactly lat cycles after its producer. The cases
+  // leave the run's random stream as they found it.
+  task automatic shared_rows();
+    longint unsigned stream = rng_state;
+    int p;
+
+    // Consumers in the producer's group and the next, on consecutive lanes
+    case_begin("row_next_group");
+    clear_lanes();
+    L[0] = lane_op(0, 0, 7);
+    p = case_op(0, "P (lat 7, lane 0, port 0)", 0, 8, 8);
+    case_reader(1, -1, 0, 0, 3, 1);
+    void'(case_op(1, "C1 (lane 1, port 3)", 0, 15, 15));
+    push_group(-1);
+    clear_lanes();
+    case_reader(2, p, 0, 0, 5, 1);
+    void'(case_op(2, "C2 (next group, lane 2, port 5)", 1, 15, 15));
+    push_group(-1);
+    case_end(1);
+
+    // Two producers two cycles apart, their consumers in one row
+    case_begin("row_two_producers");
+    clear_lanes();
+    L[0] = lane_op(0, 0, 5);
+    void'(case_op(0, "P1 (lat 5, lane 0, port 0)", 0, 8, 8));
+    case_reader(1, -1, 0, 0, 1, 1);
+    void'(case_op(1, "C1 (lane 1, port 1)", 0, 13, 13));
+    push_group(-1);
+    push_gap(1);
+    clear_lanes();
+    L[0] = lane_op(1, 2, 3);
+    void'(case_op(0, "P2 (thread 1, lat 3, lane 0, port 2)", 2, 10, 10));
+    case_reader(3, -1, 0, 1, 3, 1);
+    void'(case_op(3, "C2 (thread 1, lane 3, port 3)", 2, 13, 13));
+    push_group(-1);
+    case_end(1);
+
+    // Three groups fill a row of six. In the third, lane 0 must take the free column that
+    // the idle lane 1 would have had.
+    case_begin("row_two_lanes");
+    clear_lanes();
+    L[0] = lane_op(0, 0, 15);
+    p = case_op(0, "P (lat 15, lane 0, port 0)", 0, 8, 8);
+    for (int k = 1; k <= 2; k++) begin
+      case_reader(k, -1, 0, 0, k, 1);
+      void'(case_op(k, $sformatf("C (group 0, lane %0d, port %0d)", k, k), 0, 23, 23));
+    end
+    push_group(-1);
+    clear_lanes();
+    for (int k = 4; k <= 5; k++) begin
+      case_reader(k, p, 0, 0, k - 1, 1);
+      void'(case_op(k, $sformatf("C (group 1, lane %0d, port %0d)", k, k - 1), 1, 23, 23));
+    end
+    push_group(-1);
+    clear_lanes();
+    case_reader(0, p, 0, 0, 0, 1);
+    void'(case_op(0, "C (group 2, lane 0, port 0)", 2, 23, 23));
+    case_reader(2, p, 0, 0, 5, 1);
+    void'(case_op(2, "C (group 2, lane 2, port 5)", 2, 23, 23));
+    push_group(-1);
+    case_end(1);
+
+    // With 12 slots a row, two groups leave free only the two columns that lane 2 is dealt in
+    // the third cycle, and lanes 0 and 2 of the third group both target the row. The ops of
+    // one port leave it one a cycle from d + 23, and X has port 0 to itself.
+    if (slots_hint == 12) begin
+      int on_port[6] = '{1, 3, 2, 2, 2, 2};
+      case_begin("row_pair_columns");
+      clear_lanes();
+      L[0] = lane_op(0, 0, 15);
+      p = case_op(0, "P (lat 15, lane 0, port 0)", 0, 8, 8);
+      for (int k = 1; k < 6; k++) begin
+        case_reader(k, -1, 0, 0, k, 1);
+        void'(case_op(k, $sformatf("C (group 0, lane %0d, port %0d)", k, k), 0, 23, 22 + on_port[k]));
+      end
+      push_group(-1);
+      clear_lanes();
+      for (int k = 0; k < 6; k++) begin
+        int port = (k == 0) ? 1 : k;
+        if (k == 1) continue;
+        case_reader(k, p, 0, 0, port, 1);
+        void'(case_op(k, $sformatf("C (group 1, lane %0d, port %0d)", k, port), 1, 23, 22 + on_port[port]));
+      end
+      push_group(-1);
+      clear_lanes();
+      case_reader(0, p, 0, 0, 0, 1);
+      void'(case_op(0, "X (group 2, lane 0, port 0)", 2, 23, 23));
+      case_reader(2, p, 0, 0, 1, 1);
+      void'(case_op(2, "A (group 2, lane 2, port 1)", 2, 23, 22 + on_port[1]));
+      push_group(-1);
+      case_end(1);
+    end else begin
+      $display("CASE row_pair_columns skipped: it needs 12 slots a row (+slots=12)");
+    end
+    rng_state = stream;
+  endtask
+
+  // A chain inside one group, each op on a port of its own. Each op appears lat cycles after
+  // the later of its producers, however deep its chain, and an op already in the queue is not
+  // held.
+  task automatic chain_case(string name, int length, logic [31:0] config_value, bit unrelated);
+    int lat[6] = '{9, 1, 1, 1, 1, 1};
+    int due = 8;
+    case_begin(name);
+    if (config_value != CONFIG_RESET) set_config(config_value);
+
+    // Unrelated op accepted a cycle before the chain
+    if (unrelated) begin
+      clear_lanes();
+      L[0] = lane_op(1, 4, 15);
+      void'(case_op(0, "U's producer (thread 1, lat 15, port 4)", -1, 7, 7));
+      case_reader(1, -1, 0, 1, 5, 1);
+      void'(case_op(1, "U (thread 1, port 5)", -1, 22, 22));
+      push_group(-1);
+    end
+
+    clear_lanes();
+    for (int k = 0; k < length; k++) begin
+      if (k == 0) L[k] = lane_op(0, 0, lat[0]);
+      else begin
+        case_reader(k, -1, k - 1, 0, k, lat[k]);
+        L[k].dst_kind = D_NEW;
+      end
+      void'(case_op(k, $sformatf("lane %0d (lat %0d, port %0d)", k, lat[k], k), 0, due, due));
+      due += lat[k];
+    end
+    push_group(-1);
+    case_end(0);
+    if (config_value != CONFIG_RESET) set_config(CONFIG_RESET);
+  endtask
+
+  task automatic deep_chains();
+    longint unsigned stream = rng_state;
+    chain_case("chain4_head_wait_2", 4, CONFIG_RESET, 0);
+    chain_case("chain4_head_wait_15", 4, 32'h0001_4F18, 0);
+    chain_case("chain6_head_wait_2", 6, CONFIG_RESET, 0);
+    chain_case("chain6_head_wait_15", 6, 32'h0001_4F18, 0);
+    chain_case("chain4_unrelated_head_wait_2", 4, CONFIG_RESET, 1);
+    chain_case("chain6_unrelated_head_wait_15", 6, 32'h0001_4F18, 1);
+
+    // Lanes 3 to 5 read two older lanes, the deeper one the later
+    case_begin("chain_two_sources");
+    clear_lanes();
+    L[0] = lane_op(0, 0, 9);
+    void'(case_op(0, "lane 0 (lat 9)", 0, 8, 8));
+    case_reader(1, -1, 0, 0, 1, 2);
+    L[1].dst_kind = D_NEW;
+    void'(case_op(1, "lane 1 (lane 0, lat 2)", 0, 17, 17));
+    case_reader(2, -1, 1, 0, 2, 2);
+    L[2].dst_kind = D_NEW;
+    void'(case_op(2, "lane 2 (lane 1, lat 2)", 0, 19, 19));
+    case_reader(3, -1, 2, 0, 3, 1);
+    L[3].src1_kind = S_LANE;
+    L[3].src1_arg = 0;
+    L[3].dst_kind = D_NEW;
+    void'(case_op(3, "lane 3 (lanes 2 and 0, lat 1)", 0, 21, 21));
+    case_reader(4, -1, 1, 0, 4, 3);
+    L[4].src1_kind = S_LANE;
+    L[4].src1_arg = 3;
+    L[4].dst_kind = D_NEW;
+    void'(case_op(4, "lane 4 (lanes 1 and 3, lat 3)", 0, 22, 22));
+    case_reader(5, -1, 4, 0, 5, 1);
+    L[5].src1_kind = S_LANE;
+    L[5].src1_arg = 2;
+    void'(case_op(5, "lane 5 (lanes 4 and 2)", 0, 25, 25));
+    push_group(-1);
+    case_end(0);
+
+    // Through a load that the predictor calls a hit (HIT_LAT 7), then a trained miss
+    // (MISS_DIST 24). The load hits both times and its tag comes early. The training must
+    // come after the predictor's clearing.
+    while (cycle <= model.pred_train_from) wait_cycles(1);
+    set_config(32'h0001_7218);
+    for (int n = 0; n < 2; n++) begin
+      int expected = (n == 0) ? 7 : 24;
+      int pc = 12'h5A4 + n;
+      string name = "chain_load_hit";
+      if (n == 1) begin
+        name = "chain_load_miss";
+        train_miss(0, pc);
+      end
+      case_begin(name);
+      clear_lanes();
+      L[0] = lane_op(0, 0, 9);
+      void'(case_op(0, "lane 0 (lat 9)", 0, 8, 8));
+      case_reader(1, -1, 0, 0, 1, 1);
+      L[1].ext = 1;
+      L[1].load = 1;
+      L[1].pc = pc;
+      L[1].outcome = 0;
+      L[1].lm_delay = 1;
+      L[1].tag_delay = 1;
+      L[1].dst_kind = D_NEW;
+      void'(case_op(1, "lane 1 (load of lane 0)", 0, 17, 17));
+      case_reader(2, -1, 1, 0, 2, 1);
+      L[2].dst_kind = D_NEW;
+      void'(case_op(2, $sformatf("lane 2 (reads the load, expected %0d later)", expected), 0, 17 + expected, 17 + expected));
+      case_reader(3, -1, 2, 0, 3, 1);
+      void'(case_op(3, "lane 3 (lat 1)", 0, 18 + expected, 18 + expected));
+      push_group(-1);
+      case_end(0);
+    end
+    set_config(CONFIG_RESET);
+    rng_state = stream;
+  endtask
+
   task automatic run_latency();
     prof = profile_quiet();
+    shared_rows();
 
     // Lone ops on each port, then a full group, in an idle queue
     for (int p = 0; p < 8; p++) begin
@@ -1670,6 +2010,7 @@ module automatic cuatrix_iq_tb;
 
   task automatic run_chains();
     prof = profile_quiet();
+    deep_chains();
     prof.rate = 1000;
     prof.fill = 1000;
     prof.ingroup = 600;
@@ -1693,6 +2034,16 @@ module automatic cuatrix_iq_tb;
     prof.ready_src = 250;
     prof.depth_cap = 2;
     for (int n = 0; n < 30; n++) begin
+      traffic_on = 1;
+      wait_cycles(40);
+      traffic_on = 0;
+      drain(600);
+    end
+
+    // Chains up to six deep at the same load
+    prof.depth_cap = 6;
+    prof.ingroup = 600;
+    for (int n = 0; n < 15; n++) begin
       traffic_on = 1;
       wait_cycles(40);
       traffic_on = 0;
