@@ -65,6 +65,13 @@ module iq_alloc #(
     flush_thread <= fl_thread;
   end
 
+  // Unless SLOTS is a multiple of 6, groups 0 to SPARE - 1 hold one column more than the others.
+  // When a reinsertion takes a column of a short group, the last column of group 0 (MOVED) joins
+  // that group for the cycle, so the dealing stays as even as possible.
+  localparam bit BORROW = (SLOTS % 6) != 0;
+  localparam int SPARE = SLOTS % 6;
+  localparam int MOVED = SLOTS - SPARE;
+
   // Lowest set bit
   function automatic logic [63:0] lowest(input logic [63:0] bits);
     lowest = bits & (~bits + 64'd1);
@@ -91,22 +98,6 @@ module iq_alloc #(
     end
   endfunction
 
-  function automatic logic [7:0] lowest8(input logic [7:0] bits);
-    lowest8 = bits & (~bits + 8'd1);
-  endfunction
-
-  function automatic logic [2:0] encode8(input logic [7:0] onehot);
-    encode8 = '0;
-    for (int i = 0; i < 8; i++) begin
-      encode8 = encode8 | (3'(i) & {3{onehot[i]}});
-    end
-  endfunction
-
-  // First set bit under the mask, or else the first set bit at all
-  function automatic logic [7:0] first8(input logic [7:0] bits, input logic [7:0] mask);
-    first8 = lowest8(bits & mask) | (lowest8(bits) & {8{~|(bits & mask)}});
-  endfunction
-
   // The test enable only serves clock gates, and this unit has none.
   logic unused_scan_en;
   assign unused_scan_en = scan_en;
@@ -117,16 +108,13 @@ module iq_alloc #(
   logic [63:0] valid_d  [SLOTS];
   logic [63:0] set      [SLOTS];
 
-  // Rows open to allocation, H + 5 to H + 62
-  // The head moves by one row at a time from 0, so the window is kept in flops and turned with
-  // each advance, which keeps the head row off the slot searches.
+  // Rows open to allocation, H + 5 to H + 62. A target behind H + 5 needs no raise, because the
+  // search from it skips the closed rows and goes on at H + 5.
   logic [63:0] window;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      window <= {1'b0, {WINDOW{1'b1}}, {NEAR{1'b0}}};
-    end else if (head_advance) begin
-      window <= {window[62:0], window[63]};
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      window[i] = ((6'(i) - head_row) >= 6'(NEAR)) && ((6'(i) - head_row) <= 6'(FAR));
     end
   end
 
@@ -136,6 +124,11 @@ module iq_alloc #(
 
   assign next_row = head_row + 6'd2;
   assign leaving = {63'd0, head_advance} << next_row;
+
+  for (genvar c = 0; c < SLOTS; c++) begin : g_read
+    assign rd_valid[c] = valid_q[c][next_row];
+    assign rd_thread[c] = thread_q[c][next_row] & valid_q[c][next_row];
+  end
 
   // Dispatch lanes
   logic [LANES-1:0] lane_thread;
@@ -152,54 +145,36 @@ module iq_alloc #(
   logic unused_uop;
   assign unused_uop = ^alloc_uop;
 
-  // Column order
-  // The occupancy flops move on by one column a cycle, so that column k of the flops holds the
-  // slots of array column k + phase. Lanes take columns in flop order, which therefore rotates
-  // over the array from cycle to cycle and fills the columns evenly, with no multiplexer on the
-  // choice itself.
-  logic [SLOTS-1:0] phase;
-  logic [3:0]       array_col [SLOTS];
+  // Dealing: group g holds the columns g, g + 6 and g + 12. In a cycle with deal[k] set it serves
+  // lane (g + k) mod 6, so each lane moves on by one group a cycle.
+  logic [LANES-1:0] deal;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      phase <= SLOTS'(1);
+      deal <= 6'b000001;
     end else begin
-      phase <= {phase[SLOTS-2:0], phase[SLOTS-1]};
+      deal <= {deal[4:0], deal[5]};
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      array_col[k] = '0;
-      for (int r = 0; r < SLOTS; r++) begin
-        array_col[k] = array_col[k] | (4'((k + r) % SLOTS) & {4{phase[r]}});
-      end
-    end
-  end
-
-  // The head reads row H + 2 by array column.
-  logic [SLOTS-1:0] next_valid;
-  logic [SLOTS-1:0] next_thread;
-
-  for (genvar k = 0; k < SLOTS; k++) begin : g_read
-    assign next_valid[k] = valid_q[k][next_row];
-    assign next_thread[k] = thread_q[k][next_row] & valid_q[k][next_row];
-  end
+  logic [LANES-1:0] group_live;
+  logic [LANES-1:0] group_thread;
+  logic [5:0]       group_target [LANES];
 
   always_comb begin
-    rd_valid = '0;
-    rd_thread = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      for (int c = 0; c < SLOTS; c++) begin
-        rd_valid[c] = rd_valid[c] | (next_valid[k] & (array_col[k] == 4'(c)));
-        rd_thread[c] = rd_thread[c] | (next_thread[k] & (array_col[k] == 4'(c)));
+    for (int g = 0; g < LANES; g++) begin
+      group_live[g] = 1'b0;
+      group_thread[g] = 1'b0;
+      group_target[g] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        group_live[g] = group_live[g] | (deal[k] & lane_live[(g + k) % 6]);
+        group_thread[g] = group_thread[g] | (deal[k] & lane_thread[(g + k) % 6]);
+        group_target[g] = group_target[g] | (lane_target[(g + k) % 6] & {6{deal[k]}});
       end
     end
   end
 
   // Reinsertion
-  // At SLOTS = 6 a reinsertion needs a column that no lane takes, so it waits for a cycle in
-  // which fewer than six lanes bring an op. With more columns it always goes in.
   logic             reins_live;
   logic             reins_place;
   logic [SLOTS-1:0] reins_onehot;
@@ -207,110 +182,75 @@ module iq_alloc #(
 
   assign reins_live = reins_valid & ~(flush_valid & (reins_thread == flush_thread));
 
-  for (genvar k = 0; k < SLOTS; k++) begin : g_reins_col
-    assign reins_onehot[k] = array_col[k] == reins_col;
-    assign taken_col[k] = reins_place & reins_onehot[k];
+  for (genvar c = 0; c < SLOTS; c++) begin : g_reins_col
+    assign reins_onehot[c] = reins_col == 4'(c);
+    assign taken_col[c] = reins_place & reins_onehot[c];
   end
 
   if (SLOTS == 6) begin : g_reins_wait
-    assign reins_place = reins_valid & ~&alloc_valid;
+    // Each lane owns one column, so the reinsertion waits until its column's lane has no op.
+    assign reins_place = reins_valid & ~|(group_live & reins_onehot);
   end else begin : g_reins_free
     assign reins_place = reins_valid;
   end
 
   assign reins_taken = reins_place;
 
-  // Inserts of the last cycle
-  // The slots chosen in a cycle are registered here and join the occupancy flops a cycle
-  // later, which keeps the row decode and the occupancy update off the choice loop.
-  logic [SLOTS-1:0] pend_valid;
-  logic [5:0]       pend_row    [SLOTS];
-  logic [SLOTS-1:0] pend_thread;
-  logic [63:0]      pend_set    [SLOTS];
-  logic [63:0]      occupied    [SLOTS];
+  // Group of each column, and the free column of lower rank in the same group that wins a row
+  logic [2:0]  col_group [SLOTS];
+  logic [63:0] free      [SLOTS];
+  logic [63:0] prior     [SLOTS];
 
-  for (genvar c = 0; c < SLOTS; c++) begin : g_occupied
-    assign pend_set[c] = {63'd0, pend_valid[c]} << pend_row[c];
-    assign occupied[c] = valid_q[c] | pend_set[c];
-  end
+  for (genvar c = 0; c < SLOTS; c++) begin : g_col
+    assign free[c] = ~valid_q[c] & window & {64{~taken_col[c]}};
 
-  // Free slots of each column, by blocks of eight rows
-  logic [63:0] free       [SLOTS];
-  logic [7:0]  block_free [SLOTS];
-  logic [2:0]  block_low  [SLOTS][8];
+    if (BORROW && c == MOVED) begin : g_moves
+      logic        borrow;
+      logic [2:0]  reins_group;
+      logic [63:0] partner_free;
 
-  for (genvar c = 0; c < SLOTS; c++) begin : g_free
-    assign free[c] = ~occupied[c] & window;
+      assign reins_group = 3'(reins_col % 4'd6);
+      assign borrow = reins_place & (reins_group >= 3'(SPARE));
+      assign col_group[c] = borrow ? reins_group : 3'd0;
 
-    for (genvar b = 0; b < 8; b++) begin : g_block
-      assign block_free[c][b] = |free[c][8*b +: 8];
-      assign block_low[c][b] = encode8(lowest8(free[c][8*b +: 8]));
+      // Joining a group, the column ranks after the one that group keeps
+      always_comb begin
+        partner_free = '0;
+        for (int other = 0; other < MOVED; other++) begin
+          partner_free = partner_free | (free[other] & {64{3'(other % 6) == reins_group}});
+        end
+      end
+
+      if (c < 12) begin : g_second
+        assign prior[c] = borrow ? partner_free : free[c-6];
+      end else begin : g_third
+        assign prior[c] = borrow ? partner_free : free[c-6] | free[c-12];
+      end
+    end else if (c < 6) begin : g_first
+      assign col_group[c] = 3'(c);
+      assign prior[c] = '0;
+    end else if (c < 12) begin : g_second
+      assign col_group[c] = 3'(c - 6);
+      assign prior[c] = free[c-6];
+    end else begin : g_third
+      assign col_group[c] = 3'(c - 12);
+      assign prior[c] = free[c-6] | free[c-12];
     end
   end
 
-  // First free row of every column from each lane's target, and whether it is the target
-  // ROW's floor of six rows and cap of 62 keep every target between H + 5 and H + 62 of this
-  // cycle's head, so the target row itself needs no window test.
-  logic [5:0]       lane_row_in [LANES][SLOTS];
-  logic [SLOTS-1:0] at_target   [LANES];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_search
-    logic [2:0] target_block;
-    logic [7:0] target_mask;
-    logic [7:0] later_mask;
-
-    assign target_block = lane_target[lane][5:3];
-    assign target_mask = 8'hff << lane_target[lane][2:0];
-    assign later_mask = 8'hfe << target_block;
-
-    for (genvar c = 0; c < SLOTS; c++) begin : g_col
-      logic [7:0] here;
-      logic [7:0] next_block;
-      logic [2:0] next_index;
-
-      assign here = free[c][8*target_block +: 8] & target_mask;
-      assign at_target[lane][c] = ~valid_q[c][lane_target[lane]]
-                                & ~(pend_valid[c] & (pend_row[c] == lane_target[lane]));
-
-      // The blocks after the target's, wrapping round to the target's own, whose free rows
-      // then all lie before the target
-      assign next_block = first8(block_free[c], later_mask);
-      assign next_index = encode8(next_block);
-
-      assign lane_row_in[lane][c] = |here ? {target_block, encode8(lowest8(here))}
-                                          : {next_index, block_low[c][next_index]};
-    end
-  end
-
-  // Column choice
-  // In an array of lanes by columns, each lane, oldest first, takes the first column left that
-  // is free in its target row. A lane that finds none is bumped, because every such column went
-  // to an older insert of the cycle. The bumped lanes then take, oldest first, the first column
-  // that no lane took, and go to the first free row after their target there.
-  logic [SLOTS-1:0] choice [LANES];
+  // Slot search of each group
+  logic [63:0]      group_free [LANES];
+  logic [63:0]      pick       [LANES];
   logic [LANES-1:0] bumped;
 
   always_comb begin
-    logic [SLOTS-1:0] open;
-    logic             seek;
-
-    open = ~taken_col;
-    for (int lane = 0; lane < LANES; lane++) begin
-      seek = lane_live[lane];
-      for (int k = 0; k < SLOTS; k++) begin
-        choice[lane][k] = at_target[lane][k] & seek & open[k];
-        seek = seek & ~(at_target[lane][k] & open[k]);
-        open[k] = open[k] & ~choice[lane][k];
+    for (int g = 0; g < LANES; g++) begin
+      group_free[g] = '0;
+      for (int c = 0; c < SLOTS; c++) begin
+        group_free[g] = group_free[g] | (free[c] & {64{col_group[c] == 3'(g)}});
       end
-      bumped[lane] = seek;
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      seek = bumped[lane];
-      for (int k = 0; k < SLOTS; k++) begin
-        choice[lane][k] = choice[lane][k] | (seek & open[k]);
-        seek = seek & ~open[k];
-        open[k] = open[k] & ~choice[lane][k];
-      end
+      pick[g] = first_from(group_free[g], group_target[g]);
+      bumped[g] = group_live[g] & ~|(group_free[g] & (64'd1 << group_target[g]));
     end
   end
 
@@ -321,58 +261,42 @@ module iq_alloc #(
   always_comb begin
     reins_free = '0;
     for (int c = 0; c < SLOTS; c++) begin
-      reins_free = reins_free | (~occupied[c] & {64{reins_onehot[c]}});
+      reins_free = reins_free | (~valid_q[c] & {64{reins_onehot[c]}});
     end
     reins_free = reins_free & window;
     reins_pick = first_from(reins_free, reins_target);
   end
 
-  // Slots set this cycle
-  logic [5:0]       col_row    [SLOTS];
+  // Slots set this cycle. The search runs whether or not the lane has an op, and the op's valid
+  // joins only at the end, to keep the flush and valid bits off the search path.
+  logic [63:0]      lane_set [SLOTS];
   logic [SLOTS-1:0] col_live;
+  logic [SLOTS-1:0] col_hit;
   logic [SLOTS-1:0] col_thread;
-  logic [5:0]       reins_row;
-
-  assign reins_row = encode(reins_pick);
 
   always_comb begin
     for (int c = 0; c < SLOTS; c++) begin
-      col_row[c] = '0;
+      lane_set[c] = '0;
       col_live[c] = 1'b0;
       col_thread[c] = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        col_row[c] = col_row[c] | (lane_row_in[lane][c] & {6{choice[lane][c]}});
-        col_live[c] = col_live[c] | choice[lane][c];
-        col_thread[c] = col_thread[c] | (lane_thread[lane] & choice[lane][c]);
+      for (int g = 0; g < LANES; g++) begin
+        lane_set[c] = lane_set[c] | (pick[g] & {64{col_group[c] == 3'(g)}});
+        col_live[c] = col_live[c] | (group_live[g] & (col_group[c] == 3'(g)));
+        col_thread[c] = col_thread[c] | (group_thread[g] & (col_group[c] == 3'(g)));
       end
-      if (taken_col[c]) begin
-        col_row[c] = reins_row;
-        col_live[c] = reins_live;
-        col_thread[c] = reins_thread;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < SLOTS; c++) begin
-      if (reset) begin
-        pend_valid[c] <= 1'b0;
-      end else begin
-        pend_valid[c] <= col_live[(c + 1) % SLOTS];
-      end
-      pend_row[c] <= col_row[(c + 1) % SLOTS];
-      pend_thread[c] <= col_thread[(c + 1) % SLOTS];
+      lane_set[c] = lane_set[c] & free[c] & ~prior[c];
+      col_hit[c] = |lane_set[c];
+      set[c] = (lane_set[c] & {64{col_live[c]}}) | (reins_pick & {64{taken_col[c] & reins_live}});
+      col_thread[c] = taken_col[c] ? reins_thread : col_thread[c];
     end
   end
 
   // Occupancy update
-  // A flush also drops the last cycle's inserts of its thread.
   logic [63:0] flushed [SLOTS];
 
   always_comb begin
     for (int c = 0; c < SLOTS; c++) begin
       flushed[c] = {64{flush_valid}} & ~(thread_q[c] ^ {64{flush_thread}});
-      set[c] = pend_set[c] & {64{~(flush_valid & (pend_thread[c] == flush_thread))}};
       valid_d[c] = (valid_q[c] & ~leaving & ~flushed[c]) | set[c];
     end
   end
@@ -382,21 +306,34 @@ module iq_alloc #(
       if (reset) begin
         valid_q[c] <= '0;
       end else begin
-        valid_q[c] <= valid_d[(c + 1) % SLOTS];
+        valid_q[c] <= valid_d[c];
       end
     end
   end
 
-  // A free slot loads the thread of its column's last insert every cycle, which keeps the set
-  // off these flops.
+  // A free slot loads the thread of its column's writer every cycle, which keeps the late set off
+  // these flops.
   always_ff @(posedge clk) begin
     for (int c = 0; c < SLOTS; c++) begin
-      thread_q[c] <= (thread_q[(c + 1) % SLOTS] & valid_q[(c + 1) % SLOTS])
-                   | ({64{pend_thread[(c + 1) % SLOTS]}} & ~valid_q[(c + 1) % SLOTS]);
+      thread_q[c] <= (thread_q[c] & valid_q[c]) | ({64{col_thread[c]}} & ~valid_q[c]);
     end
   end
 
-  // Chosen slot of each lane
+  // Chosen slot of each group
+  logic [5:0]       group_row [LANES];
+  logic [3:0]       group_col [LANES];
+
+  always_comb begin
+    for (int g = 0; g < LANES; g++) begin
+      group_row[g] = encode(pick[g]);
+      group_col[g] = '0;
+      for (int c = 0; c < SLOTS; c++) begin
+        group_col[g] = group_col[g] | (4'(c) & {4{col_hit[c] & (col_group[c] == 3'(g))}});
+      end
+    end
+  end
+
+  // Back to lanes
   logic [5:0] lane_row [LANES];
   logic [3:0] lane_col [LANES];
 
@@ -404,9 +341,9 @@ module iq_alloc #(
     for (int lane = 0; lane < LANES; lane++) begin
       lane_row[lane] = '0;
       lane_col[lane] = '0;
-      for (int c = 0; c < SLOTS; c++) begin
-        lane_row[lane] = lane_row[lane] | (lane_row_in[lane][c] & {6{choice[lane][c]}});
-        lane_col[lane] = lane_col[lane] | (array_col[c] & {4{choice[lane][c]}});
+      for (int k = 0; k < LANES; k++) begin
+        lane_row[lane] = lane_row[lane] | (group_row[(lane + 6 - k) % 6] & {6{deal[k]}});
+        lane_col[lane] = lane_col[lane] | (group_col[(lane + 6 - k) % 6] & {4{deal[k]}});
       end
     end
   end
@@ -415,8 +352,8 @@ module iq_alloc #(
 
   always_comb begin
     bump_count = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      bump_count = bump_count + 3'(bumped[lane]);
+    for (int g = 0; g < LANES; g++) begin
+      bump_count = bump_count + 3'(bumped[g]);
     end
   end
 
@@ -435,7 +372,7 @@ module iq_alloc #(
     logic [1:0] near;
     logic [6:0] ops;
     assign near = 2'(valid_q[c][next_row]) + 2'(valid_q[c][row_3]) + 2'(valid_q[c][row_4]);
-    assign ops = count(valid_q[c]) + 7'(pend_valid[c]);
+    assign ops = count(valid_q[c]);
     assign column_short[c] = ops > 7'(WINDOW - RESERVE) + 7'(near);
   end
 
