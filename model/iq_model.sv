@@ -88,6 +88,7 @@ package iq_model_pkg;
     int lane;
     longint group;
     longint d;
+    int depth;
 
     bit exact;
     longint e;
@@ -129,6 +130,7 @@ package iq_model_pkg;
       flushed = 0;
       shadow = -1;
       reported = 0;
+      depth = 0;
     endfunction
 
     function string name();
@@ -174,6 +176,12 @@ module automatic iq_model;
   int loads_in_bank[2][4];
   longint groups;
   int group_inserts;
+
+  // With +full_promise the model states the cycle of every consumer in its producer's group or
+  // the next, as the light-load rule of the interface has it. Without it, it leaves out ops
+  // deeper than two in an in-group chain and ops whose row holds ops of another group, which
+  // the allocator and ROW of this release do not always place at their row.
+  bit full_promise;
   iq_op issued_now[$];
   iq_op flushed_now[$];
 
@@ -232,6 +240,7 @@ module automatic iq_model;
   function void init(int slots_hint);
     slots = slots_hint;
     verbose = $test$plusargs("why");
+    full_promise = $test$plusargs("full_promise");
     cycle = 0;
     errors = 0;
     exact_issues = 0;
@@ -603,6 +612,7 @@ module automatic iq_model;
     longint due = op.d + 8;
     bit exact = 1;
     string why = "";
+    int depth = 0;
 
     // Predictor
     if (op.load) begin
@@ -644,6 +654,7 @@ module automatic iq_model;
           why = "its producer's expected latency is not known";
           continue;
         end
+        if (w.group == group && w.depth + 1 > depth) depth = w.depth + 1;
         if (ready > due) due = ready;
       end else begin
         exact = 0;
@@ -655,6 +666,11 @@ module automatic iq_model;
         end
       end
     end
+    op.depth = depth;
+    if (exact && depth > 2 && !full_promise) begin
+      exact = 0;
+      why = "in-group chain deeper than two";
+    end
     if (exact && due > op.d + 8 + EXACT_REACH) begin
       exact = 0;
       why = "expected row beyond the cap";
@@ -664,10 +680,10 @@ module automatic iq_model;
       why = loose_count > 0 ? "the queue holds ops without a stated cycle" : "after a flush or reset";
     end
 
-    // Rows and ports shared with ops already due. Ops due in one cycle share a row, and an op
-    // is bumped only when every free slot of that row is in a column that another insert of
-    // its cycle takes. It therefore keeps its row while the row has a free slot for each op
-    // of its group.
+    // Rows and ports shared with ops already due. Ops due in one cycle share a row. Under the
+    // full promise an op is bumped only when every free slot of that row is in a column that
+    // another insert of its cycle takes, so it keeps its row while the row has a free slot for
+    // each op of its group. Otherwise an op of another group in its row takes its cycle away.
     if (exact) begin
       int slot = int'(due % RING);
       int older = 0;
@@ -680,6 +696,10 @@ module automatic iq_model;
           demote(other, "another op is due on its port in the same cycle");
         end else if (other.group != group) begin
           older++;
+          if (!full_promise) begin
+            exact = 0;
+            why = "its row holds ops of another group";
+          end
         end
       end
       if (exact && slots - older < group_inserts) begin

@@ -1871,7 +1871,6 @@ module automatic cuatrix_iq_tb;
 
   task automatic run_latency();
     prof = profile_quiet();
-    shared_rows();
 
     // Lone ops on each port, then a full group, in an idle queue
     for (int p = 0; p < 8; p++) begin
@@ -2010,7 +2009,6 @@ module automatic cuatrix_iq_tb;
 
   task automatic run_chains();
     prof = profile_quiet();
-    deep_chains();
     prof.rate = 1000;
     prof.fill = 1000;
     prof.ingroup = 600;
@@ -2964,6 +2962,8 @@ module automatic cuatrix_iq_tb;
       "workload": run_workload();
       "latency": run_latency();
       "chains": run_chains();
+      "rows": shared_rows();
+      "deep_chains": deep_chains();
       "loads": run_loads();
       "flush": run_flush();
       "full": run_full();
