@@ -89,3 +89,13 @@ bench-slots12: $(SLOTS12_OUT)/obj/sim
 	@passed=$$(grep -c '^PASS' $(SLOTS12_OUT)/summary.txt); \
 	    echo "$$passed of $(words $(SLOTS12_RUNS)) runs passed at SLOTS = 12"; \
 	    test $$passed -eq $(words $(SLOTS12_RUNS))
+
+# Cases of the light-load rule of the interface that this release misses, kept out of the
+# sign-off bench and run here with the model's full promise: consumers of one producer in
+# consecutive groups that meet in one row (rows) and chains of four or more ops in one group
+# (deep_chains). Each case prints its expected and observed cycles; the target fails while
+# a miss stands.
+.PHONY: bench-misses
+bench-misses:
+	RUNS="+test=rows +full_promise +slots=6;+test=deep_chains +full_promise +slots=6" JOBS=2 scripts/bench.sh
+	SLOTS=12 RUNS="+test=rows +full_promise;+test=deep_chains +full_promise" JOBS=2 scripts/bench.sh

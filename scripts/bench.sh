@@ -60,7 +60,11 @@ run_one() {
   name=$(echo "$args" | sed -E 's/^\+//; s/ \+/,/g')
   local log="$out/logs/$name.log"
   local extra=""
-  [ -n "$slots" ] && extra="+slots=$slots"
+  # The bench takes the first +slots it is given, so another slot count replaces the run's own.
+  if [ -n "$slots" ]; then
+    args=$(echo "$args" | sed -E 's/ ?\+slots=[0-9]+//')
+    extra="+slots=$slots"
+  fi
   local t0 t1 rc
   t0=$(date +%s.%N)
   # shellcheck disable=SC2086
