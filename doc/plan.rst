@@ -478,9 +478,14 @@ Within a group, a source sees its youngest older producer in the group
 (``row_ig_*``) and that producer's in-group producer. A deeper chain can
 place an op early. For example, with lanes 0, 1, 2 and 3 each feeding the next,
 lane 3 sees lanes 2 and 1 but computes lane 1's row from the RTT alone, so it
-can land before lane 0's result. The head then holds it or reinserts it, which
-costs latency but not correctness, because selection still checks the
-scoreboard.
+can land before lane 0's result. The head then holds it for ``HEAD_WAIT``
+cycles and reinserts it at H + 5, which can again be ahead of its producers.
+Selection still checks the scoreboard, so this costs latency but not
+correctness. With ``lat`` = 9, 1, 1 and 1 on ports 0 to 3 and ``CONFIG`` at
+its reset value, the four ops appear in d + 8, d + 19, d + 22 and d + 26
+instead of d + 8, d + 17, d + 18 and d + 19, and ops in later rows wait
+behind the held row. Such chains miss the light-load rule of Cuatrix-IQ
+interface, Readiness and issue.
 
 Allocation
 ----------
@@ -498,10 +503,20 @@ loops that are fixed at one cycle.
 
 Slot search. A lane takes the first row at or after its target, up to H + 62,
 in which one of its columns is free. If there is none, it takes the first such
-row from H + 5. This spreads a group over the free slots of its row and bumps
-the rest to later rows, which counts in ``BUMPS``. The occupancy of a row is
-cleared when the row enters the issue buffer, and a flush clears the valid
-bits of the flushed thread in all rows.
+row from H + 5. A lane that does not get its target row counts in ``BUMPS``.
+The occupancy of a row is cleared when the row enters the issue buffer, and a
+flush clears the valid bits of the flushed thread in all rows.
+
+Because each lane sees only its own columns, an op can be bumped while its row
+still has a free slot in a column that no insert of the cycle takes. This is
+most frequent at ``SLOTS`` = 6, where each lane has one column. The rotation
+gives lane c + 1 in cycle d + 1 the column that lane c had in cycle d, so
+consumers of one producer in consecutive groups often meet in one column.
+For example, a producer with ``lat`` = 7 in lane 0 and its consumers in lane 1
+of the same group and lane 2 of the next group: the second consumer finds its
+column taken in the common row and issues a cycle late, and ``BUMPS`` rises,
+although five slots of that row are free. This misses the light-load rule of
+Cuatrix-IQ interface, Readiness and issue.
 
 Reinsertion. A reinserted op takes the column it came from. In that cycle the
 dealing starts at that column with a lane that owns two, and that lane keeps
