@@ -10,11 +10,15 @@ sits beyond its north edge and register read beyond its east edge. The ports
 and their behaviour are given in Cuatrix-IQ interface, and the design in
 Cuatrix-IQ plan.
 
-The figures on this page are those of s08, the run of release 1.2 (a
-clean-checkout ``make signoff`` of commit a30a417), recorded in the run
-record "s08: release 1.2 from a clean checkout". The base design ended in
-SIGNOFF PASS with every check of the sign-off command passed or not
-applicable, and so did the ECO release. Release 1.1 (tag ``release-1.1``,
+The views handed over are those of release 1.3, built from run s09 (a
+clean-checkout ``make signoff`` of commit fe3f2c0, run record "s09: release
+1.3 from a clean checkout"). Its RTL and layout are release 1.2's, and s09
+repeats every sign-off figure of s08, the run of release 1.2 (commit
+a30a417, run record "s08: release 1.2 from a clean checkout"), so the
+figures on this page are given as s08's. The base design ended in SIGNOFF
+PASS with every check of the sign-off command passed or not applicable, and
+so did the ECO release. What release 1.3 changes for the parent is the
+minimum period that the timing models state (see `Estimates and limits`_). Release 1.1 (tag ``release-1.1``,
 run s07) is described in the run record "t12 and s07: the area of the
 repairs, and release 1.1's sign-off run", and release 1.0 (commit 9d3bb6e,
 run s06) in "s06: release 1.0, both levels from a clean checkout". The sign-off record that comes with each
@@ -338,13 +342,47 @@ The timing models leave out path exceptions that use ``-to`` or
 inputs. Arcs of those ports may therefore be tighter in the model than in the
 block's own constraints. The SDC by mode keeps them.
 
-Built from the s08 layout, the models give ``clk`` a minimum period of
-976.3 ps at SS, 890.6 ps at TT and 844.7 ps at FF (estimates). The SS figure
-does not agree with the block's own timing: the SS model's session meets
-952 ps with 10.8 ps to spare, and ``report_clock_min_period`` on the same
-layout reads 932.5 ps (s07: 989.2 ps against 945.3 ps). The cause has not
-been found, so the parent should take the period from the sign-off record
-(952 ps met at SS) and treat the models' minimum period as unverified. The arcs of the ports
+Each model states, for each clock, the minimum period that its session
+measures on the block's register paths with sign-off's port drivers: the
+period less the worst slack of the paths between edges of one kind, or less
+twice the worst slack of the half-cycle paths around the falling-edge
+predictor banks. The model writer's own figure takes the clock pin's ramp
+at the libraries' 320 ps limit, at which those half-cycle paths lose tens of
+ps, and is kept only in the heading of the view. The stated period holds
+for a ``clk`` edge at the port like that of sign-off's driver (``BUFx4``);
+a slower edge lengthens the half-cycle paths. ``make handoff`` fails a view
+that states a minimum period above the clock's period in the sign-off
+limits.
+
+.. list-table:: Minimum period of ``clk`` in the views of s09 (ps)
+   :header-rows: 1
+
+   * - Release
+     - SS
+     - TT
+     - FF
+   * - Base, as stated
+     - 932.4
+     - 840.4
+     - 795.4
+   * - Base, model writer alone
+     - 976.3
+     - 890.6
+     - 844.7
+   * - ECO, as stated
+     - 937.5
+     - 844.3
+     - 798.5
+   * - ECO, model writer alone
+     - 981.4
+     - 894.4
+     - 847.7
+
+The base's SS figure is 952 ps less twice the 9.8 ps that the period
+session leaves on the bank reads, and ``report_clock_min_period`` on the same
+layout reads 932.5 ps. ``pclk`` needs 542.8 ps at SS in the base and 511.9 ps
+in the ECO, far inside its 10 ns.
+The arcs of the ports
 carry no clock uncertainty (a model written without it has the same port
 arcs), so the parent adds its own at the boundary.
 
@@ -385,11 +423,9 @@ The ECO release is built in s08 on the routed database of the base. The ECO
 swapped 9,381 banned cells for their nearest allowed cells and gave 9 cells
 on paths under its 20 ps margin their SLVT twins; its repair added nothing,
 and it left no router markers. On the updated kit and the scaled extraction
-rules, 28 checks of its sign-off passed in s08, and ``rtl`` failed when the
-RTL reader that the sign-off command runs crashed. ``signoff run --release``
-on the same build then passed all 30 checks, ``rtl`` among them, and its
-record is the one handed over with the ECO release. Figures on
-macro paths are estimates.
+rules, ``signoff run --release`` passed all 30 checks of its sign-off in s09
+(``rtl`` and ``record`` among them), and that record is the one handed over
+with the ECO release. Figures on macro paths are estimates.
 
 .. list-table::
    :header-rows: 1

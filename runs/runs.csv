@@ -67,3 +67,9 @@ t14e,t14's layout,6,eco,7.3,,33.5,,0 router markers,,126307,16.36,kit-update ECO
 s08,a30a417,6,signoff,16.4,0,10.4,,0,16788,126287,16.43,release 1.2: make signoff from a clean checkout (2 h 40 min); SIGNOFF PASS cuatrix_iq (28 passed); every own check and self-test passes; routed utilization 69.2%; every class but the bank reads +66.9 ps or more; make handoff-base passes
 s08e,a30a417,6,signoff,14.4,0,11.9,,0,16852,126287,16.36,release 1.2 ECO in s08: 9381 swapped 9 resized 0 added; SIGNOFF FAIL cuatrix_iq_eco on rtl alone (the RTL reader crashed with signal 11; 28 passed); every ECO own check passes (utilization 69.4%) so make exits 2 on the rtl error
 s08r,bac96e1 on s08's build,6,release,14.4,0,11.9,,0,16852,126287,16.36,signoff run --release on cuatrix_iq_eco: SIGNOFF PASS (30 passed; rtl and record among them); make handoff-eco passes
+r0,8044c80,6,route,16.4,0,10.4,,0,,,,release 1.2's RTL through its flow on this machine (6 threads); signoff run --only slack repeats s08: setup SS +16.4 (bank reads) hold +10.4; ROW's worst class +69.0; reference for r1
+r1,34dd750,6,route,-42.6,,7.2,,0,,,,array allocator (rows cases pass in the bench); by signoff run --only slack: setup SS -42.6 on the bank reads TT +17.5 FF +47.8; ROW's worst class +19.5; allocator +55.2; 106831 synthesized cells; routed utilization 72%; not taken into the release
+r2,bb25553,6,route,-65.6,,5.9,,0,,,,array allocator with ROW's cells held in a region south of the predictors and west of x 90 um; by signoff run --only slack: bank reads -65.6 ROW +13.7 allocator +15.6; worse than r1; region not kept
+s09,fe3f2c0,6,signoff,16.4,0,10.4,,0,16788,126287,16.43,release 1.3: make signoff from a clean checkout (RTL and flow of release 1.2); SIGNOFF PASS cuatrix_iq (28 passed) with s08's figures; every own check and self-test passes (selftest-handoff among them); the ECO's sign-off was killed 13 min in by the out-of-memory killer after a base --release run and make handoff-base were started beside it; make exited 137
+s09e,fe3f2c0,6,eco,,,,,0 router markers,,126287,16.36,release 1.3 ECO stage in s09: 9381 swapped 9 resized 0 added as in s08; every ECO own check passes (utilization 69.4%; 0 banned; vt-mix 16.36%; frozen die macros and pins)
+s09r,fe3f2c0 on s09's build,6,release,14.4,0,11.9,,0,16852,126287,16.36,signoff run --release on cuatrix_iq_eco alone after the OOM: SIGNOFF PASS (30 passed; rtl and record among them) with s08's figures; make handoff-base and make handoff-eco pass with clk minimum periods 932.4 and 937.5 ps at SS

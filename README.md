@@ -9,52 +9,65 @@ and up to six ops a cycle leave on six issue ports. The block is laid out
 flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 (`fakeregfile_64x64`) and 8 predictor macros (`fakeram7_256x32`).
 
-![Placed cells, macros and pins of release 1.2's routed layout (run s08)](doc/layout.png)
+![Placed cells, macros and pins of release 1.3's routed layout (run s09)](doc/layout.png)
 
-**Release 1.2** is run s08, a clean-checkout `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` of commit a30a417 (record `runs/s08-release-1.2.rst`),
-which took both levels through in 2 hours 40 minutes. Its RTL is release
-1.1's. The layout orders the scan chains by clock leaf once the tree is
-built, and gives the logic cells on paths short of the setup margin their
-SLVT twins, in the base after routing and in the ECO ahead of its repair
-(trials t13 and t14, `runs/t13-t14-scan-order-and-slvt.rst`). The release
-commit, tagged `release-1.2`, adds s08's `runs/signoff.csv`, the pending
-list, the records and documents to a30a417; no script, setting or source of
-the build differs.
+**Release 1.3** is run s09, a clean-checkout `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` of commit fe3f2c0 (record `runs/s09-release-1.3.rst`).
+Its RTL is release 1.2's, and so are its layout and every sign-off figure of
+both levels, which s09 repeats exactly. What it adds:
+
+- The hand-off timing models state the minimum period that their own
+  sessions measure on the register paths with sign-off's port drivers
+  (`clk` 932.4 ps at SS, 840.4 at TT, 795.4 at FF for the base), where the
+  model writer alone gave 976.3, 890.6 and 844.7 ps, and `make handoff`
+  fails a view whose minimum period is above the clock's period in the
+  sign-off limits (`doc/integration.rst`).
+- Cuatrix-IQ interface gives the reset edges, an APB access across a `clk`
+  reset, the flush shadow, the load outcome's cycles and the predictor's
+  rules as the RTL has them.
+- The testbench has cases for the light-load rule of the interface that the
+  RTL misses in two ways, run by `make bench-misses` outside the sign-off
+  bench: at `SLOTS` = 6 an op is bumped a row although its row has free
+  slots in columns that no insert of the cycle takes, and a chain of four or
+  more ops in one group holds the head and is placed late. An allocator that
+  meets the first rule (commit 34dd750) passes the bench but misses setup in
+  layout, and a ROW that follows whole chains is 64 gates deep; both stay
+  out of this release (`runs/r0-r1-array-allocator.rst`, and the rows
+  `light_load_rows` and `light_load_chains` in `signoff/pending`).
+
+The verdicts of s09:
 
 - `cuatrix_iq`, the base design: SIGNOFF PASS, 28 checks passed and 6 not
   applicable, and every own check and self-test passes.
 - `cuatrix_iq_eco`, the same routed database after the late kit update:
-  SIGNOFF FAIL in s08 on the `rtl` check alone, because the RTL reader that
-  the sign-off command runs crashed (signal 11, no output) three minutes into
-  the run; the base's `rtl` check on the same RTL passed in the same run.
-  The other 28 checks passed, and every own check of the ECO passes, its
-  floorplan check now among them (69.4% utilization). `signoff run
-  --release` on `cuatrix_iq_eco`, at commit bac96e1 on s08's build, then
-  ended in SIGNOFF PASS with 30 checks passed, `rtl` and `record` among
-  them, so the crash did not repeat.
+  every own check of the ECO passes (69.4% utilization). Its sign-off in
+  `make signoff` was killed 13 minutes in by the out-of-memory killer, since
+  a base `--release` run and `make handoff-base` had been started beside it,
+  so `make signoff` ended with status 137. `signoff run --release` on
+  `cuatrix_iq_eco` then ran alone on s09's build and ended in SIGNOFF PASS
+  with 30 checks passed, `rtl` and `record` among them.
 
-`make signoff` of a30a417 therefore ended with status 2. The base keeps
-+16.4 ps of setup at SS on the predictor's bank reads for the kit update,
-where 48 ps are aimed at, and +66.9 ps or more on every other class
-(`eco_setup_margin` in `signoff/pending`, after four attempts), so release
-1.2 is not signed off as a whole. `make handoff` built the views of both
-levels from s08 (the ECO's from its `--release` record), and each passed its
-check. `signoff run --release` on the base was not run for release 1.2.
+The base keeps +16.4 ps of setup at SS on the predictor's bank reads for
+the kit update, where 48 ps are aimed at, and +66.9 ps or more on every
+other class (`eco_setup_margin` in `signoff/pending`). `signoff run
+--release` on the base was not run for release 1.3.
 
-Release 1.1 is tag `release-1.1` (commit a3101ad, run s07, record
-`runs/t12-s07-release-1.1.rst`): both levels at SIGNOFF PASS and
-`signoff run --release` passed on each, with the ECO's floorplan check at
-70.8% utilization against its 70%. Release 1.0 is commit 9d3bb6e (run s06,
-record `runs/s06-release-1.0.rst`): both levels ended in SIGNOFF OPEN on
-setup at SS (base -17.2 ps, ECO -79.6 ps, and 5 slew pins in the ECO), and a
-plain `make signoff` of that commit ends in SIGNOFF FAIL on `record`, since
-its `runs/signoff.csv` was committed after it. The figures of both are kept
-below.
+Release 1.2 is tag `release-1.2` (commit 8044c80, run s08, record
+`runs/s08-release-1.2.rst`), whose RTL, layout and sign-off figures release
+1.3 repeats; its ECO's sign-off failed once on a crash of the RTL reader and
+passed in a `--release` run. Release 1.1 is tag `release-1.1` (commit
+a3101ad, run s07, record `runs/t12-s07-release-1.1.rst`): both levels at
+SIGNOFF PASS and `signoff run --release` passed on each, with the ECO's
+floorplan check at 70.8% utilization against its 70%. Release 1.0 is commit
+9d3bb6e (run s06, record `runs/s06-release-1.0.rst`): both levels ended in
+SIGNOFF OPEN on setup at SS (base -17.2 ps, ECO -79.6 ps, and 5 slew pins
+in the ECO), and a plain `make signoff` of that commit ends in SIGNOFF FAIL
+on `record`, since its `runs/signoff.csv` was committed after it. The
+figures of 1.1 and 1.0 are kept below.
 
 ## RTL freeze
 
-The RTL of releases 1.1 and 1.2 is frozen from commit 25cc13e: the predictor's bank grant,
+The RTL of releases 1.1 to 1.3 is frozen from commit 25cc13e: the predictor's bank grant,
 words and tags registered at the ports with the banks read on the falling
 edge, the scoreboard set from predecoded tags, and one-hot producer lanes in
 ROW (design review rows DR-20 to DR-27). Release 1.0's RTL was frozen from
@@ -62,17 +75,18 @@ commit 8294eda. The outline, a 260.172 x 132.03 um die, stays frozen.
 
 ## Targets and results
 
-Figures of release 1.2 are those of s08: the sign-off command's, and those
-of the own checks where it measures nothing. Figures that rest on the
+Figures of release 1.3 are those of s09, which repeat s08's: the sign-off
+command's, and those of the own checks where it measures nothing. Figures that rest on the
 macros' typical-only Liberty are estimates.
 
-| Target | Required | Base, s08 | ECO, s08 | Status |
+| Target | Required | Base, s09 | ECO, s09 | Status |
 |---|---|---|---|---|
 | Setup, `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | +16.4 ps, from a predictor bank's read data to `u_lpred.row_pred_lat`; +59.7 ps TT, +81.4 ps FF; shift mode +4.54 ns | +14.4 ps on the same path; +58.3 ps TT, +79.7 ps FF; shift mode +4.54 ns | met |
 | Setup margin for the kit-update ECO | about 5% (48 ps) at SS | +16.4 ps on the bank reads (SLVT already); +66.9 ps or more on every other class | the update cost the bank reads 2.0 ps and the other classes 26 to 43 ps | open (pending) |
 | Hold | 8 ps uncertainty, every corner and mode | +27.4 ps SS, +16.3 ps TT, +10.4 ps FF, in both modes | +33.9 ps SS, +18.0 ps TT, +11.9 ps FF, in both modes | met |
 | Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6 and 6 (workload run) | same RTL; gate-level simulation of the ECO netlist passes | met |
 | Dispatch to issue, independent op, idle queue | 8 cycles | 8 cycles (bench) | same RTL | met |
+| Light-load rule of the interface | a consumer in its producer's group or the next appears exactly L cycles after it | missed in two cases, `make bench-misses`: at `SLOTS` = 6 a consumer from the next group that meets its producer's other consumer in one row (C2 in d+16 against d+15, BUMPS +1), and chains of four or more ops in one group (lat 9, 1, 1, 1 in d+8, d+19, d+22, d+26 against d+8, d+17, d+18, d+19) | same RTL | open (pending) |
 | Clock insertion delay (own clock report) | at most 380 ps | 341.3 ps SS, 276.0 TT, 242.8 FF | 351.6 ps SS, 284.2 TT, 249.9 FF | met |
 | Clock skew (own clock report) | at most 60 ps | 50.4 ps SS, 45.7 TT, 46.1 FF | 53.6 ps SS, 48.0 TT, 48.3 FF | met |
 | Clock-pin slew (own clock report) | at most 60 ps at TT | 28.4 ps TT (36.5 SS) | 28.9 ps TT (37.9 SS) | met |
@@ -86,9 +100,10 @@ macros' typical-only Liberty are estimates.
 | Pin sides and layers | as specified | floorplan check: 0 misses | floorplan check on the routed ECO DEF: 0 misses; die, 20 macros and 1,748 pins as in the frozen layout; frozen check of the sign-off command passes | met |
 | Size | below 110,000 synthesized cells | 101,052 synthesized cells and 126,287 placed at `SLOTS` = 6, the bottom of its range, with 20 macros where the planned 12 slots would have 32 | same netlist with 9,390 changed instances | met |
 | Coverage | 90% lines and branches | 100% and 100% | same RTL | met |
-| Mutants | 85% of all, 70% of control | 27 of 30, 18 of 20; the five survivors of the locked bench are listed in `runs/t01-t11-release-1.1-pipeline.rst` | same RTL | met |
-| Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | equiv and frozen pass; rtl failed in s08 on a crash of the RTL reader and passed in the `--release` run on the same build | met (s08's own run failed on the crash) |
+| Mutants | 85% of all, 70% of control | 27 of 30, 18 of 20; the five survivors, listed in `runs/t01-t11-release-1.1-pipeline.rst`, still have no test that catches them | same RTL | met |
+| Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | equiv, frozen and rtl pass (`--release` run) | met |
 | Scan | 16 chains shift | all 10,904 flops shift through their chains, ordered by clock leaf | all 10,904 flops on their chains (floorplan check) | met |
+| Hand-off timing models | minimum period within the `clk` period of the limits | `clk` 932.4 ps SS, 840.4 TT, 795.4 FF; `make handoff-base` passes | `clk` 937.5 ps SS, 844.3 TT, 798.5 FF; `make handoff-eco` passes, from the `--release` record | met |
 | Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing, frozen pass | met |
 
 The design is flat, built in one level, so flat timing across a hierarchy
@@ -118,7 +133,7 @@ Release 1.1 (tag `release-1.1`) as run s07 gave these figures.
 | Pin sides and layers | as specified | floorplan check: 0 misses | floorplan check on the routed ECO DEF: no other miss; die, 20 macros and 1,748 pins as in the frozen layout; frozen check of the sign-off command passes | met |
 | Size | below 110,000 synthesized cells | 101,052 synthesized cells and 132,283 placed at `SLOTS` = 6, the bottom of its range, with 20 macros where the planned 12 slots would have 32 | same netlist with 11,859 changed instances | met |
 | Coverage | 90% lines and branches | 100% and 100% | same RTL | met |
-| Mutants | 85% of all, 70% of control | 27 of 30, 18 of 20; the five survivors of the locked bench are listed in `runs/t01-t11-release-1.1-pipeline.rst` | same RTL | met |
+| Mutants | 85% of all, 70% of control | 27 of 30, 18 of 20; the five survivors, listed in `runs/t01-t11-release-1.1-pipeline.rst`, still have no test that catches them | same RTL | met |
 | Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | equiv, rtl and frozen pass | met |
 | Scan | 16 chains shift | all 10,904 flops shift through their chains | all 10,904 flops on their chains (floorplan check) | met |
 | Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing, frozen pass | met |
@@ -186,11 +201,12 @@ is the project's sign-off.
 |---|---|
 | `make test` | The test command (CI): lock, design, bench, coverage and mutants by `signoff`, the flow at full size through detailed routing with its checks, the floorplan check, `signoff --early` on the placed design, and equivalence of the last netlist with the RTL |
 | `scripts/bench.sh` | The bench runs in Verilator, as sign-off runs them |
+| `make bench-misses` | The case runs of the light-load rule that this release misses (`rows`, `deep_chains`), with the model's full promise; fails while the misses stand |
 | `make gds` | Synthesis to GDS in `build/flow/` |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cuatrix_iq.toml` and the own checks, then the ECO (`make eco`), its sign-off and its own checks |
 | `make checks` | Own checks: equivalence, scan shift through every chain, the four-state check after reset, Vt mix, banned cells |
 | `make selftest selftest-clock-report selftest-floorplan` | Each own check run on a copy of the build with one fault put in, where it must fail |
 | `make clock-report` | Insertion delay, skew and clock-pin slew of the layout at every corner and mode |
-| `make handoff` | Views of the base and ECO releases for chip integration in `build/handoff/`, described in `doc/integration.rst` |
+| `make handoff` | Views of the base and ECO releases for chip integration in `build/handoff/`, described in `doc/integration.rst`; each view's minimum period is checked against the limits (`make selftest-handoff` feeds the check a view that must fail) |
 
 `build/` holds every result and is never committed.
