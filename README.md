@@ -14,7 +14,9 @@ flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 **Release 1.3** is run s09, a clean-checkout `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` of commit fe3f2c0 (record `runs/s09-release-1.3.rst`).
 Its RTL is release 1.2's, and so are its layout and every sign-off figure of
-both levels, which s09 repeats exactly. What it adds:
+both levels, which s09 repeats exactly. The release commit, tagged
+`release-1.3`, adds the records, the pending list's wording and documents to
+fe3f2c0; no script, setting or source of the build differs. What it adds:
 
 - The hand-off timing models state the minimum period that their own
   sessions measure on the register paths with sign-off's port drivers
