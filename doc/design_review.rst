@@ -54,10 +54,10 @@ covers each case. The runs are described in Cuatrix-IQ plan, Verification.
        each, which needs 13 columns. At ``SLOTS`` = 6 an accepted op could find
        no write port.
      - high
-     - Columns are dealt as evenly as possible and the dealing rotates. The
-       reinsertion's column comes from a lane that owns two. At ``SLOTS`` = 6
-       the reinsertion waits for its lane to be empty, and a reinsertion that
-       has waited holds ``disp_ready`` low for one cycle.
+     - The reinsertion's column is taken before the lanes choose theirs. At
+       ``SLOTS`` = 6 the reinsertion waits for a cycle in which fewer than six
+       lanes bring an op, and a reinsertion that has waited holds
+       ``disp_ready`` low for one cycle.
      - full run (reinsertions under full-rate dispatch), and the same runs at
        ``SLOTS`` = 6 and 16.
    * - DR-5

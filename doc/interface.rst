@@ -318,19 +318,20 @@ reinsertion register. An accepted op therefore always finds a slot and the
 queue never stalls after acceptance.
 
 The reserve is kept for each column, and the columns do not fill evenly.
-With 12 slots a row each lane is dealt a pair of columns and takes the lower
-one of the pair whenever both are free in its row, so the lower six columns
-reach the reserve first. ``disp_ready`` then falls while the array as a whole
-still has room, and it is often low for single cycles, because one op leaving
-the short column lets it rise and the next op into that column lowers it
-again. In the bench at ``SLOTS`` = 12, every cycle with ``disp_ready`` low
-came with a short column, and the array then held 497 to 618 ops (about 72 to
-89% of its 696 slots in rows H + 5 to H + 62). These dips follow the capacity
-rule and lose no op.
+Each lane takes the first column free in its row in an order that rotates by
+one column a cycle, and a bumped op takes the first column that no lane took,
+so the columns near the front of the order take more ops for a few cycles and
+then drain. ``disp_ready`` then falls while the array as a whole still has
+room, and it is often low for single cycles, because one op leaving the short
+column lets it rise and the next op into that column lowers it again. In the
+bench at ``SLOTS`` = 12 (``make bench-slots12``, runs ``full`` and ``random``
+with seeds 1 to 4), the array held 302 to 618 ops (about 43 to 89% of its
+696 slots in rows H + 5 to H + 62) in the cycles with ``disp_ready`` low that
+did not follow a flush. These dips follow the capacity rule and lose no op.
 
-With six slots a row (``SLOTS`` = 6, this build) each dispatch lane owns one
-column in a cycle, so a reinsertion waits for a cycle in which its column's
-lane brings no op. A reinsertion that has waited makes ``disp_ready`` fall for
+With six slots a row (``SLOTS`` = 6, this build) the six lanes may need every
+column, so a reinsertion waits for a cycle in which fewer than six lanes bring
+an op. A reinsertion that has waited makes ``disp_ready`` fall for
 one cycle, unless a cycle with ``disp_ready`` low is already on its way. The
 low cycle reaches the slot search three cycles later as an empty group, which
 takes the reinsertion. ``disp_ready`` can therefore also be low for single
@@ -521,9 +522,9 @@ Requests that meet
        `Load outcome`_)
    * - Reinsertion and dispatch on one column
      - Both are placed. At ``SLOTS`` = 6 the reinsertion waits for a cycle in
-       which its column's lane brings no op (see `Capacity`_); otherwise it
-       takes the column and the lane that owned it uses another. Order in the
-       column is free.
+       which fewer than six lanes bring an op (see `Capacity`_); otherwise it
+       takes its column and the lanes use the others. Order in the column is
+       free.
    * - APB access during a ``clk`` reset
      - Completes with ``apb_pslverr`` = 1 and no effect, or normally if it was
        performed before the reset took effect or after it ended

@@ -69,8 +69,8 @@ head row index. It is a row number modulo 64 and can advance once a cycle.
      - Target row, destination stamps, caps, and the RTT write on 6 ports.
    * - 3
      - ALLOC
-     - Targets below the current H + 5 are raised to it. Slot search and
-       occupancy update, in one cycle.
+     - Column choice and slot search from the targets, in one cycle. The
+       chosen slots join the occupancy flops a cycle later.
    * - 4
      - INS
      - Insert crossbar. The macros are written at the end of the cycle.
@@ -152,7 +152,7 @@ The estimates are for ``SLOTS`` = 12, before scan insertion and timing repair.
      - 4k
    * - ``iq_alloc``
      - 3
-     - Column dealing, slot search, occupancy, credit
+     - Column choice, slot search, occupancy, credit
      - 64 x 12 valid and 64 x 12 thread bits, ``disp_ready``
      - 1,700
      - 8k
@@ -489,26 +489,52 @@ Each slot column is a pair of macros with one write port, so one cycle's
 inserts must all use different columns. A cycle has up to seven inserts: the
 reinsertion lane and dispatch lanes 0 to 5.
 
-Column dealing. Each cycle the ``SLOTS`` columns are dealt to the six dispatch
-lanes as evenly as possible, which is two each at ``SLOTS`` = 12. The dealing
-rotates by one lane a cycle. Because no two lanes share a column, the six slot
-searches are independent, and the read, compare and update of the occupancy
-is one 64-bit find-first and an update for each lane. This is one of the two
-loops that are fixed at one cycle.
+Column choice. ALLOC holds an array of lanes by columns. Each lane, oldest
+first, takes the first column left that is free in its target row. A lane
+that finds none is bumped, because every column free in its row went to an
+older insert of the cycle, and this counts in ``BUMPS``. The bumped lanes
+then take, oldest first, the first columns that no lane took, and each goes
+to the first free row after its target in its column, up to H + 62 and then
+from H + 5. An op therefore goes to a later row only when its target row has
+no free slot left in a column that the cycle's other inserts leave unused,
+at every ``SLOTS``.
 
-Slot search. A lane takes the first row at or after its target, up to H + 62,
-in which one of its columns is free. If there is none, it takes the first such
-row from H + 5. This spreads a group over the free slots of its row and bumps
-the rest to later rows, which counts in ``BUMPS``. The occupancy of a row is
-cleared when the row enters the issue buffer, and a flush clears the valid
-bits of the flushed thread in all rows.
+For example, at ``SLOTS`` = 6 take a producer with ``lat`` = 7 and its
+consumer in one group, and a second consumer in the next group. Both
+consumers target the same row. The first takes the first column of the
+array's order, and the second, a cycle later, the first column left free in
+that row, so both issue 7 cycles after the producer.
 
-Reinsertion. A reinserted op takes the column it came from. In that cycle the
-dealing starts at that column with a lane that owns two, and that lane keeps
-only its other column. At ``SLOTS`` = 6 each lane owns one column, so the
-reinsertion waits for a cycle in which its column's lane has no op. A
-reinsertion that has waited holds ``disp_ready`` low for one cycle to make
-that gap.
+Column order. The occupancy flops move by one column a cycle, so that flop
+column k holds the slots of array column k + phase. The array's fixed order
+of columns thus rotates over the slot columns from cycle to cycle and the
+columns fill evenly, with no multiplexer on the choice. The head's read of
+row H + 2 takes a column multiplexer instead.
+
+The read, compare and update of the occupancy stay one cycle, which is one of
+the two loops that are fixed at one cycle. To keep it there:
+
+* the slots chosen in a cycle are registered for each column and join the
+  occupancy flops a cycle later. The next cycle's free test compares its
+  targets with these rows, and the credit count adds them;
+* the window of open rows, H + 5 to H + 62, is a register turned with each
+  advance, which keeps the head row off the search;
+* for every lane and column, the first free row from the lane's target is
+  found in blocks of eight rows beside the choice, so the bumped lanes need
+  no search after it.
+
+ROW's floor of six rows and its cap of 62 keep every target between H + 5
+and H + 62 of the ALLOC cycle's head, since the head advances at most once in
+between, so the target row itself needs no window test. The occupancy of a
+row is cleared when the row enters the issue buffer, and a flush clears the
+valid bits of the flushed thread in all rows and among the registered
+inserts.
+
+Reinsertion. A reinserted op takes the column it came from, and the array
+starts with that column taken. At ``SLOTS`` = 6 the lanes may need every
+column, so the reinsertion waits for a cycle in which fewer than six lanes
+bring an op. A reinsertion that has waited holds ``disp_ready`` low for one
+cycle to make that gap.
 
 Credit. ``disp_ready`` comes from a flop. It is low while any column has fewer
 than R = 12 free slots in rows H + 5 to H + 62. R is the number of slots that
@@ -516,7 +542,8 @@ a column may still have to take after a decision, counted here step by step
 for one column.
 
 #. Groups in flight. The ``disp_ready`` seen in cycle c is computed in cycle
-   c - 1 from the occupancy flops, which hold all ALLOCs up to cycle c - 2.
+   c - 1 from the occupancy flops and the registered inserts, which hold all
+   ALLOCs up to cycle c - 2.
    The groups not yet counted are those in ALLOC, ROW and RT in cycle c - 1,
    the group on the port in cycle c - 1, and the group that this decision lets
    in at cycle c. That is five groups, and each puts at most one op in a
@@ -668,8 +695,9 @@ machine fits in one level, although the specification's cell ceiling is
 so ``SLOTS`` = 6. The block then has 12 array macros and six slots a row. Six
 slots still take a full group of six independent ops a cycle, one a column, so
 the throughput target is unchanged. What 6 costs is the reinsertion rule of
-`Allocation`_: a reinsertion waits for its column's lane to be empty, and the
-queue holds more rows for the same number of waiting ops.
+`Allocation`_: a reinsertion waits for a cycle in which fewer than six lanes
+bring an op, and the queue holds more rows for the same number of waiting
+ops.
 
 Clocks and resets
 -----------------
