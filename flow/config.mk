@@ -63,6 +63,8 @@ export PREDICTOR_ROW_PITCH = 43.2
 # global routing by 24,000 tracks, because the head's select wiring is too
 # dense to be packed.
 export RTT_REGION = 59.4 30.24 130 129.87
+# ROW's cells, held south of the predictors and west of the allocator
+export ROW_REGION = 15.12 2.16 59.4 43.2 59.4 2.16 90.0 30.24
 
 # Rows keep this far from every macro edge, so the M4 pins stay reachable.
 export MACRO_HALO_X = 1.08

@@ -99,12 +99,14 @@ proc unit_owners {} {
 
 set owner [unit_owners]
 set dbu [$block getDbUnitsPerMicron]
-foreach {setting units} {RTT_REGION {u_rtt}} {
-    lassign [lmap value $::env($setting) { expr {round($value * $dbu)} }] x0 y0 x1 y1
+foreach {setting units} {RTT_REGION {u_rtt} ROW_REGION {u_rowcalc}} {
+    if {![info exists ::env($setting)]} continue
     set name [string tolower $setting]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    foreach {x0 y0 x1 y1} [lmap value $::env($setting) { expr {round($value * $dbu)} }] {
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+    }
     set group [odb::dbGroup_create $region ${name}_cells]
     set count 0
     dict for {cell unit} $owner {
