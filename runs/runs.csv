@@ -73,3 +73,4 @@ r2,bb25553,6,route,-65.6,,5.9,,0,,,,array allocator with ROW's cells held in a r
 s09,fe3f2c0,6,signoff,16.4,0,10.4,,0,16788,126287,16.43,release 1.3: make signoff from a clean checkout (RTL and flow of release 1.2); SIGNOFF PASS cuatrix_iq (28 passed) with s08's figures; every own check and self-test passes (selftest-handoff among them); the ECO's sign-off was killed 13 min in by the out-of-memory killer after a base --release run and make handoff-base were started beside it; make exited 137
 s09e,fe3f2c0,6,eco,,,,,0 router markers,,126287,16.36,release 1.3 ECO stage in s09: 9381 swapped 9 resized 0 added as in s08; every ECO own check passes (utilization 69.4%; 0 banned; vt-mix 16.36%; frozen die macros and pins)
 s09r,fe3f2c0 on s09's build,6,release,14.4,0,11.9,,0,16852,126287,16.36,signoff run --release on cuatrix_iq_eco alone after the OOM: SIGNOFF PASS (30 passed; rtl and record among them) with s08's figures; make handoff-base and make handoff-eco pass with clk minimum periods 932.4 and 937.5 ps at SS
+s09b,fe3f2c0 on s09's build,6,release,16.4,0,10.4,,0,16788,126287,16.43,signoff run --release on cuatrix_iq alone after s09: SIGNOFF PASS (29 passed; record among them) with s08's figures

@@ -88,9 +88,16 @@ on s08's layout (932.5 ps).
 ``--release`` run and passed the check: ``clk`` 937.5 ps at SS, 844.3 at TT
 and 798.5 at FF (the model writer alone gave 981.4, 894.4 and 847.7 ps).
 
+The base's release pass
+-----------------------
+
+``signoff run --release`` on ``cuatrix_iq`` then ran alone on s09's build
+from 16:47 to 17:46 and ended in SIGNOFF PASS with 29 checks passed,
+``record`` among them, and s08's figures.
+
 Not run
 -------
 
-``signoff run --release`` on the base, as above. ``make bench-misses`` is run
-outside sign-off and fails on its two runs, as listed in
-``signoff/pending``.
+No single ``make signoff`` of this commit has passed both levels, since the
+ECO's sign-off in s09 was killed. ``make bench-misses`` is run outside
+sign-off and fails on its two runs, as listed in ``signoff/pending``.

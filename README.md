@@ -52,7 +52,8 @@ The verdicts of s09:
 The base keeps +16.4 ps of setup at SS on the predictor's bank reads for
 the kit update, where 48 ps are aimed at, and +66.9 ps or more on every
 other class (`eco_setup_margin` in `signoff/pending`). `signoff run
---release` on the base was not run for release 1.3.
+--release` on `cuatrix_iq`, run alone on s09's build afterwards, ended in
+SIGNOFF PASS with 29 checks passed, `record` among them.
 
 Release 1.2 is tag `release-1.2` (commit 8044c80, run s08, record
 `runs/s08-release-1.2.rst`), whose RTL, layout and sign-off figures release
