@@ -2,7 +2,9 @@
 // moves through the RT, ROW and ALLOC registers and loses its valid bit in the
 // cycle that a flush of its thread is seen. In RT every source is compared with
 // the older destinations of its own group and with the destinations of the group
-// in ROW, and the youngest match of each kind is registered for ROW.
+// in ROW, and the youngest match of each kind is registered for ROW. For every
+// older lane that reaches a lane through in-group producers, RT also registers
+// the longest such path, as the set of lanes whose latencies ROW adds up.
 module iq_dispatch (
   input  logic         clk,
   input  logic         reset,
@@ -11,6 +13,8 @@ module iq_dispatch (
   input  logic [5:0]   disp_valid,
   input  logic [767:0] disp_uop,
   input  logic         disp_ready,
+  input  logic [3:0]   cfg_hit_lat,
+  input  logic [5:0]   cfg_miss_dist,
 
   input  logic         fl_valid,
   input  logic         fl_thread,
@@ -22,7 +26,7 @@ module iq_dispatch (
   output logic [5:0]   row_valid,
   output logic [767:0] row_uop,
   output logic [11:0]  row_ig_hit,
-  output logic [71:0]  row_ig_lane,
+  output logic [179:0] row_path,
   output logic [11:0]  row_gg_hit,
   output logic [71:0]  row_gg_lane,
   output logic [5:0]   alloc_valid,
@@ -152,6 +156,116 @@ module iq_dispatch (
     end
   end
 
+  // In-group paths
+  // A path from lane i to lane j runs through in-group producers only, and
+  // its latency is that of i and of every lane between. For each pair we try
+  // every set of lanes between them and keep the longest valid chain twice,
+  // once with every load at the hit latency and once at the miss distance,
+  // because the predictor's answers come only at the end of RT. ROW adds up
+  // the latencies of both chains as they are then and takes the larger.
+  // Pair (i, j) is entry j*(j-1)/2 + i, with the hit chain first.
+  logic [5:0][5:0]       produces;
+  logic [4:1][1:0][5:0]  guess_lat;
+  logic [14:0][1:0][5:0] path;
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_edges
+    assign produces[lane] = ig_lane[2*lane] | ig_lane[2*lane+1];
+
+    // Only lanes 1 to 4 can stand between two others
+    if (lane >= 1 && lane <= 4) begin : g_inner
+      logic [3:0] lat;
+      logic [5:0] own;
+
+      assign lat = rt_uop[128*lane+31 +: 4];
+      assign own = {2'b00, (lat == 4'd0) ? 4'd1 : lat};
+      assign guess_lat[lane][0] = rt_uop[128*lane+36] ? {2'b00, cfg_hit_lat} : own;
+      assign guess_lat[lane][1] = rt_uop[128*lane+36] ? cfg_miss_dist : own;
+    end
+  end
+
+  // Two chains between the same lanes differ only in the lanes between them,
+  // so one table compares the latency sums of every two disjoint sets of
+  // lanes 1 to 4, and every pair of lanes reads its choices from it.
+  logic [1:0][15:0][15:0] sum_at_least;
+
+  always_comb begin
+    for (int guess = 0; guess < 2; guess++) begin
+      for (int mine = 0; mine < 16; mine++) begin
+        for (int theirs = 0; theirs < 16; theirs++) begin
+          logic [7:0] mine_sum;
+          logic [7:0] their_sum;
+          mine_sum  = '0;
+          their_sum = '0;
+          for (int k = 0; k < 4; k++) begin
+            if (((mine >> k) & 1) == 1) mine_sum = mine_sum + 8'(guess_lat[k+1][guess]);
+            if (((theirs >> k) & 1) == 1) their_sum = their_sum + 8'(guess_lat[k+1][guess]);
+          end
+          sum_at_least[guess][mine][theirs] = ((mine & theirs) == 0) && (mine_sum >= their_sum);
+        end
+      end
+    end
+  end
+
+  for (genvar j = 1; j < 6; j++) begin : g_path_end
+    for (genvar i = 0; i < j; i++) begin : g_path_start
+      localparam int INNER = j - i - 1;
+      localparam int CHOICES = 1 << INNER;
+
+      logic [CHOICES-1:0]      chain;
+      logic [CHOICES-1:0][5:0] lanes;
+      logic [1:0][CHOICES-1:0] longest;
+
+      // Candidate c takes lane i + 1 + s when bit s of c is set. Each lane of
+      // the chain must produce a source of the next one, and the last one of lane j.
+      always_comb begin
+        for (int c = 0; c < CHOICES; c++) begin
+          int members;
+          members = (1 << i) | (c << (i + 1));
+          lanes[c] = 6'(members);
+          chain[c] = 1'b1;
+          for (int b = i + 1; b <= j; b++) begin
+            for (int a = i; a < b; a++) begin
+              if ((b == j || ((members >> b) & 1) == 1) && ((members >> a) & 1) == 1
+                  && ((members >> (a + 1)) & ((1 << (b - a - 1)) - 1)) == 0) begin
+                chain[c] = chain[c] & produces[b][a];
+              end
+            end
+          end
+        end
+      end
+
+      // Ties go to the higher candidate, so that of two candidates one or two
+      // lanes apart, which differ by one lane, the one with that lane is kept.
+      always_comb begin
+        for (int guess = 0; guess < 2; guess++) begin
+          for (int c = 0; c < CHOICES; c++) begin
+            longest[guess][c] = chain[c];
+            for (int other = 0; other < CHOICES; other++) begin
+              int only_mine;
+              int only_theirs;
+              only_mine   = ((c & ~other) << i) & 15;
+              only_theirs = ((other & ~c) << i) & 15;
+              if (other > c) begin
+                longest[guess][c] = longest[guess][c] & ~(chain[other] & sum_at_least[guess][only_theirs][only_mine]);
+              end else if (other < c) begin
+                longest[guess][c] = longest[guess][c] & ~(chain[other] & ~sum_at_least[guess][only_mine][only_theirs]);
+              end
+            end
+          end
+        end
+      end
+
+      always_comb begin
+        path[j*(j-1)/2 + i] = '0;
+        for (int guess = 0; guess < 2; guess++) begin
+          for (int c = 0; c < CHOICES; c++) begin
+            path[j*(j-1)/2 + i][guess] = path[j*(j-1)/2 + i][guess] | (lanes[c] & {6{longest[guess][c]}});
+          end
+        end
+      end
+    end
+  end
+
   // Payload registers, gated per lane
   for (genvar lane = 0; lane < 6; lane++) begin : g_payload
     logic         rt_clk;
@@ -161,7 +275,6 @@ module iq_dispatch (
     logic [127:0] row_op;
     logic [127:0] alloc_op;
     logic [1:0]   ig_hit_q;
-    logic [11:0]  ig_lane_q;
     logic [1:0]   gg_hit_q;
     logic [11:0]  gg_lane_q;
 
@@ -193,7 +306,6 @@ module iq_dispatch (
     always_ff @(posedge row_clk) begin
       row_op    <= rt_op;
       ig_hit_q  <= ig_hit[2*lane +: 2];
-      ig_lane_q <= {ig_lane[2*lane+1], ig_lane[2*lane]};
       gg_hit_q  <= gg_hit[2*lane +: 2];
       gg_lane_q <= {gg_lane[2*lane+1], gg_lane[2*lane]};
     end
@@ -202,11 +314,20 @@ module iq_dispatch (
       alloc_op <= row_op;
     end
 
+    if (lane > 0) begin : g_path
+      logic [lane-1:0][1:0][5:0] path_q;
+
+      always_ff @(posedge row_clk) begin
+        path_q <= path[lane*(lane-1)/2 +: lane];
+      end
+
+      assign row_path[12*(lane*(lane-1)/2) +: 12*lane] = path_q;
+    end
+
     assign rt_uop[128*lane +: 128]    = rt_op;
     assign row_uop[128*lane +: 128]   = row_op;
     assign alloc_uop[128*lane +: 128] = alloc_op;
     assign row_ig_hit[2*lane +: 2]    = ig_hit_q;
-    assign row_ig_lane[12*lane +: 12] = ig_lane_q;
     assign row_gg_hit[2*lane +: 2]    = gg_hit_q;
     assign row_gg_lane[12*lane +: 12] = gg_lane_q;
   end

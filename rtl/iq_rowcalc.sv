@@ -1,9 +1,11 @@
 // ROW stage: the target row and destination stamp of every lane, written to
 // the ready-time table and registered for ALLOC. Rows are handled as offsets
-// from the head. We flatten the two-level in-group chain into seven terms per
-// lane (the lane itself, the producers of its sources and their producers), each
-// a base plus an early latency sum, and find the largest term by pairwise
-// compares that take the latency difference as a third operand.
+// from the head. A lane's row is the largest of its terms: its own leaves, and
+// the leaves of each older lane with an in-group path to it, plus the latencies
+// along that path. An older lane three or more lanes away has two chains from
+// RT, and its term is the longer of them with this cycle's load latencies. The
+// largest term is found by pairwise compares of leaves and chains, which take
+// the latency difference as a third operand.
 module iq_rowcalc (
   input  logic         clk,
   input  logic         reset,
@@ -19,7 +21,7 @@ module iq_rowcalc (
   input  logic [11:0]  row_src_now,
   input  logic [71:0]  row_src_stamp,
   input  logic [11:0]  row_ig_hit,
-  input  logic [71:0]  row_ig_lane,
+  input  logic [179:0] row_path,
   input  logic [11:0]  row_gg_hit,
   input  logic [71:0]  row_gg_lane,
   input  logic [35:0]  row_pred_lat,
@@ -30,11 +32,9 @@ module iq_rowcalc (
   output logic [35:0]  alloc_target
 );
 
-  localparam int TERMS = 7;
-
   // Sign of a - b + difference
-  function automatic logic sum_negative(input logic [5:0] a, input logic [5:0] b, input logic [8:0] difference);
-    return signed'(9'(a) - 9'(b) + difference) < 9'sd0;
+  function automatic logic sum_negative(input logic [5:0] a, input logic [5:0] b, input logic [10:0] difference);
+    return signed'(11'(a) - 11'(b) + difference) < 11'sd0;
   endfunction
 
   // Lane fields
@@ -49,11 +49,6 @@ module iq_rowcalc (
     assign rtt_wr_valid[lane]       = row_valid[lane] & row_uop[128*lane+19];
     assign rtt_wr_preg[8*lane +: 8] = row_uop[128*lane+20 +: 8];
   end
-
-  // Source of the lane through which a term reaches it (terms 1 to 6)
-  function automatic int term_source(input int m);
-    return (m < 3) ? m - 1 : (m - 3) / 2;
-  endfunction
 
   // Local copy of the head row
   // The head register sits at the far end of the block, so ROW keeps its own
@@ -127,128 +122,108 @@ module iq_rowcalc (
     assign first_larger[lane] = ~leaf_live[2*lane+1] | (leaf_live[2*lane] & later);
   end
 
-  // In-group producers
-  logic [11:0][5:0] producer;
-  logic [11:0][5:0] producer_lat;
-
-  for (genvar k = 0; k < 12; k++) begin : g_producer
-    for (genvar lane = 0; lane < 6; lane++) begin : g_lane
-      if (lane < k/2) begin : g_older
-        assign producer[k][lane] = row_ig_lane[6*k + lane];
-      end else begin : g_none
-        logic unused_lane;
-
-        assign producer[k][lane] = 1'b0;
-        assign unused_lane       = row_ig_lane[6*k + lane];
-      end
-    end
-
-    always_comb begin
-      producer_lat[k] = '0;
-      for (int lane = 0; lane < 6; lane++) begin
-        producer_lat[k] = producer_lat[k] | (latency[lane] & {6{producer[k][lane]}});
-      end
-    end
-  end
-
   // Terms of each lane
+  // Term m < lane is older lane m, with the latencies of the lanes on its
+  // paths (RT's masks, empty when m has no path here), and term lane is the
+  // lane itself.
   logic [5:0][5:0] dst_stamp;
   logic [5:0][5:0] target_row;
 
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane
-    logic [TERMS-1:0][5:0]      node;
-    logic [TERMS-1:0][5:0]      near_lat;
-    logic [TERMS-1:0][5:0]      far_lat;
+    localparam int TERMS = lane + 1;
+
+    logic [TERMS-1:0][1:0][5:0] lanes;
+    logic [TERMS-1:0]           live;
+    logic [TERMS-1:0][1:0][8:0] chain_lat;
     logic [TERMS-1:0][1:0][5:0] term_offset;
     logic [TERMS-1:0][5:0]      base_offset;
     logic [TERMS-1:0][5:0]      dst_choice;
     logic [TERMS-1:0][5:0]      target_choice;
     logic [TERMS-1:0]           largest;
 
-    // Which lane's leaves each term takes, and the latencies on its way here
-    // (near: the producer's, far: the producer's producer's): the lane itself,
-    // the producer of each source, and the producers of those producers. A term
-    // without a producer takes no leaves and never wins.
-    always_comb begin
-      node     = '0;
-      near_lat = '0;
-      far_lat  = '0;
-      node[0]  = 6'(1 << lane);
-      for (int src = 0; src < 2; src++) begin
-        node[1+src]     = producer[2*lane+src];
-        near_lat[1+src] = producer_lat[2*lane+src];
-        for (int next = 0; next < 2; next++) begin
-          near_lat[3+2*src+next] = producer_lat[2*lane+src];
-          for (int other = 0; other < 6; other++) begin
-            node[3+2*src+next]    = node[3+2*src+next] | (producer[2*other+next] & {6{producer[2*lane+src][other]}});
-            far_lat[3+2*src+next] = far_lat[3+2*src+next] | (producer_lat[2*other+next] & {6{producer[2*lane+src][other]}});
-          end
-        end
-      end
-    end
-
     for (genvar m = 0; m < TERMS; m++) begin : g_term
-      logic [1:0][5:0] term_stamp;
-      logic [5:0]      base_stamp;
-      logic            pick_first;
+      logic [5:0] base_stamp;
+      logic       miss_longer;
+
+      if (m < lane) begin : g_older
+        assign lanes[m] = row_path[12*(lane*(lane-1)/2 + m) +: 12];
+        assign live[m]  = lanes[m][0][m];
+      end else begin : g_self
+        assign lanes[m] = '0;
+        assign live[m]  = 1'b1;
+      end
 
       always_comb begin
-        term_offset[m] = '0;
-        term_stamp     = '0;
-        pick_first     = 1'b0;
-        for (int other = 0; other < 6; other++) begin
-          for (int src = 0; src < 2; src++) begin
-            term_offset[m][src] = term_offset[m][src] | (leaf_offset[2*other+src] & {6{node[m][other]}});
-            term_stamp[src]     = term_stamp[src] | (leaf_stamp[2*other+src] & {6{node[m][other]}});
+        for (int guess = 0; guess < 2; guess++) begin
+          chain_lat[m][guess] = '0;
+          for (int other = 0; other < lane; other++) begin
+            chain_lat[m][guess] = chain_lat[m][guess] + (9'(latency[other]) & {9{lanes[m][guess][other]}});
           end
-          pick_first = pick_first | (first_larger[other] & node[m][other]);
         end
       end
 
-      assign base_offset[m] = pick_first ? term_offset[m][0] : term_offset[m][1];
-      assign base_stamp     = pick_first ? term_stamp[0] : term_stamp[1];
+      // Lanes one or two apart have one chain, since the longer of two
+      // candidates then holds every lane of the other.
+      if (lane - m >= 3) begin : g_two
+        assign miss_longer = chain_lat[m][1] > chain_lat[m][0];
+      end else begin : g_one
+        assign miss_longer = 1'b0;
+      end
 
-      // Rows and stamps are capped at 62 rows ahead of the head.
-      assign dst_choice[m]    = sum_negative(base_offset[m], 6'd0, 9'(near_lat[m]) + 9'(far_lat[m]) + 9'(latency[lane]) - 9'd62)
-                              ? base_stamp + near_lat[m] + far_lat[m] + latency[lane] : head_cap;
-      assign target_choice[m] = sum_negative(base_offset[m], 6'd0, 9'(near_lat[m]) + 9'(far_lat[m]) - 9'd62)
-                              ? base_stamp + near_lat[m] + far_lat[m] : head_cap;
+      assign term_offset[m][0] = leaf_offset[2*m];
+      assign term_offset[m][1] = leaf_offset[2*m+1];
+      assign base_offset[m]    = first_larger[m] ? leaf_offset[2*m] : leaf_offset[2*m+1];
+      assign base_stamp        = first_larger[m] ? leaf_stamp[2*m] : leaf_stamp[2*m+1];
+
+      // Rows and stamps are capped at 62 rows ahead of the head. Both chains'
+      // sums are formed beside the compare that picks one.
+      logic [1:0][5:0] chain_dst;
+      logic [1:0][5:0] chain_target;
+
+      for (genvar guess = 0; guess < 2; guess++) begin : g_chain
+        assign chain_dst[guess]    = sum_negative(base_offset[m], 6'd0, 11'(chain_lat[m][guess]) + 11'(latency[lane]) - 11'd62)
+                                   ? base_stamp + 6'(chain_lat[m][guess]) + latency[lane] : head_cap;
+        assign chain_target[guess] = sum_negative(base_offset[m], 6'd0, 11'(chain_lat[m][guess]) - 11'd62)
+                                   ? base_stamp + 6'(chain_lat[m][guess]) : head_cap;
+      end
+
+      assign dst_choice[m]    = miss_longer ? chain_dst[1] : chain_dst[0];
+      assign target_choice[m] = miss_longer ? chain_target[1] : chain_target[0];
     end
 
-    // Pairwise compares. Terms of one producer share its latency, which drops
-    // out of their difference. Where the difference is quick to form we compare
-    // leaves, to keep the base pick off the path: a term is at least another when
-    // each leaf of the other is matched by one of its own. Terms reached through
-    // different sources compare bases. Ties go to the lower term, so exactly one
-    // term is largest.
+    // Pairwise compares by leaves and chains: a term is at least another when
+    // each leaf and chain of the other is matched by a leaf and chain of its
+    // own. A term without a path never wins, and ties go to the lower term, so
+    // exactly one term is largest.
     logic [TERMS-1:0][TERMS-1:0] at_least;
 
     always_comb begin
-      logic [8:0] difference;
+      logic [10:0] difference;
+      logic        matched;
       at_least = '0;
       for (int m = 0; m < TERMS; m++) begin
         for (int n = m + 1; n < TERMS; n++) begin
-          if (m > 0 && term_source(m) == term_source(n)) begin
-            difference = 9'(far_lat[m]) - 9'(far_lat[n]);
-          end else begin
-            difference = 9'(near_lat[m]) + 9'(far_lat[m]) - 9'(near_lat[n]) - 9'(far_lat[n]);
-          end
-          if (m > 0 && n > 2 && term_source(m) != term_source(n)) begin
-            at_least[m][n] = ~sum_negative(base_offset[m], base_offset[n], difference);
-          end else begin
-            at_least[m][n] = 1'b1;
+          at_least[m][n] = live[m];
+          for (int their_chain = 0; their_chain < ((lane - n >= 3) ? 2 : 1); their_chain++) begin
             for (int theirs = 0; theirs < 2; theirs++) begin
-              at_least[m][n] = at_least[m][n] & ~(sum_negative(term_offset[m][0], term_offset[n][theirs], difference)
-                                                & sum_negative(term_offset[m][1], term_offset[n][theirs], difference));
+              matched = 1'b0;
+              for (int my_chain = 0; my_chain < ((lane - m >= 3) ? 2 : 1); my_chain++) begin
+                difference = 11'(chain_lat[m][my_chain]) - 11'(chain_lat[n][their_chain]);
+                for (int mine = 0; mine < 2; mine++) begin
+                  matched = matched | ~sum_negative(term_offset[m][mine], term_offset[n][theirs], difference);
+                end
+              end
+              at_least[m][n] = at_least[m][n] & matched;
             end
           end
+          at_least[m][n] = at_least[m][n] | ~live[n];
         end
       end
     end
 
     always_comb begin
       for (int m = 0; m < TERMS; m++) begin
-        largest[m] = 1'b1;
+        largest[m] = live[m];
         for (int n = 0; n < TERMS; n++) begin
           if (n < m) begin
             largest[m] = largest[m] & ~at_least[n][m];
@@ -269,6 +244,19 @@ module iq_rowcalc (
     end
 
     assign rtt_wr_stamp[6*lane +: 6] = dst_stamp[lane];
+
+    // Paths end below the lane, so the upper bits of each mask are zero, and
+    // both chains of a term start at its lane. Terms one or two lanes away
+    // use only the first chain.
+    logic unused_lanes;
+
+    always_comb begin
+      unused_lanes = 1'b0;
+      for (int m = 0; m < TERMS; m++) begin
+        unused_lanes = unused_lanes ^ (^lanes[m][0][5:lane]) ^ (^lanes[m][1][5:lane]) ^ lanes[m][1][m];
+        if (lane - m < 3) unused_lanes = unused_lanes ^ (^lanes[m][1]);
+      end
+    end
   end
 
   // ALLOC registers and the bypass stamps, loaded when ROW holds a group
