@@ -92,10 +92,10 @@ bench-slots12: $(SLOTS12_OUT)/obj/sim
 
 # Cases of the light-load rule of the interface that this release misses, kept out of the
 # sign-off bench and run here with the model's full promise: consumers of one producer in
-# consecutive groups that meet in one row (rows) and chains of four or more ops in one group
-# (deep_chains). Each case prints its expected and observed cycles; the target fails while
-# a miss stands.
+# consecutive groups that meet in one row (rows), and two in-group chains between the same
+# lanes through loads that the predictor answers differently (mixed_chains). Each case
+# prints its expected and observed cycles; the target fails while a miss stands.
 .PHONY: bench-misses
 bench-misses:
-	RUNS="+test=rows +full_promise +slots=6;+test=deep_chains +full_promise +slots=6" JOBS=2 scripts/bench.sh
-	SLOTS=12 RUNS="+test=rows +full_promise;+test=deep_chains +full_promise" JOBS=2 scripts/bench.sh
+	RUNS="+test=rows +full_promise +slots=6;+test=mixed_chains +full_promise +slots=6" JOBS=2 scripts/bench.sh
+	SLOTS=12 RUNS="+test=rows +full_promise;+test=mixed_chains +full_promise" JOBS=2 scripts/bench.sh

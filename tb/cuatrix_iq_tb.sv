@@ -1865,6 +1865,81 @@ module automatic cuatrix_iq_tb;
       push_group(-1);
       case_end(0);
     end
+
+    // Two paths from lane 0 meet in lane 3, through lane 1 (lat 10) and through the load in
+    // lane 2. At the hit latency the path through lane 1 is the longer one, at the miss
+    // distance the path through the load.
+    for (int n = 0; n < 2; n++) begin
+      int expected = (n == 0) ? 7 : 24;
+      int pc = 12'h5B0 + n;
+      string name = "chain_meet_load_hit";
+      if (n == 1) begin
+        name = "chain_meet_load_miss";
+        train_miss(0, pc);
+      end
+      case_begin(name);
+      clear_lanes();
+      L[0] = lane_op(0, 0, 9);
+      void'(case_op(0, "lane 0 (lat 9)", 0, 8, 8));
+      case_reader(1, -1, 0, 0, 1, 10);
+      L[1].dst_kind = D_NEW;
+      void'(case_op(1, "lane 1 (lane 0, lat 10)", 0, 17, 17));
+      case_reader(2, -1, 0, 0, 2, 1);
+      L[2].ext = 1;
+      L[2].load = 1;
+      L[2].pc = pc;
+      L[2].outcome = 0;
+      L[2].lm_delay = 1;
+      L[2].tag_delay = 1;
+      L[2].dst_kind = D_NEW;
+      void'(case_op(2, "lane 2 (load of lane 0)", 0, 17, 17));
+      case_reader(3, -1, 1, 0, 3, 1);
+      L[3].src1_kind = S_LANE;
+      L[3].src1_arg = 2;
+      void'(case_op(3, $sformatf("lane 3 (lanes 1 and 2, the load expected %0d later)", expected), 0,
+                    17 + ((expected > 10) ? expected : 10), 17 + ((expected > 10) ? expected : 10)));
+      push_group(-1);
+      case_end(0);
+    end
+    set_config(CONFIG_RESET);
+    rng_state = stream;
+  endtask
+
+  // Two chains from lane 0 meet in lane 4, one through a load that the predictor calls a miss
+  // (lane 1), the other through a load that it calls a hit and an op of lat 5 (lanes 2 and 3).
+  // The second chain is the longer with every load at HIT_LAT and also with every load at
+  // MISS_DIST, but the first is the longer with the predictor's answers. Both loads hit and
+  // their tags come early.
+  task automatic mixed_chains();
+    longint unsigned stream = rng_state;
+    int miss_pc = 12'h5C0;
+    while (cycle <= model.pred_train_from) wait_cycles(1);
+    set_config(32'h0001_7218);
+    train_miss(0, miss_pc);
+    case_begin("chain_mixed_predictions");
+    clear_lanes();
+    L[0] = lane_op(0, 0, 9);
+    void'(case_op(0, "lane 0 (lat 9)", 0, 8, 8));
+    for (int k = 1; k <= 2; k++) begin
+      case_reader(k, -1, 0, 0, k, 1);
+      L[k].ext = 1;
+      L[k].load = 1;
+      L[k].pc = (k == 1) ? miss_pc : miss_pc + 1;
+      L[k].outcome = 0;
+      L[k].lm_delay = 1;
+      L[k].tag_delay = 1;
+      L[k].dst_kind = D_NEW;
+      void'(case_op(k, $sformatf("lane %0d (load of lane 0, a %s)", k, (k == 1) ? "miss" : "hit"), 0, 17, 17));
+    end
+    case_reader(3, -1, 2, 0, 3, 5);
+    L[3].dst_kind = D_NEW;
+    void'(case_op(3, "lane 3 (lane 2, lat 5)", 0, 24, 24));
+    case_reader(4, -1, 1, 0, 4, 1);
+    L[4].src1_kind = S_LANE;
+    L[4].src1_arg = 3;
+    void'(case_op(4, "lane 4 (lanes 1 and 3, the miss expected 24 later)", 0, 41, 41));
+    push_group(-1);
+    case_end(0);
     set_config(CONFIG_RESET);
     rng_state = stream;
   endtask
@@ -2964,6 +3039,7 @@ module automatic cuatrix_iq_tb;
       "chains": run_chains();
       "rows": shared_rows();
       "deep_chains": deep_chains();
+      "mixed_chains": mixed_chains();
       "loads": run_loads();
       "flush": run_flush();
       "full": run_full();
