@@ -475,17 +475,38 @@ youngest lane of the previous group with that destination (``row_gg_*``),
 which is used only when the source has no producer in its own group.
 
 Within a group, a source sees its youngest older producer in the group
-(``row_ig_*``) and that producer's in-group producer. A deeper chain can
-place an op early. For example, with lanes 0, 1, 2 and 3 each feeding the next,
-lane 3 sees lanes 2 and 1 but computes lane 1's row from the RTT alone, so it
-can land before lane 0's result. The head then holds it for ``HEAD_WAIT``
-cycles and reinserts it at H + 5, which can again be ahead of its producers.
-Selection still checks the scoreboard, so this costs latency but not
-correctness. With ``lat`` = 9, 1, 1 and 1 on ports 0 to 3 and ``CONFIG`` at
-its reset value, the four ops appear in d + 8, d + 19, d + 22 and d + 26
-instead of d + 8, d + 17, d + 18 and d + 19, and ops in later rows wait
-behind the held row. Such chains miss the light-load rule of Cuatrix-IQ
-interface, Readiness and issue.
+(``row_ig_*``), and a chain of such producers can run through every lane. A
+lane's row is the largest of its terms. The lane's own term is the larger of
+its sources that have no producer in the group, raised to H + 6. Each older
+lane with an in-group path to it adds a term, which is that lane's own term
+plus the latencies along the path (the older lane's and those of every lane
+between). The terms stand for the whole chain, however deep it is, so ROW
+needs one compare of terms and no recursion.
+
+RT finds the paths. For each pair of lanes it tries every set of the lanes
+between them (up to 16 for lanes 0 and 5), keeps the sets in which each lane
+produces a source of the next, and chooses the one with the largest latency
+sum. Two sets differ only in the lanes between, so one table compares the
+sums of every two disjoint sets of lanes 1 to 4 and every pair reads its
+choice from it. The predictor's latencies are known only at the end of RT, so
+RT chooses twice, once with every load at ``HIT_LAT`` and once at
+``MISS_DIST``, and ROW adds up both sets with the latencies as they are and
+takes the larger. Lanes one or two apart need only the first set, because of
+two candidates the longer then holds every lane of the other.
+
+For example, with lanes 0, 1, 2 and 3 each feeding the next and ``lat`` = 9,
+1, 1 and 1 on ports 0 to 3, lane 3 has the terms of lane 0 (its row plus 11),
+lane 1 (plus 2), lane 2 (plus 1) and its own. Lane 0's term is the largest,
+and the four ops appear in d + 8, d + 17, d + 18 and d + 19.
+
+The two choices miss a path only when, between two lanes three or more
+apart, the longest path with the predictor's answers is neither the longest
+with every load a hit nor the longest with every load a miss. That takes two
+loads between them that the predictor answers differently. The op can then
+be placed early, and the head holds it for ``HEAD_WAIT`` cycles and reinserts
+it at H + 5. Selection still checks the scoreboard, so this costs latency but
+not correctness, and it misses the light-load rule of Cuatrix-IQ interface,
+Readiness and issue (``make bench-misses``, run ``mixed_chains``).
 
 Allocation
 ----------
@@ -1073,8 +1094,8 @@ The tight paths inside are these.
   the hit select, a load's stamp and two in-group uses, the cap and the RTT
   write fanout add up to about 1,100 ps against 875 by hand estimate. The
   predictor read and the hit select therefore finish in RT, the read on the
-  falling edge. ROW then starts from flops, and a load followed by two
-  in-group uses needs about 800 ps.
+  falling edge. ROW then starts from flops, with the in-group paths chosen in
+  RT, and sums the latencies along each path beside the sources' offsets.
 * The predictor in RT. From the group's flops to the bank pins (clock to
   output, the bank-conflict select, the wire and 50 ps of setup) and from the
   bank's falling edge to the latency register (240 ps of read, the entry
