@@ -61,12 +61,13 @@ head row index. It is a row number modulo 64 and can advance once a cycle.
    * - 1
      - RT
      - Predictor bank read on the falling edge, tag compare in each bank
-       and latency select. RTT read on 12
+       and the miss bit of each load. RTT read on 12
        ports. In-group and group-to-group source and destination compares.
        Scoreboard clear of the group's destinations.
    * - 2
      - ROW
-     - Target row, destination stamps, caps, and the RTT write on 6 ports.
+     - Loads' latencies from their miss bits. Target row, destination
+       stamps, caps, and the RTT write on 6 ports.
    * - 3
      - ALLOC
      - Targets below the current H + 5 are raised to it. Slot search and
@@ -231,7 +232,7 @@ given, unless it is a head signal that is used in the same cycle.
      - 1
    * - ``iq_rtt``, ``iq_lpred``
      - ``iq_rowcalc``
-     - ``row_src_now``, ``row_src_stamp``, ``row_pred_lat``
+     - ``row_src_now``, ``row_src_stamp``, ``row_pred_miss``
      - 2
    * - ``iq_rowcalc``
      - ``iq_rtt``, ``iq_alloc``
@@ -657,9 +658,12 @@ The bank grant (lowest load of the group first), and for each bank the word
 and tag of the load that it serves, are formed from the ports and
 registered at the end of cycle 0. The banks are clocked on the falling edge,
 so each bank reads its word in the middle of RT. Its data, the compare with
-the registered tag in each bank, the select of each lane's bank and the
-latency select take the second half of the cycle, and the expected latency
-is registered at the end of cycle 1, so ROW starts from flops as before. The
+the registered tag in each bank and the select of each lane's bank take the
+second half of the cycle, and each load's miss bit is registered at the end
+of cycle 1, so ROW starts from flops as before. ROW turns the bit into
+``HIT_LAT`` or ``MISS_DIST`` from its own copies of the two fields. The miss
+bits take the plain clock, because behind a clock gate they came about
+50 ps before the banks' edge and the data's half cycle lost that time. The
 port path ends at flops with the 542 ps that the input delay leaves, in
 place of the bank pins with their 50 ps of setup. From the flops, the
 address has half a cycle, which it needs only in part, and the data the
@@ -1098,8 +1102,8 @@ The tight paths inside are these.
   RT, and sums the latencies along each path beside the sources' offsets.
 * The predictor in RT. From the group's flops to the bank pins (clock to
   output, the bank-conflict select, the wire and 50 ps of setup) and from the
-  bank's falling edge to the latency register (240 ps of read, the entry
-  select, the tag compare and the latency select) each have half the cycle.
+  bank's falling edge to the miss register (240 ps of read, the entry
+  select, the tag compare and the lane select) each have half the cycle.
 * The allocator loop: occupancy read, find-first and update in one cycle.
 * The head advance: the enable fans out to all issue-buffer flops and to the
   read-address select of the array macros, and is budgeted as one net with its

@@ -98,7 +98,7 @@ module cuatrix_iq #(
   logic [71:0]  row_gg_lane;
   logic [11:0]  row_src_now;
   logic [71:0]  row_src_stamp;
-  logic [35:0]  row_pred_lat;
+  logic [5:0]   row_pred_miss;
   logic [5:0]   rtt_wr_valid;
   logic [47:0]  rtt_wr_preg;
   logic [35:0]  rtt_wr_stamp;
@@ -196,14 +196,12 @@ module cuatrix_iq #(
     .disp_valid       (disp_valid),
     .disp_uop         (disp_uop),
     .disp_ready       (disp_ready),
-    .cfg_hit_lat      (cfg_hit_lat),
-    .cfg_miss_dist    (cfg_miss_dist),
     .cfg_pred_en      (cfg_pred_en),
     .lm_valid_q       (lm_valid_q),
     .lm_miss_q        (lm_miss_q),
     .lm_thread_q      (lm_thread_q),
     .lm_pc_q          (lm_pc_q),
-    .row_pred_lat     (row_pred_lat),
+    .row_pred_miss    (row_pred_miss),
     .ev_pred_conflict (ev_pred_conflict)
   );
 
@@ -223,7 +221,9 @@ module cuatrix_iq #(
     .row_path      (row_path),
     .row_gg_hit    (row_gg_hit),
     .row_gg_lane   (row_gg_lane),
-    .row_pred_lat  (row_pred_lat),
+    .row_pred_miss (row_pred_miss),
+    .cfg_hit_lat   (cfg_hit_lat),
+    .cfg_miss_dist (cfg_miss_dist),
     .rtt_wr_valid  (rtt_wr_valid),
     .rtt_wr_preg   (rtt_wr_preg),
     .rtt_wr_stamp  (rtt_wr_stamp),

@@ -1,7 +1,7 @@
 // Load-latency predictor: eight single-port banks, four per thread, indexed by
 // the PC bits of each load. The bank grant of a group (lowest load first) is
 // registered at the ports, and in RT each bank reads its word on the falling
-// edge, so the tag compare still gives the latency registered for ROW at the
+// edge, so the tag compare still gives the miss bit registered for ROW at the
 // end of RT. Outcome messages wait in one buffer per thread until their bank
 // has a cycle without a read, and after reset a sweep clears every word while
 // all loads are predicted to hit. Training and the sweep run one cycle behind
@@ -15,8 +15,6 @@ module iq_lpred (
   input  logic [767:0] disp_uop,
   input  logic         disp_ready,
 
-  input  logic [3:0]   cfg_hit_lat,
-  input  logic [5:0]   cfg_miss_dist,
   input  logic         cfg_pred_en,
 
   input  logic         lm_valid_q,
@@ -24,7 +22,7 @@ module iq_lpred (
   input  logic         lm_thread_q,
   input  logic [11:0]  lm_pc_q,
 
-  output logic [35:0]  row_pred_lat,
+  output logic [5:0]   row_pred_miss,
   output logic [2:0]   ev_pred_conflict
 );
 
@@ -202,7 +200,7 @@ module iq_lpred (
 
   // Banks
   // The banks take their address on the falling edge, half a cycle after the
-  // group's flops, and their data reaches the latency register half a cycle
+  // group's flops, and their data reaches the miss register half a cycle
   // later. Their inputs change only after a rising edge, so the 50 ps hold of
   // the bank pins is met without delay cells.
   logic [7:0][3:0]  entry;
@@ -240,13 +238,12 @@ module iq_lpred (
     assign spare[b] = rdata[31:4];
   end
 
-  // Tag compare and latency
+  // Tag compare
   // Each bank compares its entry with its reader's tag, so that only one bit
   // per bank is left to select once the data is out.
-  logic [7:0]      bank_miss;
-  logic            predict_on;
-  logic [5:0]      predict_miss;
-  logic [5:0][5:0] latency;
+  logic [7:0] bank_miss;
+  logic       predict_on;
+  logic [5:0] predict_miss;
 
   assign predict_on = ~bank_sweep & cfg_pred_en;
 
@@ -262,21 +259,14 @@ module iq_lpred (
       for (int b = 0; b < 8; b++) begin
         predict_miss[lane] = predict_miss[lane] | (grant_q[b][lane] & bank_miss[b]);
       end
-      latency[lane] = predict_miss[lane] ? cfg_miss_dist : {2'b00, cfg_hit_lat};
     end
   end
 
-  logic rt_clk;
-
-  iq_icg u_rt_gate (
-    .clk     (clk),
-    .en      (|load_q),
-    .test_en (scan_en),
-    .gclk    (rt_clk)
-  );
-
-  always_ff @(posedge rt_clk) begin
-    row_pred_lat <= latency;
+  // The miss bits take the plain clock and ROW selects the latency. Behind a
+  // clock gate these flops came about 50 ps before the banks' edge, which the
+  // half cycle of the bank data could not afford.
+  always_ff @(posedge clk) begin
+    row_pred_miss <= predict_miss;
   end
 
   // Conflicts: losing loads and lost writes

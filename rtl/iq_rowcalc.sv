@@ -24,7 +24,9 @@ module iq_rowcalc (
   input  logic [179:0] row_path,
   input  logic [11:0]  row_gg_hit,
   input  logic [71:0]  row_gg_lane,
-  input  logic [35:0]  row_pred_lat,
+  input  logic [5:0]   row_pred_miss,
+  input  logic [3:0]   cfg_hit_lat,
+  input  logic [5:0]   cfg_miss_dist,
 
   output logic [5:0]   rtt_wr_valid,
   output logic [47:0]  rtt_wr_preg,
@@ -37,6 +39,16 @@ module iq_rowcalc (
     return signed'(11'(a) - 11'(b) + difference) < 11'sd0;
   endfunction
 
+  // Copies of the configured load latencies, which the predictor's RT cycle
+  // saw, beside ROW
+  logic [3:0] hit_lat;
+  logic [5:0] miss_dist;
+
+  always_ff @(posedge clk) begin
+    hit_lat   <= cfg_hit_lat;
+    miss_dist <= cfg_miss_dist;
+  end
+
   // Lane fields
   logic [5:0][5:0] latency;
 
@@ -44,7 +56,8 @@ module iq_rowcalc (
     logic [3:0] lat;
 
     assign lat = row_uop[128*lane+31 +: 4];
-    assign latency[lane] = row_uop[128*lane+36] ? row_pred_lat[6*lane +: 6] : {2'b00, (lat == 4'd0) ? 4'd1 : lat};
+    assign latency[lane] = ~row_uop[128*lane+36] ? {2'b00, (lat == 4'd0) ? 4'd1 : lat}
+                         : row_pred_miss[lane] ? miss_dist : {2'b00, hit_lat};
 
     assign rtt_wr_valid[lane]       = row_valid[lane] & row_uop[128*lane+19];
     assign rtt_wr_preg[8*lane +: 8] = row_uop[128*lane+20 +: 8];
