@@ -320,13 +320,11 @@ queue never stalls after acceptance.
 The reserve is kept for each column, and the columns do not fill evenly.
 With 12 slots a row each lane is dealt a pair of columns and takes the lower
 one of the pair whenever both are free in its row, so the lower six columns
-reach the reserve first. ``disp_ready`` then falls while the array as a whole
-still has room, and it is often low for single cycles, because one op leaving
-the short column lets it rise and the next op into that column lowers it
-again. In the bench at ``SLOTS`` = 12, every cycle with ``disp_ready`` low
-came with a short column, and the array then held 497 to 618 ops (about 72 to
-89% of its 696 slots in rows H + 5 to H + 62). These dips follow the capacity
-rule and lose no op.
+reach the reserve first. An op bumped from its row goes to the column of its
+pair that held fewer ops. ``disp_ready`` can therefore fall while the array
+as a whole still has room, and it is often low for single cycles, because one
+op leaving the short column lets it rise and the next op into that column
+lowers it again. These dips follow the capacity rule and lose no op.
 
 With six slots a row (``SLOTS`` = 6, this build) each dispatch lane owns one
 column in a cycle, so a reinsertion waits for a cycle in which its column's

@@ -518,27 +518,38 @@ reinsertion lane and dispatch lanes 0 to 5.
 
 Column dealing. Each cycle the ``SLOTS`` columns are dealt to the six dispatch
 lanes as evenly as possible, which is two each at ``SLOTS`` = 12. The dealing
-rotates by one lane a cycle. Because no two lanes share a column, the six slot
-searches are independent, and the read, compare and update of the occupancy
-is one 64-bit find-first and an update for each lane. This is one of the two
-loops that are fixed at one cycle.
+rotates by one lane a cycle. A lane's dealt columns are its own for the cycle,
+and no two lanes own the same column, so the read, compare and update of the
+occupancy stays within one cycle. This is one of the two loops that are fixed
+at one cycle.
 
-Slot search. A lane takes the first row at or after its target, up to H + 62,
-in which one of its columns is free. If there is none, it takes the first such
-row from H + 5. A lane that does not get its target row counts in ``BUMPS``.
-The occupancy of a row is cleared when the row enters the issue buffer, and a
-flush clears the valid bits of the flushed thread in all rows.
+Slot search. Each lane reads its target row across all columns. A lane takes
+a free slot of its own columns there. A lane whose own columns are full in
+that row takes a spare column of the row: a column of a lane that has no op
+this cycle, one that a lane with room there leaves unused, or one beside the
+reserve of a lane without room. The choice is a grid of lanes by columns, in
+which a lane's search runs along the columns and a column's claim runs down
+the lanes, so its depth is the lanes plus the columns rather than their
+product. Only a lane that finds no spare column is bumped, and counts in
+``BUMPS``. It searches its reserve, the own column that held the fewest ops
+in the last cycle (the lower on a tie, and the only one at ``SLOTS`` = 6),
+for the first free row after its target up to H + 62, and failing that the
+first from H + 5. Slots in the target row are written through a decoder for
+each column, and the searched row only by bumped lanes. The occupancy of a
+row is cleared when the row enters the issue buffer, and a flush clears the
+valid bits of the flushed thread in all rows.
 
-Because each lane sees only its own columns, an op can be bumped while its row
-still has a free slot in a column that no insert of the cycle takes. This is
-most frequent at ``SLOTS`` = 6, where each lane has one column. The rotation
-gives lane c + 1 in cycle d + 1 the column that lane c had in cycle d, so
-consumers of one producer in consecutive groups often meet in one column.
-For example, a producer with ``lat`` = 7 in lane 0 and its consumers in lane 1
-of the same group and lane 2 of the next group: the second consumer finds its
-column taken in the common row and issues a cycle late, and ``BUMPS`` rises,
-although five slots of that row are free. This misses the light-load rule of
-Cuatrix-IQ interface, Readiness and issue.
+For example, take a producer with ``lat`` = 7 in lane 0 and its consumers in
+lane 1 of the same group and lane 2 of the next group, at ``SLOTS`` = 6. The
+rotation gives the second consumer the column that the first one took in
+their common row, so it takes a spare column of that row and appears 7 cycles
+after the producer, with no bump.
+
+A lane that moves to a spare column can leave its reserve unused while
+another lane of the same cycle is bumped and could have taken it. That op is
+bumped against the light-load rule of Cuatrix-IQ interface, Readiness and
+issue. A second round of the grid would take these columns, but it follows
+the first and does not fit the cycle.
 
 Reinsertion. A reinserted op takes the column it came from. In that cycle the
 dealing starts at that column with a lane that owns two, and that lane keeps

@@ -1,8 +1,9 @@
 // Slot allocator of the timed array. The valid and thread bit of every slot are held in flops,
-// and the slot columns are dealt to the six dispatch lanes, rotating by one lane a cycle. Each
-// lane takes the first row from its target in which one of its columns is free, wrapping round to
-// H + 5, the reinsertion does the same in its own column, and the chosen slots are set in the
-// same cycle. The free slots of each column ahead of the head give disp_ready.
+// and the slot columns are dealt to the six dispatch lanes, rotating by one lane a cycle. A lane
+// whose dealt columns are full in its target row takes a column of that row that no other insert
+// of the cycle uses, and only a lane that finds none goes on to the first free row of its reserve
+// (the lowest dealt column), wrapping round to H + 5. The chosen slots are set in the same
+// cycle, and the free slots of each column ahead of the head give disp_ready.
 module iq_alloc #(
   parameter int SLOTS = 12
 ) (
@@ -82,6 +83,11 @@ module iq_alloc #(
     logic [63:0] ahead;
     ahead = bits & (~64'd0 << start);
     first_from = lowest(ahead) | (lowest(bits) & {64{~|ahead}});
+  endfunction
+
+  // Group dealt to a lane when deal[k] is set
+  function automatic int dealt(input int lane, input int k);
+    dealt = (lane + 6 - k) % 6;
   endfunction
 
   function automatic logic [5:0] encode(input logic [63:0] onehot);
@@ -196,61 +202,168 @@ module iq_alloc #(
 
   assign reins_taken = reins_place;
 
-  // Group of each column, and the free column of lower rank in the same group that wins a row
+  // Group of each column
   logic [2:0]  col_group [SLOTS];
   logic [63:0] free      [SLOTS];
-  logic [63:0] prior     [SLOTS];
 
+  // At SLOTS = 6 the reinsertion only takes the column of a group without an op, and the search
+  // of such a group is not used. The searches therefore skip the reinsertion's mask, which keeps
+  // the lane valids off them.
   for (genvar c = 0; c < SLOTS; c++) begin : g_col
-    assign free[c] = ~valid_q[c] & window & {64{~taken_col[c]}};
+    if (SLOTS == 6) begin : g_free_all
+      assign free[c] = ~valid_q[c] & window;
+    end else begin : g_free_left
+      assign free[c] = ~valid_q[c] & window & {64{~taken_col[c]}};
+    end
 
     if (BORROW && c == MOVED) begin : g_moves
-      logic        borrow;
-      logic [2:0]  reins_group;
-      logic [63:0] partner_free;
+      logic       borrow;
+      logic [2:0] reins_group;
 
       assign reins_group = 3'(reins_col % 4'd6);
       assign borrow = reins_place & (reins_group >= 3'(SPARE));
       assign col_group[c] = borrow ? reins_group : 3'd0;
-
-      // Joining a group, the column ranks after the one that group keeps
-      always_comb begin
-        partner_free = '0;
-        for (int other = 0; other < MOVED; other++) begin
-          partner_free = partner_free | (free[other] & {64{3'(other % 6) == reins_group}});
-        end
-      end
-
-      if (c < 12) begin : g_second
-        assign prior[c] = borrow ? partner_free : free[c-6];
-      end else begin : g_third
-        assign prior[c] = borrow ? partner_free : free[c-6] | free[c-12];
-      end
-    end else if (c < 6) begin : g_first
-      assign col_group[c] = 3'(c);
-      assign prior[c] = '0;
-    end else if (c < 12) begin : g_second
-      assign col_group[c] = 3'(c - 6);
-      assign prior[c] = free[c-6];
-    end else begin : g_third
-      assign col_group[c] = 3'(c - 12);
-      assign prior[c] = free[c-6] | free[c-12];
+    end else begin : g_fixed
+      assign col_group[c] = 3'(c % 6);
     end
   end
 
-  // Slot search of each group
-  logic [63:0]      group_free [LANES];
-  logic [63:0]      pick       [LANES];
-  logic [LANES-1:0] bumped;
+  // Target row of each lane across all columns, then dealt to the groups. The rows are read at
+  // the lanes' own targets to keep the dealing off the decoders.
+  logic [SLOTS-1:0] held;
+  logic [SLOTS-1:0] col_live;
+  logic [63:0]      lane_hot    [LANES];
+  logic [LANES-1:0] lane_window;
+  logic [SLOTS-1:0] lane_open   [LANES];
+  logic [SLOTS-1:0] row_open    [LANES];
+
+  for (genvar c = 0; c < SLOTS; c++) begin : g_column_state
+    assign held[c] = reins_valid & reins_onehot[c];
+    assign col_live[c] = group_live[col_group[c]];
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_hot[lane] = 64'd1 << lane_target[lane];
+      lane_window[lane] = ((lane_target[lane] - head_row) >= 6'(NEAR))
+                       && ((lane_target[lane] - head_row) <= 6'(FAR));
+      for (int c = 0; c < SLOTS; c++) begin
+        lane_open[lane][c] = ~|(valid_q[c] & lane_hot[lane]) & lane_window[lane];
+      end
+    end
+    for (int g = 0; g < LANES; g++) begin
+      row_open[g] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        row_open[g] = row_open[g] | (lane_open[(g + k) % 6] & {SLOTS{deal[k]}});
+      end
+    end
+  end
+
+  // Own columns of each group
+  // A group's reserve is the only column that a bumped op searches: the kept column with the
+  // fewest ops in the last cycle, else the lowest. A column held by the reinsertion is left out
+  // at SLOTS > 6, since there it is taken. At SLOTS = 6 the reinsertion never takes the column of
+  // a group with an op.
+  logic [SLOTS-1:0] kept;
+  logic [SLOTS-1:0] emptier;
+  logic [SLOTS-1:0] roomy;
+  logic [SLOTS-1:0] candidate;
+  logic [SLOTS-1:0] reserve;
+  logic [SLOTS-1:0] target_open;
+  logic [SLOTS-1:0] home_use;
+  logic [LANES-1:0] home;
+  logic [LANES-1:0] needy;
+  logic [SLOTS-1:0] spare;
+
+  always_comb begin
+    for (int c = 0; c < SLOTS; c++) begin
+      kept[c] = (SLOTS == 6) | ~held[c];
+      target_open[c] = row_open[col_group[c]][c] & kept[c];
+    end
+    for (int c = 0; c < SLOTS; c++) begin
+      roomy[c] = 1'b0;
+      for (int other = 0; other < SLOTS; other++) begin
+        if (col_group[other] == col_group[c]) begin
+          roomy[c] = roomy[c] | (kept[other] & emptier[other]);
+        end
+      end
+      candidate[c] = kept[c] & (emptier[c] | ~roomy[c]);
+    end
+    for (int c = 0; c < SLOTS; c++) begin
+      reserve[c] = candidate[c];
+      home_use[c] = target_open[c];
+      for (int other = 0; other < c; other++) begin
+        if (col_group[other] == col_group[c]) begin
+          reserve[c] = reserve[c] & ~candidate[other];
+          home_use[c] = home_use[c] & ~target_open[other];
+        end
+      end
+    end
+    for (int g = 0; g < LANES; g++) begin
+      home[g] = 1'b0;
+      for (int c = 0; c < SLOTS; c++) begin
+        home[g] = home[g] | (target_open[c] & (col_group[c] == 3'(g)));
+      end
+      needy[g] = group_live[g] & ~home[g];
+    end
+
+    // Spare columns: those of groups without an op, those a group with room leaves unused, and
+    // those beside the reserve of a group without room
+    for (int c = 0; c < SLOTS; c++) begin
+      spare[c] = ~held[c] & (~col_live[c] | (home[col_group[c]] & ~home_use[c])
+                             | (~home[col_group[c]] & ~reserve[c]));
+      home_use[c] = home_use[c] & col_live[c];
+    end
+  end
+
+  // Slot search of each group, in its reserve
+  logic [63:0] group_free [LANES];
+  logic [63:0] pick       [LANES];
 
   always_comb begin
     for (int g = 0; g < LANES; g++) begin
       group_free[g] = '0;
       for (int c = 0; c < SLOTS; c++) begin
-        group_free[g] = group_free[g] | (free[c] & {64{col_group[c] == 3'(g)}});
+        group_free[g] = group_free[g] | (free[c] & {64{reserve[c] & (col_group[c] == 3'(g))}});
       end
       pick[g] = first_from(group_free[g], group_target[g]);
-      bumped[g] = group_live[g] & ~|(group_free[g] & (64'd1 << group_target[g]));
+    end
+  end
+
+  // Spare slots in the target row
+  // The choice is a grid of groups by columns: a group's search runs along the columns and a
+  // column's claim runs down the groups, so the depth is groups plus columns, not their product.
+  logic [SLOTS-1:0] claim       [LANES];
+  logic [SLOTS:0]   group_open  [LANES];
+  logic [SLOTS-1:0] column_open [LANES+1];
+  logic [LANES-1:0] moved;
+  logic [LANES-1:0] bumped;
+  logic [SLOTS-1:0] claimed;
+  logic [SLOTS-1:0] claimed_thread;
+  logic [5:0]       claimed_row [SLOTS];
+
+  always_comb begin
+    column_open[0] = spare;
+    for (int g = 0; g < LANES; g++) begin
+      group_open[g][0] = needy[g];
+      for (int c = 0; c < SLOTS; c++) begin
+        claim[g][c] = group_open[g][c] & column_open[g][c] & row_open[g][c];
+        group_open[g][c+1] = group_open[g][c] & ~claim[g][c];
+      end
+      column_open[g+1] = column_open[g] & ~claim[g];
+      moved[g] = needy[g] & ~group_open[g][SLOTS];
+      bumped[g] = group_open[g][SLOTS];
+    end
+
+    for (int c = 0; c < SLOTS; c++) begin
+      claimed[c] = 1'b0;
+      claimed_thread[c] = 1'b0;
+      claimed_row[c] = '0;
+      for (int g = 0; g < LANES; g++) begin
+        claimed[c] = claimed[c] | claim[g][c];
+        claimed_thread[c] = claimed_thread[c] | (claim[g][c] & group_thread[g]);
+        claimed_row[c] = claimed_row[c] | (group_target[g] & {6{claim[g][c]}});
+      end
     end
   end
 
@@ -267,27 +380,30 @@ module iq_alloc #(
     reins_pick = first_from(reins_free, reins_target);
   end
 
-  // Slots set this cycle. The search runs whether or not the lane has an op, and the op's valid
-  // joins only at the end, to keep the flush and valid bits off the search path.
-  logic [63:0]      lane_set [SLOTS];
-  logic [SLOTS-1:0] col_live;
-  logic [SLOTS-1:0] col_hit;
+  // Slots set this cycle. A slot in the target row is decoded from the row of the group that
+  // takes the column, and a bumped group writes its searched row in its reserve.
+  logic [5:0]       target_row   [SLOTS];
+  logic [SLOTS-1:0] target_write;
+  logic [SLOTS-1:0] col_bumped;
   logic [SLOTS-1:0] col_thread;
 
   always_comb begin
     for (int c = 0; c < SLOTS; c++) begin
-      lane_set[c] = '0;
-      col_live[c] = 1'b0;
+      target_row[c] = claimed_row[c];
+      col_bumped[c] = 1'b0;
       col_thread[c] = 1'b0;
       for (int g = 0; g < LANES; g++) begin
-        lane_set[c] = lane_set[c] | (pick[g] & {64{col_group[c] == 3'(g)}});
-        col_live[c] = col_live[c] | (group_live[g] & (col_group[c] == 3'(g)));
-        col_thread[c] = col_thread[c] | (group_thread[g] & (col_group[c] == 3'(g)));
+        if (col_group[c] == 3'(g)) begin
+          target_row[c] = target_row[c] | (group_target[g] & {6{home_use[c]}});
+          col_bumped[c] = bumped[g] & reserve[c];
+          col_thread[c] = group_thread[g];
+        end
       end
-      lane_set[c] = lane_set[c] & free[c] & ~prior[c];
-      col_hit[c] = |lane_set[c];
-      set[c] = (lane_set[c] & {64{col_live[c]}}) | (reins_pick & {64{taken_col[c] & reins_live}});
-      col_thread[c] = taken_col[c] ? reins_thread : col_thread[c];
+      target_write[c] = home_use[c] | claimed[c];
+      set[c] = ((64'd1 << target_row[c]) & {64{target_write[c]}})
+             | (pick[col_group[c]] & {64{col_bumped[c]}})
+             | (reins_pick & {64{taken_col[c] & reins_live}});
+      col_thread[c] = taken_col[c] ? reins_thread : claimed[c] ? claimed_thread[c] : col_thread[c];
     end
   end
 
@@ -320,20 +436,27 @@ module iq_alloc #(
   end
 
   // Chosen slot of each group
-  logic [5:0]       group_row [LANES];
-  logic [3:0]       group_col [LANES];
+  logic [5:0] group_row [LANES];
+  logic [3:0] group_col [LANES];
 
   always_comb begin
     for (int g = 0; g < LANES; g++) begin
       group_row[g] = encode(pick[g]);
       group_col[g] = '0;
       for (int c = 0; c < SLOTS; c++) begin
-        group_col[g] = group_col[g] | (4'(c) & {4{col_hit[c] & (col_group[c] == 3'(g))}});
+        if (col_group[c] == 3'(g)) begin
+          group_col[g] = group_col[g]
+                       | (4'(c) & {4{bumped[g] ? reserve[c] : home_use[c] | claim[g][c]}});
+        end else begin
+          group_col[g] = group_col[g] | (4'(c) & {4{claim[g][c]}});
+        end
       end
     end
   end
 
   // Back to lanes
+  // Only a bumped group takes its searched row, the others write their target row. The choice
+  // joins the lane select instead of following it, because the searched row arrives last.
   logic [5:0] lane_row [LANES];
   logic [3:0] lane_col [LANES];
 
@@ -342,8 +465,10 @@ module iq_alloc #(
       lane_row[lane] = '0;
       lane_col[lane] = '0;
       for (int k = 0; k < LANES; k++) begin
-        lane_row[lane] = lane_row[lane] | (group_row[(lane + 6 - k) % 6] & {6{deal[k]}});
-        lane_col[lane] = lane_col[lane] | (group_col[(lane + 6 - k) % 6] & {4{deal[k]}});
+        lane_row[lane] = lane_row[lane]
+                       | (group_row[dealt(lane, k)] & {6{deal[k] & bumped[dealt(lane, k)]}})
+                       | (lane_target[lane] & {6{deal[k] & ~bumped[dealt(lane, k)]}});
+        lane_col[lane] = lane_col[lane] | (group_col[dealt(lane, k)] & {4{deal[k]}});
       end
     end
   end
@@ -363,6 +488,7 @@ module iq_alloc #(
   logic [5:0]       row_3;
   logic [5:0]       row_4;
   logic [SLOTS-1:0] column_short;
+  logic [6:0]       col_ops [SLOTS];
   logic             gap_request;
 
   assign row_3 = head_row + 6'd3;
@@ -370,10 +496,36 @@ module iq_alloc #(
 
   for (genvar c = 0; c < SLOTS; c++) begin : g_credit
     logic [1:0] near;
-    logic [6:0] ops;
     assign near = 2'(valid_q[c][next_row]) + 2'(valid_q[c][row_3]) + 2'(valid_q[c][row_4]);
-    assign ops = count(valid_q[c]);
-    assign column_short[c] = ops > 7'(WINDOW - RESERVE) + 7'(near);
+    assign col_ops[c] = count(valid_q[c]);
+    assign column_short[c] = col_ops[c] > 7'(WINDOW - RESERVE) + 7'(near);
+  end
+
+  // Emptier column of each dealt group, a cycle late, which spreads the bumped ops over the
+  // group's columns
+  if (SLOTS > 6) begin : g_emptier
+    logic [SLOTS-1:0] emptier_q;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < SLOTS; c++) begin
+        if (reset) begin
+          emptier_q[c] <= 1'b0;
+        end else begin
+          emptier_q[c] <= 1'b1;
+          for (int other = 0; other < SLOTS; other++) begin
+            if (other != c && other % 6 == c % 6) begin
+              if (col_ops[other] < col_ops[c] || (col_ops[other] == col_ops[c] && other < c)) begin
+                emptier_q[c] <= 1'b0;
+              end
+            end
+          end
+        end
+      end
+    end
+
+    assign emptier = emptier_q;
+  end else begin : g_single
+    assign emptier = '1;
   end
 
   if (SLOTS == 6) begin : g_gap
