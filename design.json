@@ -56,6 +56,7 @@
       "+test=latency +slots=6",
       "+test=chains +slots=6",
       "+test=deep_chains +full_promise +slots=6",
+      "+test=rows +full_promise +slots=6",
       "+test=loads +slots=6",
       "+test=flush +slots=6",
       "+test=full +slots=6",

@@ -51,7 +51,7 @@ test-equivalence:
 # The bench at 12 slots a row, outside the sign-off build: a copy of the top with SLOTS = 12,
 # built and run here on two cores. Each run is named as test[,plusarg...].
 SLOTS12_OUT := build/bench_slots12
-SLOTS12_RUNS := workload latency chains loads flush full holds wrap apb resets \
+SLOTS12_RUNS := workload latency chains deep_chains,full_promise rows,full_promise loads flush full holds wrap apb resets \
     random,seed=1 random,seed=2 random,seed=3 random,seed=4
 SLOTS12_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SLOTS12_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
@@ -90,12 +90,12 @@ bench-slots12: $(SLOTS12_OUT)/obj/sim
 	    echo "$$passed of $(words $(SLOTS12_RUNS)) runs passed at SLOTS = 12"; \
 	    test $$passed -eq $(words $(SLOTS12_RUNS))
 
-# Cases of the light-load rule of the interface that this release misses, kept out of the
-# sign-off bench and run here with the model's full promise: consumers of one producer in
-# consecutive groups that meet in one row (rows), and two in-group chains between the same
-# lanes through loads that the predictor answers differently (mixed_chains). Each case
-# prints its expected and observed cycles; the target fails while a miss stands.
+# The case of the light-load rule of the interface that this release misses, kept out of
+# the sign-off bench and run here with the model's full promise: two in-group chains
+# between the same lanes through loads that the predictor answers differently
+# (mixed_chains). It prints its expected and observed cycles; the target fails while the
+# miss stands.
 .PHONY: bench-misses
 bench-misses:
-	RUNS="+test=rows +full_promise +slots=6;+test=mixed_chains +full_promise +slots=6" JOBS=2 scripts/bench.sh
-	SLOTS=12 RUNS="+test=rows +full_promise;+test=mixed_chains +full_promise" JOBS=2 scripts/bench.sh
+	RUNS="+test=mixed_chains +full_promise +slots=6" JOBS=1 scripts/bench.sh
+	SLOTS=12 RUNS="+test=mixed_chains +full_promise" JOBS=1 scripts/bench.sh
