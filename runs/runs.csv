@@ -74,3 +74,9 @@ s09,fe3f2c0,6,signoff,16.4,0,10.4,,0,16788,126287,16.43,release 1.3: make signof
 s09e,fe3f2c0,6,eco,,,,,0 router markers,,126287,16.36,release 1.3 ECO stage in s09: 9381 swapped 9 resized 0 added as in s08; every ECO own check passes (utilization 69.4%; 0 banned; vt-mix 16.36%; frozen die macros and pins)
 s09r,fe3f2c0 on s09's build,6,release,14.4,0,11.9,,0,16852,126287,16.36,signoff run --release on cuatrix_iq_eco alone after the OOM: SIGNOFF PASS (30 passed; rtl and record among them) with s08's figures; make handoff-base and make handoff-eco pass with clk minimum periods 932.4 and 937.5 ps at SS
 s09b,fe3f2c0 on s09's build,6,release,16.4,0,10.4,,0,16788,126287,16.43,signoff run --release on cuatrix_iq alone after s09: SIGNOFF PASS (29 passed; record among them) with s08's figures
+r3,145cfbf with one in-group chain a pair,6,route,-64.2,,7.0,,,,98396,,in-group paths chosen in RT (one chain a pair at HIT_LAT); by signoff run --only slack: setup SS -64.2 on the bank reads TT -0.9 FF +29.7; ROW's worst class +35.4; tree's latest register 360.0 ps and banks 363.5 ps after the tree
+r4,145cfbf,6,route,-30.0,,9.2,,,,98577,,two chains a pair (6 threads); by signoff run --only slack: setup SS -30.0 on the bank reads TT +24.9 FF +49.3; ROW's worst class +43.9; latency flops moved away from the banks
+r5,2a43c8e,6,route,17.5,0,3.6,,,,99443,,miss bits on the plain clock and the latency select in ROW; by signoff run --only slack: setup SS +17.5 (bank reads) TT +60.8 FF +83.6; ROW +44.1; tree back to release 1.3 (latest 328.4 banks 308.6 ps)
+r5e,2a43c8e on r5's layout,6,eco,10.4,0,7.5,,,,,,ECO stage on r5 and signoff run --only slack on cuatrix_iq_eco: setup SS +10.4 (bank reads) TT +57.2 FF +80.3; ROW +21.6
+r6,109d53c,6,route,15.8,0,7.6,,,,104790,,r5 and the spare-column allocator; by signoff run --only slack: setup SS +15.8 (bank reads) TT +59.8 FF +81.3; ROW +38.2; allocator +54.5
+r6e,109d53c on r6's layout,6,eco,8.1,0,8.0,,,,,,ECO stage on r6 and signoff run --only slack on cuatrix_iq_eco: setup SS +8.1 (bank reads) TT +52.5 FF +76.3; ROW +20.2
