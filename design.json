@@ -53,10 +53,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +slots=6",
-      "+test=latency +slots=6",
-      "+test=chains +slots=6",
-      "+test=deep_chains +full_promise +slots=6",
-      "+test=rows +full_promise +slots=6",
+      "+test=latency +full_promise +slots=6",
+      "+test=chains +full_promise +slots=6",
       "+test=loads +slots=6",
       "+test=flush +slots=6",
       "+test=full +slots=6",

@@ -2080,6 +2080,9 @@ module automatic cuatrix_iq_tb;
       end
     end
     wait_directed();
+
+    // Consumers of one producer that meet in its target row
+    shared_rows();
   endtask
 
   task automatic run_chains();
@@ -2122,6 +2125,9 @@ module automatic cuatrix_iq_tb;
       traffic_on = 0;
       drain(600);
     end
+
+    // Directed chains of four to six ops in one group
+    deep_chains();
   endtask
 
   task automatic set_config(logic [31:0] v);
