@@ -10,6 +10,10 @@ sits beyond its north edge and register read beyond its east edge. The ports
 and their behaviour are given in Cuatrix-IQ interface, and the design in
 Cuatrix-IQ plan.
 
+Release 1.4 (run s10) has new RTL and a new layout with the same outline,
+pins and macro placement. Its base level is signed off, and its views are
+not yet written, so this page still describes the views of release 1.3.
+
 The views handed over are those of release 1.3, built from run s09 (a
 clean-checkout ``make signoff`` of commit fe3f2c0, run record "s09: release
 1.3 from a clean checkout"). Its RTL and layout are release 1.2's, and s09

@@ -3,19 +3,19 @@ cuatrix_iq,bench_cycles,3856
 cuatrix_iq,bench_dispatch_per_cycle,6
 cuatrix_iq,bench_issue_per_cycle,6
 cuatrix_iq,bench_miss_reinserted,71
-cuatrix_iq,cell_area_um2,16787.5
+cuatrix_iq,cell_area_um2,17701.1
 cuatrix_iq,core_area_um2,32674.9
 cuatrix_iq,die_area_um2,34350.5
-cuatrix_iq,excepted_endpoints,23816
+cuatrix_iq,excepted_endpoints,23942
 cuatrix_iq,exceptions,9
-cuatrix_iq,hold_slack_ns,0.010355
+cuatrix_iq,hold_slack_ns,0.007563
 cuatrix_iq,max_delays_ns,24.952
 cuatrix_iq,period_ns,0.952
-cuatrix_iq,power_mw,193.829
-cuatrix_iq,setup_slack_ns,0.016426
-cuatrix_iq,synth_cells,101052
-cuatrix_iq,timed_endpoints,59274
-cuatrix_iq,wire_length_um,1.23857e+06
+cuatrix_iq,power_mw,195.401
+cuatrix_iq,setup_slack_ns,0.015848
+cuatrix_iq,synth_cells,104770
+cuatrix_iq,timed_endpoints,59477
+cuatrix_iq,wire_length_um,1.303e+06
 cuatrix_iq_eco,bench_cycles,3856
 cuatrix_iq_eco,bench_dispatch_per_cycle,6
 cuatrix_iq_eco,bench_issue_per_cycle,6

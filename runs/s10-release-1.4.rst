@@ -1,0 +1,59 @@
+s10: release 1.4
+================
+
+s10 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` of commit ad90c6d
+in a clone of the repository, started at 21:41. The clone's first run, of
+commit 007ad91 from an empty ``build/`` at 21:00, built the layout and the
+ECO database, and was stopped in the base's sign-off at 21:36, because
+sign-off's design check allows at most 12 bench runs and that commit had
+14. Commit ad90c6d folds the two new runs into ``latency`` and ``chains``
+and changes no input of synthesis, layout or the ECO, so s10 kept the
+databases of the first run by their stamps and ran the sign-offs and the
+own checks on them. The layout is that of trial r6 (the same DEF), whose
+RTL it is (``runs/r3-r6-in-group-paths-and-spare-columns.rst``).
+
+The base
+--------
+
+::
+
+    PASS  slack        36 of 36 items passed, 1539 s
+    PASS  mutants      2 of 2 items passed, 2236 s
+    PASS  sdc          21 of 21 items passed, 4842 s
+    figures: ... synth_cells=1.0477e+05 ... cell_area_um2=17701 ...
+             power_mw=195.4 period_ns=0.952 setup_slack_ns=0.015848
+             hold_slack_ns=0.007563 ...
+    SIGNOFF PASS cuatrix_iq: 28 passed; not applicable: frozen, antenna,
+             rebuilt, levels, faults, record
+
+Setup at SS is +15.8 ps on the bank reads (+59.8 ps at TT, +81.3 ps at FF),
+and ROW's worst class +38.2 ps; hold +23.9, +13.6 and +7.6 ps. The bench
+passed its 16 items with the shared-row and deep-chain cases inside
+``latency`` and ``chains``. Coverage is 99.6% of lines and 99.4% of
+branches (``rtl/iq_alloc.sv`` lines 296 to 298, which join columns of one
+lane and are not reached at ``SLOTS`` = 6), and mutants 26 of 30 and 18 of
+20 of control. The new survivor is ``u_alloc.lane_window[5]`` stuck at 1.
+``runs/signoff.csv`` was written again with s10's figures.
+
+Every own check and self-test passes: the clock report (342.0 ps of
+insertion and 47.4 ps of skew at SS, 274.7 and 41.5 at TT, 240.4 and 40.8
+at FF), equivalence, the shift of all 10,935 flops through 16 chains in 852
+cycles, the four-state check, SLVT 19.61% of 136,977 instances, and the
+floorplan check at 66.4% placed utilization.
+
+The ECO
+-------
+
+The ECO stage of the first run completed, and s10 found it up to date. Its
+sign-off was still running when this record was written, so no figure of
+the ECO level of s10 is given here. On the same layout, trial r6's ECO read
++8.1 ps of setup and +8.0 ps of hold at SS with ``signoff run --only slack``.
+
+Not run
+-------
+
+The hand-off views of release 1.4 are not written: ``make handoff-base``
+was started beside the ECO's sign-off and stopped at once, with 10 GB of
+memory left, to keep that sign-off from the out-of-memory killer that ended
+s09's. ``make bench-misses`` fails on ``mixed_chains``, as listed in
+``signoff/pending``.

@@ -9,52 +9,58 @@ and up to six ops a cycle leave on six issue ports. The block is laid out
 flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 (`fakeregfile_64x64`) and 8 predictor macros (`fakeram7_256x32`).
 
-![Placed cells, macros and pins of release 1.3's routed layout (run s09)](doc/layout.png)
+![Placed cells, macros and pins of release 1.4's routed layout (run s10)](doc/layout.png)
 
-**Release 1.3** is run s09, a clean-checkout `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` of commit fe3f2c0 (record `runs/s09-release-1.3.rst`).
-Its RTL is release 1.2's, and so are its layout and every sign-off figure of
-both levels, which s09 repeats exactly. The release commit, tagged
-`release-1.3`, adds the records, the pending list's wording and documents to
-fe3f2c0; no script, setting or source of the build differs. What it adds:
+**Release 1.4** is run s10, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
+of commit ad90c6d (record `runs/s10-release-1.4.rst`). It repairs the two
+ways in which release 1.3 missed the light-load rule of Cuatrix-IQ
+interface, Readiness and issue, as far as a one-cycle ROW and allocator
+allow, and takes the block through a new layout, the kit-update ECO and
+sign-off of both levels at the same limits:
 
-- The hand-off timing models state the minimum period that their own
-  sessions measure on the register paths with sign-off's port drivers
-  (`clk` 932.4 ps at SS, 840.4 at TT, 795.4 at FF for the base), where the
-  model writer alone gave 976.3, 890.6 and 844.7 ps, and `make handoff`
-  fails a view whose minimum period is above the clock's period in the
-  sign-off limits (`doc/integration.rst`).
-- Cuatrix-IQ interface gives the reset edges, an APB access across a `clk`
-  reset, the flush shadow, the load outcome's cycles and the predictor's
-  rules as the RTL has them.
-- The testbench has cases for the light-load rule of the interface that the
-  RTL misses in two ways, run by `make bench-misses` outside the sign-off
-  bench: at `SLOTS` = 6 an op is bumped a row although its row has free
-  slots in columns that no insert of the cycle takes, and a chain of four or
-  more ops in one group holds the head and is placed late. An allocator that
-  meets the first rule (commit 34dd750) passes the bench but misses setup in
-  layout, and a ROW that follows whole chains is 64 gates deep; both stay
-  out of this release (`runs/r0-r1-array-allocator.rst`, and the rows
-  `light_load_rows` and `light_load_chains` in `signoff/pending`).
+- In-group chains. ROW's terms are the lane itself and every older lane
+  with an in-group path to it, plus the latencies along the path, so a chain
+  of any depth in one group is placed by its producers' expected ready
+  times (lat 9, 1, 1, 1 now appear in d+8, d+17, d+18, d+19). RT chooses
+  the paths, once with every load at `HIT_LAT` and once at `MISS_DIST`.
+  Still missed: two paths between the same lanes through loads that the
+  predictor answers differently (`make bench-misses`, run `mixed_chains`).
+- Slot allocation. A lane whose own columns are full in its target row
+  takes a spare column of that row, so at `SLOTS` = 6 the shared-row cases
+  no longer bump an op. Still missed: a lane that moves to a spare column
+  can leave its reserve unused while another lane of the cycle is bumped.
+- The predictor registers one miss bit a lane on the plain clock and ROW
+  selects the latency, which keeps the bank reads at release 1.3's slack
+  with the larger ROW.
 
-The verdicts of s09:
+The testbench's `latency` and `chains` runs now end with the shared-row and
+deep-chain cases, with the model's full promise, and fail on release 1.3's
+RTL. The misses that remain are listed in `signoff/pending`
+(`light_load_rows`, `light_load_chains`) with their attempts, and the trials
+r3 to r6 are recorded in `runs/r3-r6-in-group-paths-and-spare-columns.rst`.
+
+The verdicts of s10:
 
 - `cuatrix_iq`, the base design: SIGNOFF PASS, 28 checks passed and 6 not
   applicable, and every own check and self-test passes.
-- `cuatrix_iq_eco`, the same routed database after the late kit update:
-  every own check of the ECO passes (69.4% utilization). Its sign-off in
-  `make signoff` was killed 13 minutes in by the out-of-memory killer, since
-  a base `--release` run and `make handoff-base` had been started beside it,
-  so `make signoff` ended with status 137. `signoff run --release` on
-  `cuatrix_iq_eco` then ran alone on s09's build and ended in SIGNOFF PASS
-  with 30 checks passed, `rtl` and `record` among them.
+- `cuatrix_iq_eco`, the same routed database after the late kit update: the
+  ECO stage and its database were complete when this README was written,
+  and its sign-off was still running. Trial r6, the same layout, read +8.1
+  ps of setup and +8.0 ps of hold at SS by `signoff run --only slack` on its
+  ECO database (`runs/r3-r6-in-group-paths-and-spare-columns.rst`), but
+  that is not a sign-off of this release's ECO level.
 
-The base keeps +16.4 ps of setup at SS on the predictor's bank reads for
-the kit update, where 48 ps are aimed at, and +66.9 ps or more on every
-other class (`eco_setup_margin` in `signoff/pending`). `signoff run
---release` on `cuatrix_iq`, run alone on s09's build afterwards, ended in
-SIGNOFF PASS with 29 checks passed, `record` among them.
+The base keeps +15.8 ps of setup at SS on the predictor's bank reads and
++38.2 ps on ROW's worst class, where 48 ps are aimed at for the kit update
+(`eco_setup_margin` in `signoff/pending`). Coverage is 99.6% of lines and
+99.4% of branches: three lines of the allocator that join columns of one
+lane are never reached at `SLOTS` = 6, where a lane owns one column.
+Mutants are 26 of 30 and 18 of 20 in control, one more survivor than in
+release 1.3 (a window bit of the allocator stuck at 1).
 
+Release 1.3 is tag `release-1.3` (commit a306f38, run s09, record
+`runs/s09-release-1.3.rst`), with release 1.2's RTL, layout and sign-off
+figures and both levels at SIGNOFF PASS in `signoff run --release`.
 Release 1.2 is tag `release-1.2` (commit 8044c80, run s08, record
 `runs/s08-release-1.2.rst`), whose RTL, layout and sign-off figures release
 1.3 repeats; its ECO's sign-off failed once on a crash of the RTL reader and
@@ -66,21 +72,58 @@ floorplan check at 70.8% utilization against its 70%. Release 1.0 is commit
 SIGNOFF OPEN on setup at SS (base -17.2 ps, ECO -79.6 ps, and 5 slew pins
 in the ECO), and a plain `make signoff` of that commit ends in SIGNOFF FAIL
 on `record`, since its `runs/signoff.csv` was committed after it. The
-figures of 1.1 and 1.0 are kept below.
+figures of 1.3, 1.1 and 1.0 are kept below.
 
 ## RTL freeze
 
-The RTL of releases 1.1 to 1.3 is frozen from commit 25cc13e: the predictor's bank grant,
-words and tags registered at the ports with the banks read on the falling
-edge, the scoreboard set from predecoded tags, and one-hot producer lanes in
-ROW (design review rows DR-20 to DR-27). Release 1.0's RTL was frozen from
+Release 1.4's RTL is release 1.3's with the repairs of the light-load rule:
+the in-group paths chosen in RT and summed in ROW (commit 145cfbf), the
+predictor's miss bits on the plain clock with the latency selected in ROW
+(2a43c8e), and the spare-column allocator (109d53c). The RTL of releases 1.1
+to 1.3 is frozen from commit 25cc13e: the predictor's bank grant, words and
+tags registered at the ports with the banks read on the falling edge, the
+scoreboard set from predecoded tags, and one-hot producer lanes in ROW
+(design review rows DR-20 to DR-27). Release 1.0's RTL was frozen from
 commit 8294eda. The outline, a 260.172 x 132.03 um die, stays frozen.
 
 ## Targets and results
 
-Figures of release 1.3 are those of s09, which repeat s08's: the sign-off
-command's, and those of the own checks where it measures nothing. Figures that rest on the
-macros' typical-only Liberty are estimates.
+Figures of release 1.4 are those of s10: the sign-off command's, and those of
+the own checks where it measures nothing. Figures that rest on the macros'
+typical-only Liberty are estimates. The ECO column gives the ECO stage's own
+checks of s10 and, for timing, trial r6 on the same layout by `signoff run
+--only slack`, until the ECO level's sign-off of s10 is on record.
+
+| Target | Required | Base, s10 | ECO | Status |
+|---|---|---|---|---|
+| Setup, `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | +15.8 ps, from a predictor bank's read data to `u_lpred.row_pred_miss`; +59.8 ps TT, +81.3 ps FF; shift mode +4.54 ns | r6: +8.1 ps on the same path, +52.5 ps TT, +76.3 ps FF | base met; ECO sign-off running |
+| Setup margin for the kit-update ECO | about 5% (48 ps) at SS | +15.8 ps on the bank reads; +38.2 ps on ROW's worst class (`u_lpred.row_pred_miss` to `u_rtt.write_stamp`) | r6: the update cost the bank reads 7.7 ps and ROW 18.0 ps after the ECO's repair | open (pending) |
+| Hold | 8 ps uncertainty, every corner and mode | +23.9 ps SS, +13.6 ps TT, +7.6 ps FF, in both modes | r6: +25.4 ps SS, +16.2 ps TT, +8.0 ps FF | base met |
+| Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6 and 6 (workload run) | same RTL | met |
+| Dispatch to issue, independent op, idle queue | 8 cycles | 8 cycles (bench) | same RTL | met |
+| Light-load rule of the interface | a consumer in its producer's group or the next appears exactly L cycles after it | the shared-row and deep-chain cases pass (in the `latency` and `chains` runs); missed for two in-group paths through loads that the predictor answers differently (`make bench-misses`: lane 4 in cycle 612 against 621) and for a reserve column that a lane moving to a spare column leaves to a bumped lane (192 ops in 109,937 in a random test of the allocator alone, against 8,326 in 105,245 in release 1.3) | same RTL | open (pending) |
+| Clock insertion delay (own clock report) | at most 380 ps | 342.0 ps SS, 274.7 TT, 240.4 FF | not yet on record | met |
+| Clock skew (own clock report) | at most 60 ps | 47.4 ps SS, 41.5 TT, 40.8 FF | not yet on record | met |
+| Clock-pin slew (own clock report) | at most 60 ps at TT | 29.5 ps TT (40.9 SS) | not yet on record | met |
+| SLVT share | at most 32% of instances | 19.61% | not yet on record | met |
+| Routing | M2 to M7 signals, 0 violations | 0 violations, routing check passes | not yet on record | met |
+| DRC and LVS | no class beyond a stock block's; LVS clean | drc and lvs pass | not yet on record | met |
+| Static IR drop | 3% per rail | 2.13% VDD, 1.92% VSS | not yet on record | met |
+| Power on the workload, TT | estimate | 195.4 mW (142.6 mW in the macros) | not yet on record | estimate |
+| Outline and utilization | about 2:1, 56% at the start | 260.172 x 132.03 um die; 66.4% of the core in the placed design, 72.0% routed | not yet on record | met |
+| Pin sides and layers | as specified | floorplan check: 0 misses | not yet on record | met |
+| Size | below 110,000 synthesized cells | 104,770 synthesized cells and 136,957 placed at `SLOTS` = 6, the bottom of its range, with 20 macros where the planned 12 slots would have 32 | same netlist with the ECO's changes | met |
+| Coverage | 90% lines and branches | 99.6% and 99.4% (three allocator lines unreachable at `SLOTS` = 6) | same RTL | met |
+| Mutants | 85% of all, 70% of control | 26 of 30, 18 of 20; six survivors (`u_alloc.lane_window[5]` stuck at 1, and the five of `runs/t01-t11-release-1.1-pipeline.rst`) have no test that catches them | same RTL | met |
+| Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | not yet on record | met |
+| Scan | 16 chains shift | all 10,935 flops shift through their chains, ordered by clock leaf | not yet on record | met |
+| Hand-off timing models | minimum period within the `clk` period of the limits | not yet written for this release | not yet written | open |
+| Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing pass | not yet on record | base met |
+
+## Release 1.3 figures
+
+Release 1.3 (tag `release-1.3`) as run s09 gave these figures, which repeat
+s08's.
 
 | Target | Required | Base, s09 | ECO, s09 | Status |
 |---|---|---|---|---|
@@ -204,7 +247,7 @@ is the project's sign-off.
 |---|---|
 | `make test` | The test command (CI): lock, design, bench, coverage and mutants by `signoff`, the flow at full size through detailed routing with its checks, the floorplan check, `signoff --early` on the placed design, and equivalence of the last netlist with the RTL |
 | `scripts/bench.sh` | The bench runs in Verilator, as sign-off runs them |
-| `make bench-misses` | The case runs of the light-load rule that this release misses (`rows`, `deep_chains`), with the model's full promise; fails while the misses stand |
+| `make bench-misses` | The case run of the light-load rule that this release misses (`mixed_chains`), with the model's full promise; fails while the miss stands |
 | `make gds` | Synthesis to GDS in `build/flow/` |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cuatrix_iq.toml` and the own checks, then the ECO (`make eco`), its sign-off and its own checks |
 | `make checks` | Own checks: equivalence, scan shift through every chain, the four-state check after reset, Vt mix, banned cells |
