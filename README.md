@@ -117,7 +117,7 @@ checks of s10 and, for timing, trial r6 on the same layout by `signoff run
 | Mutants | 85% of all, 70% of control | 26 of 30, 18 of 20; six survivors (`u_alloc.lane_window[5]` stuck at 1, and the five of `runs/t01-t11-release-1.1-pipeline.rst`) have no test that catches them | same RTL | met |
 | Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | not yet on record | met |
 | Scan | 16 chains shift | all 10,935 flops shift through their chains, ordered by clock leaf | not yet on record | met |
-| Hand-off timing models | minimum period within the `clk` period of the limits | not yet written for this release | not yet written | open |
+| Hand-off timing models | minimum period within the `clk` period of the limits | `clk` 926.5 ps SS, 836.2 TT, 791.2 FF; `make handoff-base` passes | not yet written | base met |
 | Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing pass | not yet on record | base met |
 
 ## Release 1.3 figures
