@@ -11,10 +11,10 @@ and their behaviour are given in Cuatrix-IQ interface, and the design in
 Cuatrix-IQ plan.
 
 Release 1.4 (run s10) has new RTL and a new layout with the same outline,
-pins and macro placement. Its base level is signed off, and ``make
-handoff-base`` wrote and passed its views on s10's layout and record. The
-figures on the rest of this page are still release 1.3's, apart from
-`Release 1.4 base views`_.
+pins and macro placement. Both its levels are signed off, and ``make
+handoff`` wrote and passed the views of both on s10's layouts and records.
+The figures on the rest of this page are still release 1.3's, apart from
+`Release 1.4 views`_.
 
 The views handed over are those of release 1.3, built from run s09 (a
 clean-checkout ``make signoff`` of commit fe3f2c0, run record "s09: release
@@ -392,17 +392,36 @@ The arcs of the ports
 carry no clock uncertainty (a model written without it has the same port
 arcs), so the parent adds its own at the boundary.
 
-.. _Release 1.4 base views:
+.. _Release 1.4 views:
 
-Release 1.4's base views, written on s10's layout, state a minimum period
-of ``clk`` of 926.5 ps at SS, 836.2 at TT and 791.2 at FF (the model writer
-alone gave 970.4, 886.3 and 840.4 ps), and ``pclk`` needs 606.8 ps at SS.
-Their model sessions, without the port driver, read setup +13.8, +58.8 and
-+81.2 ps and hold +2.0, +2.4 and +2.8 ps at SS, TT and FF. That hold is
-thinner than release 1.3's (+10.6 ps or more), so the parent's own input
-drivers and wires must cover the inputs' hold at the boundary, as they did
-for release 1.0. Sign-off of the base reads +15.8, +59.8 and
-+81.3 ps of setup and +23.9, +13.6 and +7.6 ps of hold.
+Release 1.4's views, written on s10's layouts, state these minimum periods
+of ``clk`` (ps), with the model writer's own figure in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - SS
+     - TT
+     - FF
+   * - Base
+     - 926.5 (970.4)
+     - 836.2 (886.3)
+     - 791.2 (840.4)
+   * - ECO
+     - 941.7 (983.6)
+     - 848.4 (898.5)
+     - 799.5 (848.8)
+
+``pclk`` needs 606.8 ps at SS in the base and 619.8 ps in the ECO. The
+model sessions, without the port driver, read hold +2.0, +2.4 and +2.8 ps
+at SS, TT and FF in the base, and -0.5, +0.4 and +1.2 ps in the ECO, where
+release 1.3 read +10.6 ps or more. The ECO's SS model therefore misses hold
+by 0.5 ps at the boundary unless the parent's own input driver and wire add
+it, as they had to for release 1.0's models. With sign-off's port driver,
+hold is +23.9, +13.6 and +7.6 ps in the base and +25.4, +16.2 and +8.0 ps in
+the ECO, and setup +15.8, +59.8 and +81.3 ps in the base and +8.1, +52.5 and
++76.3 ps in the ECO.
 
 The hand-off sessions extract the wires themselves, and the model sessions
 also leave out the port driver, so their worst slacks differ from those of

@@ -80,4 +80,5 @@ r5,2a43c8e,6,route,17.5,0,3.6,,,,99443,,miss bits on the plain clock and the lat
 r5e,2a43c8e on r5's layout,6,eco,10.4,0,7.5,,,,,,ECO stage on r5 and signoff run --only slack on cuatrix_iq_eco: setup SS +10.4 (bank reads) TT +57.2 FF +80.3; ROW +21.6
 r6,109d53c,6,route,15.8,0,7.6,,,,104790,,r5 and the spare-column allocator; by signoff run --only slack: setup SS +15.8 (bank reads) TT +59.8 FF +81.3; ROW +38.2; allocator +54.5
 r6e,109d53c on r6's layout,6,eco,8.1,0,8.0,,,,,,ECO stage on r6 and signoff run --only slack on cuatrix_iq_eco: setup SS +8.1 (bank reads) TT +52.5 FF +76.3; ROW +20.2
-s10,ad90c6d,6,signoff,15.8,0,7.6,,0,17701,136957,19.61,release 1.4: make signoff on the layout of its first run (007ad91; stopped on the design check's 12-run limit); SIGNOFF PASS cuatrix_iq (28 passed); every own check and self-test passes; mutants 26 of 30; coverage 99.6/99.4%; ECO sign-off still running at the time of this row
+s10,ad90c6d,6,signoff,15.8,0,7.6,,0,17701,136957,19.61,release 1.4: make signoff on the layout of its first run (007ad91; stopped on the design check's 12-run limit); SIGNOFF PASS cuatrix_iq (28 passed); every own check and self-test passes; mutants 26 of 30; coverage 99.6/99.4%
+s10e,ad90c6d,6,eco,8.1,0,8.0,,0,,136962,19.60,release 1.4 ECO level in s10: SIGNOFF PASS cuatrix_iq_eco (29 passed); 9556 changed instances (9188 swapped 363 resized 5 added) and 0 banned; ECO floorplan check misses on utilization 72.2% against 70%, so make signoff ended with status 2

@@ -44,10 +44,30 @@ floorplan check at 66.4% placed utilization.
 The ECO
 -------
 
-The ECO stage of the first run completed, and s10 found it up to date. Its
-sign-off was still running when this record was written, so no figure of
-the ECO level of s10 is given here. On the same layout, trial r6's ECO read
-+8.1 ps of setup and +8.0 ps of hold at SS with ``signoff run --only slack``.
+The ECO stage of the first run completed, and s10 found it up to date. The
+ECO's sign-off ran from 23:01 to 00:26::
+
+    PASS  slack        36 of 36 items passed, 1129 s
+    PASS  rtl          7 of 7 items passed, 1442 s
+    figures: ... setup_slack_ns=0.008054 hold_slack_ns=0.007996 ...
+             power_mw=197.26 ...
+    SIGNOFF PASS cuatrix_iq_eco: 29 passed; not applicable: antenna,
+             rebuilt, levels, faults, record
+
+Setup is +8.1 ps at SS on the bank reads (+52.5 ps TT, +76.3 ps FF), the
+figures of trial r6's ECO; hold +25.4, +16.2 and +8.0 ps. The ECO changed
+9,556 instances (9,188 banned cells swapped, 363 resized, 5 added) and left
+no banned cell. Its own checks pass but one: the floorplan check on the
+routed ECO DEF reads a utilization of 72.2% against its 50 to 70%
+(``eco_floorplan`` in ``signoff/pending``)::
+
+    MISS  utilization 72.2%, outside 50 to 70%
+    check_floorplan: 1 misses in build/eco/results/6_final.def
+
+so ``make signoff`` ended with status 2. The ECO's clock report reads
+350.9 ps of insertion and 49.2 ps of skew at SS, 281.9 and 42.9 at TT,
+246.9 and 41.7 at FF, and SLVT is 19.60%. ``runs/signoff.csv`` holds the
+figures of both levels of s10.
 
 Hand-off of the base
 --------------------
@@ -65,9 +85,22 @@ have stopped it below 4 GB of free memory, and passed::
 Its model sessions, without the port driver, read hold +2.0, +2.4 and +2.8
 ps at SS, TT and FF (release 1.3: +20.0, +15.9 and +10.6 ps).
 
+Hand-off of the ECO
+-------------------
+
+``make handoff-eco`` ran after the ECO's sign-off and passed::
+
+    handoff_period: cuatrix_iq_SS.lib: clk 941.7 ps (write_timing_model gave 983.6 ps), pclk 619.8 ps
+    handoff_period: cuatrix_iq_TT.lib: clk 848.4 ps (write_timing_model gave 898.5 ps), pclk 420.2 ps
+    handoff_period: cuatrix_iq_FF.lib: clk 799.5 ps (write_timing_model gave 848.8 ps), pclk 310.6 ps
+    handoff: SS model and parasitics written, setup 7.1 ps, hold -0.5 ps
+    Verdict: PASS
+
+The SS model session, without the port driver, misses hold by 0.5 ps; the
+integration notes state it for the parent.
+
 Not run
 -------
 
-The ECO's hand-off views were not written while its sign-off ran.
-``make bench-misses`` fails on ``mixed_chains``, as listed in
-``signoff/pending``.
+The hold path of the ECO's SS model session was not traced. ``make
+bench-misses`` fails on ``mixed_chains``, as listed in ``signoff/pending``.

@@ -20,16 +20,16 @@ cuatrix_iq_eco,bench_cycles,3856
 cuatrix_iq_eco,bench_dispatch_per_cycle,6
 cuatrix_iq_eco,bench_issue_per_cycle,6
 cuatrix_iq_eco,bench_miss_reinserted,71
-cuatrix_iq_eco,cell_area_um2,16851.9
+cuatrix_iq_eco,cell_area_um2,17761.2
 cuatrix_iq_eco,core_area_um2,32674.9
 cuatrix_iq_eco,die_area_um2,34350.5
-cuatrix_iq_eco,excepted_endpoints,23816
+cuatrix_iq_eco,excepted_endpoints,23942
 cuatrix_iq_eco,exceptions,9
-cuatrix_iq_eco,hold_slack_ns,0.011937
+cuatrix_iq_eco,hold_slack_ns,0.007996
 cuatrix_iq_eco,max_delays_ns,24.952
 cuatrix_iq_eco,period_ns,0.952
-cuatrix_iq_eco,power_mw,195.682
-cuatrix_iq_eco,setup_slack_ns,0.014369
-cuatrix_iq_eco,synth_cells,101052
-cuatrix_iq_eco,timed_endpoints,59274
-cuatrix_iq_eco,wire_length_um,1.24367e+06
+cuatrix_iq_eco,power_mw,197.259
+cuatrix_iq_eco,setup_slack_ns,0.008054
+cuatrix_iq_eco,synth_cells,104770
+cuatrix_iq_eco,timed_endpoints,59477
+cuatrix_iq_eco,wire_length_um,1.3098e+06

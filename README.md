@@ -43,12 +43,12 @@ The verdicts of s10:
 
 - `cuatrix_iq`, the base design: SIGNOFF PASS, 28 checks passed and 6 not
   applicable, and every own check and self-test passes.
-- `cuatrix_iq_eco`, the same routed database after the late kit update: the
-  ECO stage and its database were complete when this README was written,
-  and its sign-off was still running. Trial r6, the same layout, read +8.1
-  ps of setup and +8.0 ps of hold at SS by `signoff run --only slack` on its
-  ECO database (`runs/r3-r6-in-group-paths-and-spare-columns.rst`), but
-  that is not a sign-off of this release's ECO level.
+- `cuatrix_iq_eco`, the same routed database after the late kit update:
+  SIGNOFF PASS, 29 checks passed, with +8.1 ps of setup at SS and +8.0 ps
+  of hold at FF. Of its own checks, the floorplan check on the routed ECO DEF fails
+  on utilization (72.2% against the check's 50 to 70%, `eco_floorplan` in
+  `signoff/pending`), so `make signoff` ended with status 2; every other
+  own check of the ECO passes, 0 banned cells among them.
 
 The base keeps +15.8 ps of setup at SS on the predictor's bank reads and
 +38.2 ps on ROW's worst class, where 48 ps are aimed at for the kit update
@@ -90,35 +90,33 @@ commit 8294eda. The outline, a 260.172 x 132.03 um die, stays frozen.
 
 Figures of release 1.4 are those of s10: the sign-off command's, and those of
 the own checks where it measures nothing. Figures that rest on the macros'
-typical-only Liberty are estimates. The ECO column gives the ECO stage's own
-checks of s10 and, for timing, trial r6 on the same layout by `signoff run
---only slack`, until the ECO level's sign-off of s10 is on record.
+typical-only Liberty are estimates.
 
-| Target | Required | Base, s10 | ECO | Status |
+| Target | Required | Base, s10 | ECO, s10 | Status |
 |---|---|---|---|---|
-| Setup, `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | +15.8 ps, from a predictor bank's read data to `u_lpred.row_pred_miss`; +59.8 ps TT, +81.3 ps FF; shift mode +4.54 ns | r6: +8.1 ps on the same path, +52.5 ps TT, +76.3 ps FF | base met; ECO sign-off running |
-| Setup margin for the kit-update ECO | about 5% (48 ps) at SS | +15.8 ps on the bank reads; +38.2 ps on ROW's worst class (`u_lpred.row_pred_miss` to `u_rtt.write_stamp`) | r6: the update cost the bank reads 7.7 ps and ROW 18.0 ps after the ECO's repair | open (pending) |
-| Hold | 8 ps uncertainty, every corner and mode | +23.9 ps SS, +13.6 ps TT, +7.6 ps FF, in both modes | r6: +25.4 ps SS, +16.2 ps TT, +8.0 ps FF | base met |
-| Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6 and 6 (workload run) | same RTL | met |
+| Setup, `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | +15.8 ps, from a predictor bank's read data to `u_lpred.row_pred_miss`; +59.8 ps TT, +81.3 ps FF; shift mode +4.54 ns | +8.1 ps on the same path; +52.5 ps TT, +76.3 ps FF; shift mode +4.53 ns | met |
+| Setup margin for the kit-update ECO | about 5% (48 ps) at SS | +15.8 ps on the bank reads; +38.2 ps on ROW's worst class (`u_lpred.row_pred_miss` to `u_rtt.write_stamp`) | the update cost the bank reads 7.7 ps and ROW 18.0 ps after the ECO's repair | open (pending) |
+| Hold | 8 ps uncertainty, every corner and mode | +23.9 ps SS, +13.6 ps TT, +7.6 ps FF, in both modes | +25.4 ps SS, +16.2 ps TT, +8.0 ps FF, in both modes | met |
+| Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6 and 6 (workload run) | same RTL; gate-level simulation of the ECO netlist passes | met |
 | Dispatch to issue, independent op, idle queue | 8 cycles | 8 cycles (bench) | same RTL | met |
 | Light-load rule of the interface | a consumer in its producer's group or the next appears exactly L cycles after it | the shared-row and deep-chain cases pass (in the `latency` and `chains` runs); missed for two in-group paths through loads that the predictor answers differently (`make bench-misses`: lane 4 in cycle 612 against 621) and for a reserve column that a lane moving to a spare column leaves to a bumped lane (192 ops in 109,937 in a random test of the allocator alone, against 8,326 in 105,245 in release 1.3) | same RTL | open (pending) |
-| Clock insertion delay (own clock report) | at most 380 ps | 342.0 ps SS, 274.7 TT, 240.4 FF | not yet on record | met |
-| Clock skew (own clock report) | at most 60 ps | 47.4 ps SS, 41.5 TT, 40.8 FF | not yet on record | met |
-| Clock-pin slew (own clock report) | at most 60 ps at TT | 29.5 ps TT (40.9 SS) | not yet on record | met |
-| SLVT share | at most 32% of instances | 19.61% | not yet on record | met |
-| Routing | M2 to M7 signals, 0 violations | 0 violations, routing check passes | not yet on record | met |
-| DRC and LVS | no class beyond a stock block's; LVS clean | drc and lvs pass | not yet on record | met |
-| Static IR drop | 3% per rail | 2.13% VDD, 1.92% VSS | not yet on record | met |
-| Power on the workload, TT | estimate | 195.4 mW (142.6 mW in the macros) | not yet on record | estimate |
-| Outline and utilization | about 2:1, 56% at the start | 260.172 x 132.03 um die; 66.4% of the core in the placed design, 72.0% routed | not yet on record | met |
-| Pin sides and layers | as specified | floorplan check: 0 misses | not yet on record | met |
-| Size | below 110,000 synthesized cells | 104,770 synthesized cells and 136,957 placed at `SLOTS` = 6, the bottom of its range, with 20 macros where the planned 12 slots would have 32 | same netlist with the ECO's changes | met |
+| Clock insertion delay (own clock report) | at most 380 ps | 342.0 ps SS, 274.7 TT, 240.4 FF | 350.9 ps SS, 281.9 TT, 246.9 FF | met |
+| Clock skew (own clock report) | at most 60 ps | 47.4 ps SS, 41.5 TT, 40.8 FF | 49.2 ps SS, 42.9 TT, 41.7 FF | met |
+| Clock-pin slew (own clock report) | at most 60 ps at TT | 29.5 ps TT (40.9 SS) | 31.1 ps TT (43.3 SS) | met |
+| SLVT share | at most 32% of instances | 19.61% | 19.60% | met |
+| Routing | M2 to M7 signals, 0 violations | 0 violations, routing check passes | routing check passes | met |
+| DRC and LVS | no class beyond a stock block's; LVS clean | drc and lvs pass | drc and lvs pass | met |
+| Static IR drop | 3% per rail | 2.13% VDD, 1.92% VSS | 2.13% VDD, 1.92% VSS | met |
+| Power on the workload, TT | estimate | 195.4 mW (142.6 mW in the macros) | 197.3 mW (142.7 mW in the macros) | estimate |
+| Outline and utilization | about 2:1, 56% at the start | 260.172 x 132.03 um die; 66.4% of the core in the placed design, 72.0% routed | unchanged (frozen check); 72.2% routed, over the floorplan check's 70% | ECO open (pending) |
+| Pin sides and layers | as specified | floorplan check: 0 misses | floorplan check on the routed ECO DEF: no other miss; die, 20 macros and 1,748 pins as in the frozen layout; frozen check of the sign-off command passes | met |
+| Size | below 110,000 synthesized cells | 104,770 synthesized cells and 136,957 placed at `SLOTS` = 6, the bottom of its range, with 20 macros where the planned 12 slots would have 32 | same netlist with 9,556 changed instances (9,188 banned cells swapped, 363 resized, 5 added); 0 banned cells left (own check) | met |
 | Coverage | 90% lines and branches | 99.6% and 99.4% (three allocator lines unreachable at `SLOTS` = 6) | same RTL | met |
 | Mutants | 85% of all, 70% of control | 26 of 30, 18 of 20; six survivors (`u_alloc.lane_window[5]` stuck at 1, and the five of `runs/t01-t11-release-1.1-pipeline.rst`) have no test that catches them | same RTL | met |
-| Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | not yet on record | met |
-| Scan | 16 chains shift | all 10,935 flops shift through their chains, ordered by clock leaf | not yet on record | met |
-| Hand-off timing models | minimum period within the `clk` period of the limits | `clk` 926.5 ps SS, 836.2 TT, 791.2 FF; `make handoff-base` passes | not yet written | base met |
-| Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing pass | not yet on record | base met |
+| Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | equiv, rtl and frozen pass | met |
+| Scan | 16 chains shift | all 10,935 flops shift through their chains, ordered by clock leaf | all 10,935 flops on their chains (floorplan check) | met |
+| Hand-off timing models | minimum period within the `clk` period of the limits | `clk` 926.5 ps SS, 836.2 TT, 791.2 FF; `make handoff-base` passes | `clk` 941.7 ps SS, 848.4 TT, 799.5 FF; `make handoff-eco` passes; its SS model session reads hold -0.5 ps without the port driver (`doc/integration.rst`) | met |
+| Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing, frozen pass | met |
 
 ## Release 1.3 figures
 
