@@ -90,12 +90,19 @@ bench-slots12: $(SLOTS12_OUT)/obj/sim
 	    echo "$$passed of $(words $(SLOTS12_RUNS)) runs passed at SLOTS = 12"; \
 	    test $$passed -eq $(words $(SLOTS12_RUNS))
 
-# The case of the light-load rule of the interface that this release misses, kept out of
-# the sign-off bench and run here with the model's full promise: two in-group chains
-# between the same lanes through loads that the predictor answers differently
-# (mixed_chains). It prints its expected and observed cycles; the target fails while the
-# miss stands.
-.PHONY: bench-misses
+# The light-load rule of the interface where this release misses it, kept out of the
+# sign-off bench. mixed_chains runs with the model's full promise: two in-group chains
+# between the same lanes through loads that the predictor answers differently. It prints
+# its expected and observed cycles. alloc-rule drives the slot allocator alone with random
+# traffic at every SLOTS from 6 to 16 and counts the ops bumped while their target row had
+# a column free and unused. Both fail while the misses stand.
+.PHONY: bench-misses alloc-rule
 bench-misses:
-	RUNS="+test=mixed_chains +full_promise +slots=6" JOBS=1 scripts/bench.sh
-	SLOTS=12 RUNS="+test=mixed_chains +full_promise" JOBS=1 scripts/bench.sh
+	@status=0; \
+	RUNS="+test=mixed_chains +full_promise +slots=6" JOBS=1 scripts/bench.sh || status=1; \
+	SLOTS=12 RUNS="+test=mixed_chains +full_promise" JOBS=1 scripts/bench.sh || status=1; \
+	scripts/alloc_rule.sh || status=1; \
+	exit $$status
+
+alloc-rule:
+	scripts/alloc_rule.sh

@@ -549,7 +549,9 @@ A lane that moves to a spare column can leave its reserve unused while
 another lane of the same cycle is bumped and could have taken it. That op is
 bumped against the light-load rule of Cuatrix-IQ interface, Readiness and
 issue. A second round of the grid would take these columns, but it follows
-the first and does not fit the cycle.
+the first and does not fit the cycle. ``make alloc-rule`` drives the allocator
+alone with random traffic at every ``SLOTS`` from 6 to 16 and counts these
+ops (385 of 216,886 at ``SLOTS`` = 6).
 
 Reinsertion. A reinserted op takes the column it came from. In that cycle the
 dealing starts at that column with a lane that owns two, and that lane keeps

@@ -99,7 +99,7 @@ typical-only Liberty are estimates.
 | Hold | 8 ps uncertainty, every corner and mode | +23.9 ps SS, +13.6 ps TT, +7.6 ps FF, in both modes | +25.4 ps SS, +16.2 ps TT, +8.0 ps FF, in both modes | met |
 | Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6 and 6 (workload run) | same RTL; gate-level simulation of the ECO netlist passes | met |
 | Dispatch to issue, independent op, idle queue | 8 cycles | 8 cycles (bench) | same RTL | met |
-| Light-load rule of the interface | a consumer in its producer's group or the next appears exactly L cycles after it | the shared-row and deep-chain cases pass (in the `latency` and `chains` runs); missed for two in-group paths through loads that the predictor answers differently (`make bench-misses`: lane 4 in cycle 612 against 621) and for a reserve column that a lane moving to a spare column leaves to a bumped lane (192 ops in 109,937 in a random test of the allocator alone, against 8,326 in 105,245 in release 1.3) | same RTL | open (pending) |
+| Light-load rule of the interface | a consumer in its producer's group or the next appears exactly L cycles after it | the shared-row and deep-chain cases pass (in the `latency` and `chains` runs); missed for two in-group paths through loads that the predictor answers differently (`make bench-misses`: lane 4 in cycle 612 against 621) and for a reserve column that a lane moving to a spare column leaves to a bumped lane (`make alloc-rule`, a random test of the allocator alone: 385 ops in 216,886 at `SLOTS` = 6, against 15,945 in 211,666 on release 1.3's allocator) | same RTL | open (pending) |
 | Clock insertion delay (own clock report) | at most 380 ps | 342.0 ps SS, 274.7 TT, 240.4 FF | 350.9 ps SS, 281.9 TT, 246.9 FF | met |
 | Clock skew (own clock report) | at most 60 ps | 47.4 ps SS, 41.5 TT, 40.8 FF | 49.2 ps SS, 42.9 TT, 41.7 FF | met |
 | Clock-pin slew (own clock report) | at most 60 ps at TT | 29.5 ps TT (40.9 SS) | 31.1 ps TT (43.3 SS) | met |
@@ -245,7 +245,8 @@ is the project's sign-off.
 |---|---|
 | `make test` | The test command (CI): lock, design, bench, coverage and mutants by `signoff`, the flow at full size through detailed routing with its checks, the floorplan check, `signoff --early` on the placed design, and equivalence of the last netlist with the RTL |
 | `scripts/bench.sh` | The bench runs in Verilator, as sign-off runs them |
-| `make bench-misses` | The case run of the light-load rule that this release misses (`mixed_chains`), with the model's full promise; fails while the miss stands |
+| `make bench-misses` | The cases of the light-load rule that this release misses: the bench's `mixed_chains` run with the model's full promise, and `make alloc-rule`; fails while the misses stand |
+| `make alloc-rule` | Random traffic on the slot allocator alone at every `SLOTS` from 6 to 16, checked every cycle for taken or closed slots, columns written twice and ops bumped past a free column of their row |
 | `make gds` | Synthesis to GDS in `build/flow/` |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cuatrix_iq.toml` and the own checks, then the ECO (`make eco`), its sign-off and its own checks |
 | `make checks` | Own checks: equivalence, scan shift through every chain, the four-state check after reset, Vt mix, banned cells |
