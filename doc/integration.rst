@@ -3,32 +3,24 @@ Cuatrix-IQ integration
 
 Cuatrix-IQ is the issue queue of one core, built as a flat hard block on
 ASAP7 that the parent places once for each core. The block is
-260.172 x 132.03 um, holds about 126,300 placed cells in s08 and 20 SRAM
-macros (12 ``fakeregfile_64x64`` in the array field and 8 ``fakeram7_256x32``
-for the predictor), and runs ``clk`` at 952 ps at SS (0.63 V, 100 C). Rename
+260.172 x 132.03 um, holds 136,957 placed cells in s10 and 20 SRAM macros
+(12 ``fakeregfile_64x64`` in the array field and 8 ``fakeram7_256x32`` for
+the predictor), and runs ``clk`` at 952 ps at SS (0.63 V, 100 C). Rename
 sits beyond its north edge and register read beyond its east edge. The ports
 and their behaviour are given in Cuatrix-IQ interface, and the design in
 Cuatrix-IQ plan.
 
-Release 1.4 (run s10) has new RTL and a new layout with the same outline,
-pins and macro placement. Both its levels are signed off, and ``make
-handoff`` wrote and passed the views of both on s10's layouts and records.
-The figures on the rest of this page are still release 1.3's, apart from
-`Release 1.4 views`_.
-
-The views handed over are those of release 1.3, built from run s09 (a
-clean-checkout ``make signoff`` of commit fe3f2c0, run record "s09: release
-1.3 from a clean checkout"). Its RTL and layout are release 1.2's, and s09
-repeats every sign-off figure of s08, the run of release 1.2 (commit
-a30a417, run record "s08: release 1.2 from a clean checkout"), so the
-figures on this page are given as s08's. The base design ended in SIGNOFF
-PASS with every check of the sign-off command passed or not applicable, and
-so did the ECO release. What release 1.3 changes for the parent is the
-minimum period that the timing models state (see `Estimates and limits`_). Release 1.1 (tag ``release-1.1``,
-run s07) is described in the run record "t12 and s07: the area of the
-repairs, and release 1.1's sign-off run", and release 1.0 (commit 9d3bb6e,
-run s06) in "s06: release 1.0, both levels from a clean checkout". The sign-off record that comes with each
-release always gives that release's own figures.
+The views handed over are those of release 1.4, built from run s10, a
+``make signoff`` of commit ad90c6d (run record "s10: release 1.4"). Release
+1.4 has new RTL and a new layout with the same outline, pins and macro
+placement as release 1.3. The base design ended in SIGNOFF PASS with 28
+checks of the sign-off command passed and 6 not applicable, and the ECO
+release with 29 passed and 5 not applicable. ``make handoff-base`` and
+``make handoff-eco`` wrote the views of both from s10's layouts and sign-off
+records, and their checks passed. The figures on this page are s10's.
+Earlier releases are described in their own run records, for example "s09:
+release 1.3 from a clean checkout", and the sign-off record that comes with
+each release gives that release's own figures.
 
 Releases and files
 ------------------
@@ -139,7 +131,7 @@ place of each pin.
        (130.1 um), and the pairs ``scan_in[c]``, ``scan_out[c]`` of chains 0
        to 14 spread from 39 to 258 um
 
-In the LEF of s08 the 84 predictor bits lie between x = 3.0 and 56.2 um on
+In the LEF of s10 the 84 predictor bits lie between x = 3.0 and 56.2 um on
 the north edge, the 162 register bits between 61.2 and 128.0 um, and
 ``disp_valid`` and the other dispatch bits from 130.0 um to the east end.
 That LEF has 1,746 signal pins, 851 of them on the east edge, one about every
@@ -163,7 +155,7 @@ The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The parent must therefore balance the registers of
 rename and register read on the shared spine to that arrival, so that the
 block's insertion delay cancels at the boundary. The table gives the arrival
-at the ``clk`` registers of s08, counted from the ``clk`` pin, with the mean
+at the ``clk`` registers of s10, counted from the ``clk`` pin, with the mean
 taken midway between early and late arrival by the sign-off command, and the
 earliest and latest arrival at any register or macro clock pin from the own
 clock report.
@@ -178,31 +170,30 @@ clock report.
      - Spread
      - ``pclk`` mean
    * - SS
-     - 290.6 ps
-     - 290.9 ps
-     - 341.3 ps
-     - 50.4 ps
-     - 53.3 ps
+     - 291.9 ps
+     - 294.6 ps
+     - 342.0 ps
+     - 47.4 ps
+     - 53.5 ps
    * - TT
-     - 232.2 ps
-     - 230.3 ps
-     - 276.0 ps
-     - 45.7 ps
-     - 41.6 ps
+     - 233.5 ps
+     - 233.2 ps
+     - 274.7 ps
+     - 41.5 ps
+     - 41.7 ps
    * - FF
-     - 201.3 ps
-     - 196.7 ps
-     - 242.8 ps
-     - 46.1 ps
+     - 202.8 ps
+     - 199.6 ps
+     - 240.4 ps
+     - 40.8 ps
      - 35.5 ps
 
 The two sources count derates and sinks differently, so the sign-off mean
 can lie below the earliest arrival of the clock report, as it does at SS in
-s08. For balancing, use the mean. In s08 the 1,911 registers at the ``clk``
-ports stand within 21.9 ps of the mean at every corner (SS being the worst),
+s10. For balancing, use the mean. In s10 the 1,912 registers at the ``clk``
+ports stand within 17.5 ps of the mean at every corner (SS being the worst),
 against the 47.6 ps that sign-off allows in ``func``. The limits inside the
-block are 380 ps of insertion delay and 60 ps of skew. The earliest sinks
-are the predictor banks, clocked on the falling edge.
+block are 380 ps of insertion delay and 60 ps of skew.
 
 Port budgets
 ------------
@@ -260,13 +251,13 @@ output comes from a flop and every input ends at a register, most of them
 next to their pins. ``disp_valid`` and each lane's ``thread``, ``load`` and
 ``pc`` bits first pass the predictor's bank grant and word and tag select,
 whose results are registered at the end of the arrival cycle (Cuatrix-IQ
-interface lists these exceptions). Their worst class in s08 is
-``disp_uop`` to the predictor's word registers, +66.9 ps at SS (+30.7 ps in
-the ECO release), so the parent should keep them at or inside their 380 ps. Note that the
-``disp_valid`` pins stand at x = 130 um, east of the ready-time table and far
-from the predictors at the west end. The worst setup path of s08 lies inside
-the block, from a predictor bank's read data to the latency register
-(+16.4 ps at SS).
+interface lists these exceptions). Their worst class in s10 is
+``disp_valid`` to the predictor's word registers, +72.5 ps at SS (+38.5 ps
+in the ECO release), so the parent should keep them at or inside their
+380 ps. Note that the ``disp_valid`` pins stand at x = 130 um, east of the
+ready-time table and far from the predictors at the west end. The worst
+setup path of s10 lies inside the block, from a predictor bank's read data
+to the predictor's miss registers (+15.8 ps at SS).
 
 Power
 -----
@@ -280,25 +271,27 @@ no signal router will reach them.
 .. list-table::
    :header-rows: 1
 
-   * - Figure of s08
+   * - Figure of s10
      - Value
    * - Power on the workload run, TT, ``clk`` at 952 ps
-     - 193.8 mW (711.6 nJ in 3,671 ns)
+     - 195.4 mW (717.4 nJ in 3,671 ns)
    * - of which the macros
      - 142.6 mW
    * - of which the clock tree
-     - 11.1 mW
+     - 10.9 mW
    * - Leakage at TT
-     - 2.9 mW
+     - 3.0 mW
    * - Static IR drop, ``VDD``
      - 2.13% (14.9 mV), at an array macro
    * - Static IR drop, ``VSS``
-     - 1.91% (13.4 mV)
+     - 1.92% (13.4 mV)
 
 The drop is budgeted at 3% of 0.63 V (18.9 mV) a rail inside the block,
 measured from its M9 pins. The parent's own drop to those pins adds to it, so
-the chip's budget must leave the block its 3%. Most of the current is drawn
-in the array field near the middle of the block (x 140 to 198 um).
+the chip's budget must leave the block its 3%. Note that the sign-off
+analysis gives its percentages of the 0.7 V typical supply, so the worst
+drop of 14.9 mV is 2.4% of 0.63 V. Most of the current is drawn in the array
+field near the middle of the block (x 140 to 198 um).
 
 Resets and scan
 ---------------
@@ -319,18 +312,18 @@ in shift mode.
 
    * - Chains
      - Clock
-     - Flops in s08
+     - Flops in s10
    * - 0 to 14
      - ``clk``
-     - 721 or 722 each
+     - 723 or 724 each
    * - 15
      - ``pclk``
      - 84
 
 ASAP7 scan flops have only a QN output, so a chain inverts once for each
-flop. In s08 a chain of 721 flops inverts and one of 722 does not, and the
-own scan check shifted all 10,904 flops through their chains in 850 cycles at
-10 ns. The chain lengths of a release are those of its netlist.
+flop. In s10 a chain of 723 flops inverts and one of 724 does not, and the
+own scan check shifted all 10,935 flops through their chains in 852 cycles
+at 10 ns. The chain lengths of a release are those of its netlist.
 
 Estimates and limits
 --------------------
@@ -338,9 +331,9 @@ Estimates and limits
 The macros ship one typical Liberty view, which the block's timing uses at
 every corner with twice the cells' derate (10%). Every figure that passes
 through a macro is therefore an estimate: setup and hold at SS and FF on
-macro paths (the worst setup path of s08 starts at a predictor macro), the
+macro paths (the worst setup path of s10 starts at a predictor macro), the
 timing models' arcs from ``disp_valid`` and ``disp_uop`` to the predictors
-and so their minimum period at SS, the macro power of 142.6 mW in s08, and so
+and so their minimum period at SS, the macro power of 142.6 mW in s10, and so
 the total power and the IR drop.
 
 The timing models leave out path exceptions that use ``-to`` or
@@ -360,7 +353,7 @@ a slower edge lengthens the half-cycle paths. ``make handoff`` fails a view
 that states a minimum period above the clock's period in the sign-off
 limits.
 
-.. list-table:: Minimum period of ``clk`` in the views of s09 (ps)
+.. list-table:: Minimum period of ``clk`` in the views of s10 (ps)
    :header-rows: 1
 
    * - Release
@@ -368,60 +361,26 @@ limits.
      - TT
      - FF
    * - Base, as stated
-     - 932.4
-     - 840.4
-     - 795.4
+     - 926.5
+     - 836.2
+     - 791.2
    * - Base, model writer alone
-     - 976.3
-     - 890.6
-     - 844.7
+     - 970.4
+     - 886.3
+     - 840.4
    * - ECO, as stated
-     - 937.5
-     - 844.3
-     - 798.5
+     - 941.7
+     - 848.4
+     - 799.5
    * - ECO, model writer alone
-     - 981.4
-     - 894.4
-     - 847.7
+     - 983.6
+     - 898.5
+     - 848.8
 
-The base's SS figure is 952 ps less twice the 9.8 ps that the period
-session leaves on the bank reads, and ``report_clock_min_period`` on the same
-layout reads 932.5 ps. ``pclk`` needs 542.8 ps at SS in the base and 511.9 ps
-in the ECO, far inside its 10 ns.
-The arcs of the ports
-carry no clock uncertainty (a model written without it has the same port
-arcs), so the parent adds its own at the boundary.
-
-.. _Release 1.4 views:
-
-Release 1.4's views, written on s10's layouts, state these minimum periods
-of ``clk`` (ps), with the model writer's own figure in brackets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Release
-     - SS
-     - TT
-     - FF
-   * - Base
-     - 926.5 (970.4)
-     - 836.2 (886.3)
-     - 791.2 (840.4)
-   * - ECO
-     - 941.7 (983.6)
-     - 848.4 (898.5)
-     - 799.5 (848.8)
-
-``pclk`` needs 606.8 ps at SS in the base and 619.8 ps in the ECO. The
-model sessions, without the port driver, read hold +2.0, +2.4 and +2.8 ps
-at SS, TT and FF in the base, and -0.5, +0.4 and +1.2 ps in the ECO, where
-release 1.3 read +10.6 ps or more. The ECO's SS model therefore misses hold
-by 0.5 ps at the boundary unless the parent's own input driver and wire add
-it, as they had to for release 1.0's models. With sign-off's port driver,
-hold is +23.9, +13.6 and +7.6 ps in the base and +25.4, +16.2 and +8.0 ps in
-the ECO, and setup +15.8, +59.8 and +81.3 ps in the base and +8.1, +52.5 and
-+76.3 ps in the ECO.
+``pclk`` needs 606.8 ps at SS in the base and 619.8 ps in the ECO, far inside
+its 10 ns. The arcs of the ports carry no clock uncertainty (a model written
+without it has the same port arcs), so the parent adds its own at the
+boundary.
 
 The hand-off sessions extract the wires themselves, and the model sessions
 also leave out the port driver, so their worst slacks differ from those of
@@ -430,69 +389,89 @@ sign-off. The figures of record are those of sign-off.
 .. list-table::
    :header-rows: 1
 
-   * - Session of s08
-     - Setup
-     - Hold
+   * - Session of s10
+     - Base setup
+     - Base hold
+     - ECO setup
+     - ECO hold
    * - Timing model, SS (no port driver)
-     - +10.8 ps
-     - +20.0 ps
+     - +13.8 ps
+     - +2.0 ps
+     - +7.1 ps
+     - -0.5 ps
    * - Timing model, TT (no port driver)
-     - +56.6 ps
-     - +15.9 ps
+     - +58.8 ps
+     - +2.4 ps
+     - +52.7 ps
+     - +0.4 ps
    * - Timing model, FF (no port driver)
-     - +79.1 ps
-     - +10.6 ps
+     - +81.2 ps
+     - +2.8 ps
+     - +77.1 ps
+     - +1.2 ps
    * - SDC of ``func``, SS
-     - +9.8 ps
-     - +28.2 ps
+     - +12.8 ps
+     - +17.8 ps
+     - +6.1 ps
+     - +19.2 ps
    * - SDC of ``shift``, SS
-     - +4,533.8 ps
-     - +28.2 ps
+     - +4,536.8 ps
+     - +17.8 ps
+     - +4,530.1 ps
+     - +19.2 ps
    * - Sign-off, ``func``, SS / TT / FF
-     - +16.4 / +59.7 / +81.4 ps
-     - +27.4 / +16.3 / +10.4 ps
+     - +15.8 / +59.8 / +81.3 ps
+     - +23.9 / +13.6 / +7.6 ps
+     - +8.1 / +52.5 / +76.3 ps
+     - +25.4 / +16.2 / +8.0 ps
 
-No model session misses hold in s08. Release 1.0's models missed it by up
-to 9.9 ps without the port driver, which the parent's own driver and wire
-had to cover.
+Without the port driver the ECO's SS model session misses hold by 0.5 ps,
+so the parent's own input driver and wire must add at least that much at the
+boundary. The path runs from ``disp_uop[671]`` through a delay cell and a
+hold buffer to a dispatch register of lane 5
+(``u_dispatch.g_payload[5].rt_op[31]``), whose clock arrives 55 ps after the
+port's reference. With no driver the 20 fF of the port's net adds only
+8.6 ps, where sign-off's ``BUFx4`` adds over 25 ps (a session on s10's ECO
+database with the model's constraints). The base's model sessions keep 2.0
+to 2.8 ps of hold.
 
-The ECO release is built in s08 on the routed database of the base. The ECO
-swapped 9,381 banned cells for their nearest allowed cells and gave 9 cells
-on paths under its 20 ps margin their SLVT twins; its repair added nothing,
-and it left no router markers. On the updated kit and the scaled extraction
-rules, ``signoff run --release`` passed all 30 checks of its sign-off in s09
-(``rtl`` and ``record`` among them), and that record is the one handed over
-with the ECO release. Figures on macro paths are estimates.
+The ECO release is built in s10 on the routed database of the base. Of the
+9,192 banned cells in it, the ECO swapped 9,188 for their nearest allowed
+cells and its repair resized the other 4. It gave 145 cells on paths under
+its 20 ps margin their SLVT twins, and the repair added 5 buffers, so 9,556
+instances changed in all (9,188 swapped, 363 resized, 5 added). No banned
+cell and no router marker is left. On the updated kit and the scaled
+extraction rules, the ECO's sign-off in s10 passed 29 checks with 5 not
+applicable (the ``record`` check among them), and its report is the one
+handed over with the ECO release. Figures on macro paths are estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure of s08, ECO sign-off
+   * - Figure of s10, ECO sign-off
      - SS
      - TT
      - FF
    * - Setup slack, func
-     - +14.4 ps
-     - +58.3 ps
-     - +79.7 ps
+     - +8.1 ps
+     - +52.5 ps
+     - +76.3 ps
    * - Hold slack, func and shift
-     - +33.9 ps
-     - +18.0 ps
-     - +11.9 ps
+     - +25.4 ps
+     - +16.2 ps
+     - +8.0 ps
    * - Mean ``clk`` arrival at the registers
-     - 297.5 ps
-     - 237.6 ps
-     - 206.0 ps
+     - 300.2 ps
+     - 240.4 ps
+     - 208.9 ps
 
-Shift mode has +4.54 ns of setup at SS, and no pin breaks a slew or
-capacitance limit. Drop is 2.14% on VDD and 1.91% on VSS, and the power at
-the workload 195.7 mW at TT (142.7 mW in the macros). The worst setup path
-is that of the base, from a predictor bank's read data to the latency
-register; the next class, ``disp_uop`` to the predictor's word registers,
-has +30.7 ps. The port budgets are those of the base, and the ``clk`` port
-registers stand within 25.9 ps of the mean in ``func`` (at SS). The ECO's
-own floorplan check reads 69.4% utilization of the routed core.
-``make handoff-eco`` writes the ECO views beside the sign-off record of the
-``--release`` run; its model sessions read setup +8.2, +54.7 and +77.6 ps and
-hold +24.9, +16.6 and +10.1 ps at SS, TT and FF, and its SDC session of
-``func`` +7.2 and +33.5 ps.
+Shift mode has +4.53 ns of setup at SS, and no pin breaks a slew or
+capacitance limit. Drop is 2.13% on VDD and 1.92% on VSS, and the power at
+the workload 197.3 mW at TT (142.7 mW in the macros). As in the base, the
+worst setup path runs from a predictor bank's read data to the predictor's
+miss registers. The port budgets are those of the base, and the ``clk`` port
+registers stand within 19.8 ps of the mean in ``func`` (at SS). The ECO's
+own floorplan check reads 72.2% utilization of the routed core, above the
+70% that the check allows, and this miss is still open. It does not move the
+outline, the pins or the macros, and the ECO's own check finds the die, the
+20 macros and the 1,748 pins as in the base.
