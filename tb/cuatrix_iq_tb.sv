@@ -1760,6 +1760,80 @@ module automatic cuatrix_iq_tb;
     rng_state = stream;
   endtask
 
+  // Registers 176 to 191 wait on withheld tags while timed producers on every port write every
+  // register below them, first at latency 2 and then at 3 to 15. No reader of a waiting
+  // register may appear before its tag, whether it sat in the queue during the sets or came
+  // after them. The case leaves the run's random stream as it found it.
+  task automatic timed_beside_waiting();
+    longint unsigned stream = rng_state;
+    int waiting = REGS - POOL;
+    longint deadline;
+    drain(400);
+
+    // Producers whose tags are held back
+    for (int g = 0; g * 6 < waiting; g++) begin
+      clear_lanes();
+      for (int k = 0; k < 6 && 6 * g + k < waiting; k++) begin
+        L[k] = lane_op(k % 2, k, 1);
+        L[k].ext = 1;
+        L[k].withhold = 1;
+        L[k].dst_kind = D_REG;
+        L[k].dst_arg = POOL + 6 * g + k;
+      end
+      push_group(-1);
+    end
+    push_gap(12);
+
+    // Readers that wait in the queue through the sets
+    for (int g = 0; g * 6 < waiting; g++) begin
+      clear_lanes();
+      for (int k = 0; k < 6 && 6 * g + k < waiting; k++) begin
+        L[k] = lane_op(k % 2, (k + 3) % 6, between(1, 15));
+        L[k].src0_kind = S_REG;
+        L[k].src0_arg = POOL + 6 * g + k;
+        L[k].dst_kind = D_NONE;
+      end
+      push_group(-1);
+    end
+    wait_directed();
+
+    // Each round writes every other register once. A register is written again only after
+    // its last producer has left the queue, as rename would.
+    for (int round = 0; round < 12; round++) begin
+      for (int g = 0; g * 6 < POOL; g++) begin
+        clear_lanes();
+        for (int k = 0; k < 6 && 6 * g + k < POOL; k++) begin
+          L[k] = lane_op(below(2), (k + g + round) % 6, round < 6 ? 2 : between(3, 15));
+          L[k].dst_kind = D_REG;
+          L[k].dst_arg = 6 * g + k;
+        end
+        push_group(-1);
+      end
+      wait_directed();
+      deadline = cycle + 600;
+      while (model.pending_ops() > waiting && cycle < deadline) @(negedge clk);
+      if (model.pending_ops() > waiting) bench_fail("timed producers beside waiting readers did not leave the queue");
+    end
+    wait_cycles(20);
+
+    // Readers that come after the sets
+    for (int g = 0; g * 6 < waiting; g++) begin
+      clear_lanes();
+      for (int k = 0; k < 6 && 6 * g + k < waiting; k++) begin
+        L[k] = lane_op(k % 2, (k + g) % 6, between(1, 15));
+        L[k].src1_kind = S_REG;
+        L[k].src1_arg = POOL + 6 * g + k;
+        L[k].dst_kind = D_NONE;
+      end
+      push_group(-1);
+    end
+    wait_directed();
+    wait_cycles(40);
+    release_withheld();
+    drain(2000);
+    rng_state = stream;
+  endtask
+
   // A chain inside one group, each op on a port of its own. Each op appears lat cycles after
   // the later of its producers, however deep its chain, and an op already in the queue is not
   // held.
@@ -2083,6 +2157,7 @@ module automatic cuatrix_iq_tb;
 
     // Consumers of one producer that meet in its target row
     shared_rows();
+    timed_beside_waiting();
   endtask
 
   task automatic run_chains();
@@ -2205,6 +2280,76 @@ module automatic cuatrix_iq_tb;
 
   task automatic train_miss(bit t, int pc);
     load_group(t, pc, 1, 1, 30, 0);
+  endtask
+
+  // A load read with one tag, and its consumer in the same group due the expected latency
+  // after the load's d + 8. The ports are looked at a quarter cycle before the model samples
+  // them, so that a wrong cycle is reported with its case before the model stops the run.
+  task automatic tag_probe(bit t, int pc, int latency, string what);
+    int unsigned earlier = label_id.exists(961) ? label_id[961] : 0;
+    int unsigned id;
+    int port;
+    longint due;
+    bit seen;
+    clear_lanes();
+    L[0] = lane_op(t, below(6), 1);
+    L[0].ext = 1;
+    L[0].load = 1;
+    L[0].pc = pc;
+    L[0].outcome = 0;
+    L[0].lm_delay = 1;
+    L[0].tag_delay = 1;
+    L[0].src0_kind = S_READY;
+    port = (L[0].port + 3) % 6;
+    L[3] = lane_op(t, port, between(1, 15));
+    L[3].src0_kind = S_LANE;
+    L[3].src0_arg = 0;
+    L[3].dst_kind = D_NONE;
+    L[3].label = 961;
+    push_group(-1);
+    push_gap(45);
+
+    while (!label_id.exists(961) || label_id[961] == earlier) @(negedge clk);
+    id = label_id[961];
+    due = model.ops[id].d + 8 + latency;
+    while (cycle < due) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      seen = iss_valid[port] && iss_uop[128*port + 49 +: 32] == id;
+      if (seen && cycle + 1 != due) begin
+        bench_fail($sformatf("%s: %s appeared in cycle %0d, expected %0d", what, model.ops[id].name(), cycle + 1, due));
+        break;
+      end
+      if (!seen && cycle + 1 == due) begin
+        bench_fail($sformatf("%s: %s did not appear in cycle %0d", what, model.ops[id].name(), due));
+        break;
+      end
+    end
+    wait_directed();
+  endtask
+
+  // Tag compare in every bank of both threads. A miss is trained with each tag in turn, and a
+  // load of the same word is read with each tag. Only the trained tag may give MISS_DIST.
+  task automatic predictor_tags();
+    logic [31:0] config_value = 32'h0001_7218;
+    int gap = load_gap;
+    drain(4000);
+    set_config(config_value);
+    load_gap = 45;
+    for (int t = 0; t < 2; t++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int word = below(256) << 2;
+        for (int stored = 0; stored < 4; stored++) begin
+          for (int read = 0; read < 4; read++) begin
+            train_miss(t, (stored << 10) | word | bank);
+            tag_probe(t, (read << 10) | word | bank,
+                      (read == stored) ? cfg_miss_dist(config_value) : cfg_hit_lat(config_value),
+                      $sformatf("thread %0d bank %0d, a miss trained with tag %0d, read with tag %0d", t, bank, stored, read));
+          end
+        end
+      end
+    end
+    load_gap = gap;
   endtask
 
   task automatic run_loads();
@@ -2529,6 +2674,7 @@ module automatic cuatrix_iq_tb;
     traffic_on = 1;
     wait_cycles(2500);
     traffic_on = 0;
+    predictor_tags();
   endtask
 
   task automatic run_flush();
