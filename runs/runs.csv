@@ -82,3 +82,5 @@ r6,109d53c,6,route,15.8,0,7.6,,,,104790,,r5 and the spare-column allocator; by s
 r6e,109d53c on r6's layout,6,eco,8.1,0,8.0,,,,,,ECO stage on r6 and signoff run --only slack on cuatrix_iq_eco: setup SS +8.1 (bank reads) TT +52.5 FF +76.3; ROW +20.2
 s10,ad90c6d,6,signoff,15.8,0,7.6,,0,17701,136957,19.61,release 1.4: make signoff on the layout of its first run (007ad91; stopped on the design check's 12-run limit); SIGNOFF PASS cuatrix_iq (28 passed); every own check and self-test passes; mutants 26 of 30; coverage 99.6/99.4%
 s10e,ad90c6d,6,eco,8.1,0,8.0,,0,,136962,19.60,release 1.4 ECO level in s10: SIGNOFF PASS cuatrix_iq_eco (29 passed); 9556 changed instances (9188 swapped 363 resized 5 added) and 0 banned; ECO floorplan check misses on utilization 72.2% against 70%, so make signoff ended with status 2
+s11,c975709,6,signoff,15.8,0,7.6,,0,17701,136957,19.61,release 1.5: make signoff on s10's layout kept by its stamps; new bench cases for mutants 15 and 23; SIGNOFF PASS cuatrix_iq (28 passed); mutants 28 of 30 and 18 of 20; every other figure s10's
+s11e,c975709,6,eco,8.1,0,8.0,,0,,136962,19.60,release 1.5 ECO level in s11 on s10's ECO database: SIGNOFF PASS cuatrix_iq_eco (29 passed); ECO floorplan check misses on utilization 72.2% against 70% as in s10, so make signoff ended with status 2

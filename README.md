@@ -11,6 +11,35 @@ flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 
 ![Placed cells, macros and pins of release 1.4's routed layout (run s10)](doc/layout.png)
 
+**Release 1.5** is run s11, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
+of commit c975709 (record `runs/s11-release-1.5.rst`). It has release 1.4's
+RTL, layout and ECO database, which s11 kept by their stamps, and a bench
+with two more cases that catch mutants release 1.4's bench let through: the
+predictor's tag compare in every bank (end of the `loads` run) and timed
+sets beside waiting registers (end of the `latency` run). The allocator's
+random test is now part of the repository (`make alloc-rule`), and the
+integration guide gives release 1.4's layout figures. Every figure of s11
+equals s10's but the mutants'.
+
+The verdicts of s11:
+
+- `cuatrix_iq`, the base design: SIGNOFF PASS, 28 checks passed and 6 not
+  applicable, and every own check and self-test passes.
+- `cuatrix_iq_eco`, the same routed database after the late kit update:
+  SIGNOFF PASS, 29 checks passed, with +8.1 ps of setup at SS and +8.0 ps
+  of hold at FF. As in s10, the floorplan check on the routed ECO DEF fails
+  on utilization (72.2% against the check's 50 to 70%, `eco_floorplan` in
+  `signoff/pending`), so `make signoff` ended with status 2; every other
+  own check of the ECO passes.
+- `make handoff-base` and `make handoff-eco` pass on s11's records (`clk`
+  926.5 ps and 941.7 ps at SS).
+
+Mutants are now 28 of 30 and 18 of 20 in control. The four that survive
+(draws 2, 19, 94 and 99 of sign-off's list) cannot be told apart from the
+design at the block's ports, by the arguments in the run record; those
+arguments were made by hand and backed by simulation, and no formal tool
+proved them.
+
 **Release 1.4** is run s10, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
 of commit ad90c6d (record `runs/s10-release-1.4.rst`). It repairs the two
 ways in which release 1.3 missed the light-load rule of Cuatrix-IQ
@@ -88,11 +117,12 @@ commit 8294eda. The outline, a 260.172 x 132.03 um die, stays frozen.
 
 ## Targets and results
 
-Figures of release 1.4 are those of s10: the sign-off command's, and those of
-the own checks where it measures nothing. Figures that rest on the macros'
-typical-only Liberty are estimates.
+Figures of release 1.5 are those of s11: the sign-off command's, and those of
+the own checks where it measures nothing. They equal s10's, release 1.4's,
+apart from the mutants. Figures that rest on the
+macros' typical-only Liberty are estimates.
 
-| Target | Required | Base, s10 | ECO, s10 | Status |
+| Target | Required | Base, s11 | ECO, s11 | Status |
 |---|---|---|---|---|
 | Setup, `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | +15.8 ps, from a predictor bank's read data to `u_lpred.row_pred_miss`; +59.8 ps TT, +81.3 ps FF; shift mode +4.54 ns | +8.1 ps on the same path; +52.5 ps TT, +76.3 ps FF; shift mode +4.53 ns | met |
 | Setup margin for the kit-update ECO | about 5% (48 ps) at SS | +15.8 ps on the bank reads; +38.2 ps on ROW's worst class (`u_lpred.row_pred_miss` to `u_rtt.write_stamp`) | the update cost the bank reads 7.7 ps and ROW 18.0 ps after the ECO's repair | open (pending) |
@@ -112,7 +142,7 @@ typical-only Liberty are estimates.
 | Pin sides and layers | as specified | floorplan check: 0 misses | floorplan check on the routed ECO DEF: no other miss; die, 20 macros and 1,748 pins as in the frozen layout; frozen check of the sign-off command passes | met |
 | Size | below 110,000 synthesized cells | 104,770 synthesized cells and 136,957 placed at `SLOTS` = 6, the bottom of its range, with 20 macros where the planned 12 slots would have 32 | same netlist with 9,556 changed instances (9,188 banned cells swapped, 363 resized, 5 added); 0 banned cells left (own check) | met |
 | Coverage | 90% lines and branches | 99.6% and 99.4% (three allocator lines unreachable at `SLOTS` = 6) | same RTL | met |
-| Mutants | 85% of all, 70% of control | 26 of 30, 18 of 20; six survivors (`u_alloc.lane_window[5]` stuck at 1, and the five of `runs/t01-t11-release-1.1-pipeline.rst`) have no test that catches them | same RTL | met |
+| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; the four survivors are argued equivalent at the ports (`runs/s11-release-1.5.rst`), not proved | same RTL | met |
 | Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | equiv, rtl and frozen pass | met |
 | Scan | 16 chains shift | all 10,935 flops shift through their chains, ordered by clock leaf | all 10,935 flops on their chains (floorplan check) | met |
 | Hand-off timing models | minimum period within the `clk` period of the limits | `clk` 926.5 ps SS, 836.2 TT, 791.2 FF; `make handoff-base` passes | `clk` 941.7 ps SS, 848.4 TT, 799.5 FF; `make handoff-eco` passes; its SS model session reads hold -0.5 ps without the port driver (`doc/integration.rst`) | met |
