@@ -485,29 +485,35 @@ between). The terms stand for the whole chain, however deep it is, so ROW
 needs one compare of terms and no recursion.
 
 RT finds the paths. For each pair of lanes it tries every set of the lanes
-between them (up to 16 for lanes 0 and 5), keeps the sets in which each lane
-produces a source of the next, and chooses the one with the largest latency
-sum. Two sets differ only in the lanes between, so one table compares the
-sums of every two disjoint sets of lanes 1 to 4 and every pair reads its
-choice from it. The predictor's latencies are known only at the end of RT, so
-RT chooses twice, once with every load at ``HIT_LAT`` and once at
-``MISS_DIST``, and ROW adds up both sets with the latencies as they are and
-takes the larger. Lanes one or two apart need only the first set, because of
-two candidates the longer then holds every lane of the other.
+between them (up to 16 for lanes 0 and 5) and keeps the sets in which each
+lane produces a source of the next. Latencies are never negative, so the
+longest path is always a set that no other valid set contains. Each source
+has at most one producer in the group, so a lane has at most two, and
+between lanes up to four apart that leaves at most two such sets. RT keeps
+both, the highest by number and the lowest (a set numbers below every set
+that contains it, so the highest valid set is always one of them). The
+predictor's latencies are known only at the end of RT, so ROW adds up the
+latencies of both sets with the predictor's answers and takes the larger.
+Lanes one or two apart have only one such set.
+
+Lanes 0 and 5 can be joined by up to four such sets (lanes 1 and 2 both
+reading lane 0, lanes 3 and 4 both reading lanes 1 and 2, and lane 5 reading
+lanes 3 and 4). Where there are more than two, RT keeps instead the longest
+set with every load at ``HIT_LAT`` and the longest with every load at
+``MISS_DIST``. One table compares the sums of every two disjoint sets of lanes
+1 to 4 for this choice.
 
 For example, with lanes 0, 1, 2 and 3 each feeding the next and ``lat`` = 9,
 1, 1 and 1 on ports 0 to 3, lane 3 has the terms of lane 0 (its row plus 11),
 lane 1 (plus 2), lane 2 (plus 1) and its own. Lane 0's term is the largest,
 and the four ops appear in d + 8, d + 17, d + 18 and d + 19.
 
-The two choices miss a path only when, between two lanes three or more
-apart, the longest path with the predictor's answers is neither the longest
-with every load a hit nor the longest with every load a miss. That takes two
-loads between them that the predictor answers differently. The op can then
+The choice of lanes 0 and 5 misses a path only when three or more sets join
+them and the predictor answers two loads on them differently. Lane 5 can then
 be placed early, and the head holds it for ``HEAD_WAIT`` cycles and reinserts
 it at H + 5. Selection still checks the scoreboard, so this costs latency but
 not correctness, and it misses the light-load rule of Cuatrix-IQ interface,
-Readiness and issue (``make bench-misses``, run ``mixed_chains``).
+Readiness and issue (``make bench-misses``, run ``mixed_chains_five``).
 
 Allocation
 ----------

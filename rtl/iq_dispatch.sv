@@ -4,7 +4,8 @@
 // the older destinations of its own group and with the destinations of the group
 // in ROW, and the youngest match of each kind is registered for ROW. For every
 // older lane that reaches a lane through in-group producers, RT also registers
-// the longest such path, as the set of lanes whose latencies ROW adds up.
+// the paths that can be the longest, as the sets of lanes whose latencies ROW
+// adds up.
 module iq_dispatch (
   input  logic         clk,
   input  logic         reset,
@@ -159,11 +160,10 @@ module iq_dispatch (
   // In-group paths
   // A path from lane i to lane j runs through in-group producers only, and
   // its latency is that of i and of every lane between. For each pair we try
-  // every set of lanes between them and keep the longest valid chain twice,
-  // once with every load at the hit latency and once at the miss distance,
-  // because the predictor's answers come only at the end of RT. ROW adds up
-  // the latencies of both chains as they are then and takes the larger.
-  // Pair (i, j) is entry j*(j-1)/2 + i, with the hit chain first.
+  // every set of lanes between them and keep two valid chains. The
+  // predictor's answers come only at the end of RT, so ROW adds up the
+  // latencies of both chains as they are then and takes the larger. Pair
+  // (i, j) is entry j*(j-1)/2 + i.
   logic [5:0][5:0]       produces;
   logic [4:1][1:0][5:0]  guess_lat;
   logic [14:0][1:0][5:0] path;
@@ -183,9 +183,9 @@ module iq_dispatch (
     end
   end
 
-  // Two chains between the same lanes differ only in the lanes between them,
+  // Two chains between lanes 0 and 5 differ only in the lanes between them,
   // so one table compares the latency sums of every two disjoint sets of
-  // lanes 1 to 4, and every pair of lanes reads its choices from it.
+  // lanes 1 to 4, with every load at the hit latency and at the miss distance.
   logic [1:0][15:0][15:0] sum_at_least;
 
   always_comb begin
@@ -213,7 +213,6 @@ module iq_dispatch (
 
       logic [CHOICES-1:0]      chain;
       logic [CHOICES-1:0][5:0] lanes;
-      logic [1:0][CHOICES-1:0] longest;
 
       // Candidate c takes lane i + 1 + s when bit s of c is set. Each lane of
       // the chain must produce a source of the next one, and the last one of lane j.
@@ -234,32 +233,71 @@ module iq_dispatch (
         end
       end
 
-      // Ties go to the higher candidate, so that of two candidates one or two
-      // lanes apart, which differ by one lane, the one with that lane is kept.
+      // Candidates that no other valid candidate contains. Latencies are not
+      // negative, so the longest path is one of them. A candidate numbers
+      // below every candidate that contains it, so the highest valid one is
+      // always among them. Each lane has at most two in-group producers,
+      // which leaves at most two such candidates for lanes up to four apart,
+      // the highest and the lowest, and ROW compares both.
+      logic [CHOICES-1:0]      maximal;
+      logic [1:0][CHOICES-1:0] pick;
+
       always_comb begin
-        for (int guess = 0; guess < 2; guess++) begin
-          for (int c = 0; c < CHOICES; c++) begin
-            longest[guess][c] = chain[c];
-            for (int other = 0; other < CHOICES; other++) begin
-              int only_mine;
-              int only_theirs;
-              only_mine   = ((c & ~other) << i) & 15;
-              only_theirs = ((other & ~c) << i) & 15;
-              if (other > c) begin
-                longest[guess][c] = longest[guess][c] & ~(chain[other] & sum_at_least[guess][only_theirs][only_mine]);
-              end else if (other < c) begin
-                longest[guess][c] = longest[guess][c] & ~(chain[other] & ~sum_at_least[guess][only_mine][only_theirs]);
-              end
-            end
+        for (int c = 0; c < CHOICES; c++) begin
+          maximal[c] = chain[c];
+          for (int other = c + 1; other < CHOICES; other++) begin
+            if ((other & c) == c) maximal[c] = maximal[c] & ~chain[other];
+          end
+        end
+        for (int c = 0; c < CHOICES; c++) begin
+          pick[0][c] = chain[c];
+          pick[1][c] = maximal[c];
+          for (int other = 0; other < CHOICES; other++) begin
+            if (other > c) pick[0][c] = pick[0][c] & ~chain[other];
+            if (other < c) pick[1][c] = pick[1][c] & ~maximal[other];
           end
         end
       end
 
+      // Lanes 0 and 5 can have up to four such candidates. With more than
+      // two, RT keeps the longest with every load at the hit latency and the
+      // longest at the miss distance instead, ties to the higher candidate.
+      logic [1:0][CHOICES-1:0] kept;
+
+      if (j - i == 5) begin : g_guess
+        logic [1:0][CHOICES-1:0] longest;
+        logic                    several;
+
+        always_comb begin
+          for (int guess = 0; guess < 2; guess++) begin
+            for (int c = 0; c < CHOICES; c++) begin
+              longest[guess][c] = chain[c];
+              for (int other = 0; other < CHOICES; other++) begin
+                int only_mine;
+                int only_theirs;
+                only_mine   = ((c & ~other) << i) & 15;
+                only_theirs = ((other & ~c) << i) & 15;
+                if (other > c) begin
+                  longest[guess][c] = longest[guess][c] & ~(chain[other] & sum_at_least[guess][only_theirs][only_mine]);
+                end else if (other < c) begin
+                  longest[guess][c] = longest[guess][c] & ~(chain[other] & ~sum_at_least[guess][only_mine][only_theirs]);
+                end
+              end
+            end
+          end
+        end
+
+        assign several = |(maximal & ~pick[0] & ~pick[1]);
+        assign kept    = several ? longest : pick;
+      end else begin : g_exact
+        assign kept = pick;
+      end
+
       always_comb begin
         path[j*(j-1)/2 + i] = '0;
-        for (int guess = 0; guess < 2; guess++) begin
+        for (int k = 0; k < 2; k++) begin
           for (int c = 0; c < CHOICES; c++) begin
-            path[j*(j-1)/2 + i][guess] = path[j*(j-1)/2 + i][guess] | (lanes[c] & {6{longest[guess][c]}});
+            path[j*(j-1)/2 + i][k] = path[j*(j-1)/2 + i][k] | (lanes[c] & {6{kept[k][c]}});
           end
         end
       end

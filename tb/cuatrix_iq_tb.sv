@@ -44,6 +44,7 @@ module automatic cuatrix_iq_tb;
     bit withhold;
     int label;
     int tag_lane;
+    bit tag_only;
   } lane_t;
 
   typedef struct {
@@ -286,6 +287,7 @@ module automatic cuatrix_iq_tb;
     l.withhold = 0;
     l.label = 0;
     l.tag_lane = -1;
+    l.tag_only = 0;
     return l;
   endfunction
 
@@ -698,7 +700,8 @@ module automatic cuatrix_iq_tb;
     ev.id = op.id;
     ev.lane = l.tag_lane;
     if (op.dst < REGS) reg_tagwait[op.dst] = 1;
-    if (op.load) begin
+    // A load with tag_only set sends no load message, only its tag after tag_delay
+    if (op.load && !l.tag_only) begin
       ev.kind = 1;
       ev.miss = (l.outcome < 0) ? chance(prof.miss) : l.outcome[0];
       ev.at = cycle + ((l.lm_delay >= 0) ? l.lm_delay : between(1, 3));
@@ -1661,12 +1664,22 @@ module automatic cuatrix_iq_tb;
     L[k].dst_kind = D_NONE;
   endfunction
 
+  // Returns a quarter cycle after a falling edge, once a group queued now will be taken in
+  // a cycle that is phase modulo 6
+  task automatic wait_phase(int phase);
+    do begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+    end while ((cycle + 1) % 6 != phase);
+  endtask
+
   // Consumers of one producer that meet in its target row from two or three groups. The row
   // always keeps a free slot in a column that no other insert of the cycle takes, so no op
   // is bumped and each consumer appears exactly lat cycles after its producer. The cases
   // leave the run's random stream as they found it.
   task automatic shared_rows();
     longint unsigned stream = rng_state;
+    int idle_lanes[4] = '{0, 1, 2, 5};
     int p;
 
     // Consumers in the producer's group and the next, on consecutive lanes
@@ -1756,6 +1769,48 @@ module automatic cuatrix_iq_tb;
       case_end(1);
     end else begin
       $display("CASE row_pair_columns skipped: it needs 12 slots a row (+slots=12)");
+    end
+
+    // Two producers with a reader each in group d, and a reader of each producer in group
+    // d + 1 beside three ops without sources. A meets X1 in its row and B meets X2, and both
+    // rows have room. The allocator's column dealing turns one lane a cycle, so every form
+    // runs in each of the six phases of d. Lane 0 of the second group is empty in the first
+    // form, and in the others it takes the port of the lane that is empty instead.
+    foreach (idle_lanes[form]) begin
+      int idle = idle_lanes[form];
+      for (int phase = 0; phase < 6; phase++) begin
+        int p1;
+        int p2;
+        int port = 0;
+        case_begin($sformatf("row_two_readers_lane%0d_idle_d%0d", idle, phase));
+        wait_phase(phase);
+        clear_lanes();
+        L[0] = lane_op(0, 0, 10);
+        p1 = case_op(0, "P1 (lat 10, lane 0, port 0)", 0, 8, 8);
+        L[1] = lane_op(0, 1, 12);
+        p2 = case_op(1, "P2 (lat 12, lane 1, port 1)", 0, 8, 8);
+        case_reader(2, -1, 0, 0, 2, 1);
+        void'(case_op(2, "X1 (P1, lane 2, port 2)", 0, 18, 18));
+        case_reader(3, -1, 1, 0, 3, 1);
+        void'(case_op(3, "X2 (P2, lane 3, port 3)", 0, 20, 20));
+        push_group(-1);
+
+        clear_lanes();
+        for (int k = 1; k < 6; k++) begin
+          int lane = (k == idle) ? 0 : k;
+          if (k == 3 || k == 4) continue;
+          L[lane] = lane_op(0, port, 1);
+          L[lane].dst_kind = D_NONE;
+          void'(case_op(lane, $sformatf("lane %0d (next group, no sources, port %0d)", lane, port), 1, 9, 9));
+          port++;
+        end
+        case_reader(3, p1, 0, 0, 4, 1);
+        void'(case_op(3, "A (next group, P1, lane 3, port 4)", 1, 18, 18));
+        case_reader(4, p2, 0, 0, 5, 1);
+        void'(case_op(4, "B (next group, P2, lane 4, port 5)", 1, 20, 20));
+        push_group(-1);
+        case_end(1);
+      end
     end
     rng_state = stream;
   endtask
@@ -2018,6 +2073,55 @@ module automatic cuatrix_iq_tb;
     rng_state = stream;
   endtask
 
+  // P feeds a load that the predictor calls a miss (A) and one that it calls a hit (B). C reads
+  // B, D reads A and C, and in the next group F reads C and G reads F. Each tag comes so that
+  // its register is ready in the cycle the predictor expects, and neither load sends a load
+  // message, so no reader is sent back. G must follow F by F's latency.
+  task automatic mixed_next_group();
+    longint unsigned stream = rng_state;
+    int miss_pc = 12'h2A5;
+    int c;
+    while (cycle <= model.pred_train_from) wait_cycles(1);
+
+    // MISS_DIST 24, HEAD_WAIT 15, HIT_LAT 5
+    set_config(32'h0001_5F18);
+    train_miss(0, miss_pc);
+    case_begin("chain_mixed_next_group");
+    clear_lanes();
+    L[0] = lane_op(0, 0, 9);
+    void'(case_op(0, "P (lat 9, port 0)", 0, 8, 8));
+    for (int k = 1; k <= 2; k++) begin
+      case_reader(k, -1, 0, 0, k, 1);
+      L[k].ext = 1;
+      L[k].load = 1;
+      L[k].pc = (k == 1) ? miss_pc : 12'h1B6;
+      L[k].tag_only = 1;
+      L[k].tag_delay = (k == 1) ? 21 : 2;
+      L[k].dst_kind = D_NEW;
+    end
+    void'(case_op(1, "A (load of P, a miss, port 1)", 0, 17, 17));
+    void'(case_op(2, "B (load of P, a hit, port 2)", 0, 17, 17));
+    case_reader(3, -1, 2, 0, 3, 5);
+    L[3].dst_kind = D_NEW;
+    c = case_op(3, "C (B, lat 5, port 3)", 0, 22, 22);
+    case_reader(4, -1, 1, 0, 4, 1);
+    L[4].src1_kind = S_LANE;
+    L[4].src1_arg = 3;
+    void'(case_op(4, "D (A and C, port 4)", 0, 41, 41));
+    push_group(-1);
+
+    clear_lanes();
+    case_reader(0, c, 0, 0, 5, 10);
+    L[0].dst_kind = D_NEW;
+    void'(case_op(0, "F (next group, C, lat 10, port 5)", 1, 27, 27));
+    case_reader(1, -1, 0, 0, 0, 1);
+    void'(case_op(1, "G (next group, F, port 0)", 1, 37, 37));
+    push_group(-1);
+    case_end(0);
+    set_config(CONFIG_RESET);
+    rng_state = stream;
+  endtask
+
   task automatic run_latency();
     prof = profile_quiet();
 
@@ -2201,8 +2305,11 @@ module automatic cuatrix_iq_tb;
       drain(600);
     end
 
-    // Directed chains of four to six ops in one group
+    // Directed chains of four to six ops in one group, then chains through loads that the
+    // predictor answers differently
     deep_chains();
+    mixed_chains();
+    mixed_next_group();
   endtask
 
   task automatic set_config(logic [31:0] v);
@@ -3192,6 +3299,7 @@ module automatic cuatrix_iq_tb;
       "rows": shared_rows();
       "deep_chains": deep_chains();
       "mixed_chains": mixed_chains();
+      "mixed_next_group": mixed_next_group();
       "loads": run_loads();
       "flush": run_flush();
       "full": run_full();
