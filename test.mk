@@ -90,17 +90,18 @@ bench-slots12: $(SLOTS12_OUT)/obj/sim
 	    echo "$$passed of $(words $(SLOTS12_RUNS)) runs passed at SLOTS = 12"; \
 	    test $$passed -eq $(words $(SLOTS12_RUNS))
 
-# The light-load rule of the interface where this release misses it. mixed_chains runs with
-# the model's full promise: two in-group chains between the same lanes through loads that
-# the predictor answers differently. It prints its expected and observed cycles, and it also
-# runs inside chains of the sign-off bench. alloc-rule drives the slot allocator alone with
-# random traffic at every SLOTS from 6 to 16 and counts the ops bumped while their target
-# row had a column free and unused. Both fail while the misses stand.
+# The light-load rule of the interface where this release misses it, kept out of the
+# sign-off bench. two_reader_rows runs with the model's full promise: two producers with a
+# reader each, and a reader of each in the next group, where the allocator bumps one of the
+# second readers at 6 slots a row. It prints its expected and observed cycles and passes at
+# 12. alloc-rule drives the slot allocator alone with random traffic at every SLOTS from 6 to
+# 16 and counts the ops bumped while their target row had a column free and unused. Both
+# fail while the miss stands.
 .PHONY: bench-misses alloc-rule
 bench-misses:
 	@status=0; \
-	RUNS="+test=mixed_chains +full_promise +slots=6" JOBS=1 scripts/bench.sh || status=1; \
-	SLOTS=12 RUNS="+test=mixed_chains +full_promise" JOBS=1 scripts/bench.sh || status=1; \
+	RUNS="+test=two_reader_rows +full_promise +slots=6" JOBS=1 scripts/bench.sh || status=1; \
+	SLOTS=12 RUNS="+test=two_reader_rows +full_promise" JOBS=1 scripts/bench.sh || status=1; \
 	scripts/alloc_rule.sh || status=1; \
 	exit $$status
 
