@@ -2081,6 +2081,56 @@ module automatic cuatrix_iq_tb;
     rng_state = stream;
   endtask
 
+  // Four chains from lane 0 meet in lane 5, through a load that the predictor calls a miss
+  // (lane 1) or one that it calls a hit (lane 2), then through lane 3 (lat 5) or lane 4 (lat 1).
+  // With every load at HIT_LAT, and again at MISS_DIST, the chains through lane 3 tie, and
+  // only the predictor's answers make the one through the miss the longer. RT of this release
+  // keeps the chain through the hit twice, so lane 5 is placed 19 cycles after lane 0 and
+  // holds the head. This runs outside the sign-off bench (make bench-misses).
+  task automatic mixed_chains_five();
+    longint unsigned stream = rng_state;
+    int miss_pc = 12'h5D0;
+    while (cycle <= model.pred_train_from) wait_cycles(1);
+
+    // MISS_DIST 24, HEAD_WAIT 2, HIT_LAT 5
+    set_config(32'h0001_5218);
+    train_miss(0, miss_pc);
+    case_begin("chain_mixed_five");
+    clear_lanes();
+    L[0] = lane_op(0, 0, 9);
+    void'(case_op(0, "lane 0 (lat 9, port 0)", 0, 8, 8));
+    for (int k = 1; k <= 2; k++) begin
+      string answer = (k == 1) ? "miss" : "hit";
+      case_reader(k, -1, 0, 0, k, 1);
+      L[k].ext = 1;
+      L[k].load = 1;
+      L[k].pc = (k == 1) ? miss_pc : miss_pc + 1;
+      L[k].outcome = 0;
+      L[k].lm_delay = 1;
+      L[k].tag_delay = 1;
+      L[k].dst_kind = D_NEW;
+      void'(case_op(k, $sformatf("lane %0d (load of lane 0, a %s, port %0d)", k, answer, k), 0, 17, 17));
+    end
+    case_reader(3, -1, 1, 0, 3, 5);
+    L[3].src1_kind = S_LANE;
+    L[3].src1_arg = 2;
+    L[3].dst_kind = D_NEW;
+    void'(case_op(3, "lane 3 (lanes 1 and 2, lat 5, port 3)", 0, 41, 41));
+    case_reader(4, -1, 1, 0, 4, 1);
+    L[4].src1_kind = S_LANE;
+    L[4].src1_arg = 2;
+    L[4].dst_kind = D_NEW;
+    void'(case_op(4, "lane 4 (lanes 1 and 2, lat 1, port 4)", 0, 41, 41));
+    case_reader(5, -1, 3, 0, 5, 1);
+    L[5].src1_kind = S_LANE;
+    L[5].src1_arg = 4;
+    void'(case_op(5, "lane 5 (lanes 3 and 4, the miss expected 24 later, port 5)", 0, 46, 46));
+    push_group(-1);
+    case_end(0);
+    set_config(CONFIG_RESET);
+    rng_state = stream;
+  endtask
+
   // P feeds a load that the predictor calls a miss (A) and one that it calls a hit (B). C reads
   // B, D reads A and C, and in the next group F reads C and G reads F. Each tag comes so that
   // its register is ready in the cycle the predictor expects, and neither load sends a load
@@ -3308,6 +3358,7 @@ module automatic cuatrix_iq_tb;
       "two_reader_rows": two_reader_rows();
       "deep_chains": deep_chains();
       "mixed_chains": mixed_chains();
+      "mixed_chains_five": mixed_chains_five();
       "mixed_next_group": mixed_next_group();
       "loads": run_loads();
       "flush": run_flush();
