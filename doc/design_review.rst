@@ -307,4 +307,58 @@ handled as shown.
        50 ps hold was larger.
      - hold at every corner in the sign-off run.
 
+Release 1.6 changed RT's choice of in-group paths ("Dependences inside a
+group and between groups" of Cuatrix-IQ plan), and that section was reviewed
+the same way, with every in-group dependence graph of six lanes enumerated
+against the exact longest path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-28
+     - Lanes 0 to 4 of an idle queue each feed the next with ``lat`` = 15.
+       Lane 4's expected row is H + 66, beyond the last row that an op can be
+       written to, so it is placed at H + 62, reaches the head before it is
+       ready and is reinserted, and appears after d + 68. The interface's
+       light-load rule had no bound for such chains.
+     - medium
+     - No fault of the design, whose array has 64 rows: the interface states
+       that the rule holds for consumers whose expected ready row lies at
+       most 62 rows ahead, and the plan states the cap for chains.
+     - not covered by a bench case.
+   * - DR-29
+     - Lanes 0 and 5 joined by three or four sets of lanes that no other
+       contains, through loads that the predictor answers differently. Both
+       choices of RT can name the same set, and lane 5 is placed early and
+       holds the head.
+     - medium
+     - Not fixed: keeping all four sets puts two more chains on ROW's worst
+       class (trial u5). The miss is listed in ``signoff/pending``
+       (``light_load_chains``).
+     - ``mixed_chains_five`` in ``make bench-misses`` (fails).
+   * - DR-30
+     - Lanes 2 and 3 read lane 1, lane 4 reads lanes 2 and 3, and lane 5
+       reads lanes 1 and 4. Taken as the lowest valid set, RT's second choice
+       for lanes 1 and 5 would be lane 1 alone and lose the path through
+       lane 2.
+     - low
+     - The plan names the second choice as the lowest of the sets that no
+       other valid set contains, which RT takes.
+     - ``chains`` run (``deep_chains``, ``mixed_chains``).
+   * - DR-31
+     - The bypass of the previous group, and the in-group compares, were not
+       stated to skip invalid sources and registers above 191, nor the
+       bypass to take only the group in ROW in the same cycle, and the sums
+       were not stated to take ``lat`` = 0 as 1 and the effective
+       ``CONFIG`` values.
+     - low
+     - No fault: the plan now states each of these.
+     - ``latency`` and ``random`` runs.
+
 Later work that changes the architecture gets the same review.

@@ -250,7 +250,9 @@ full.
 Dependent ops are placed by expected ready time. In a light-load run, a
 consumer of an ``ext`` = 0 producer with latency L, dispatched in the same
 group as the producer or in the next, appears on its port exactly L cycles
-after the producer, as long as no op competes for either port.
+after the producer, as long as no op competes for either port and its
+expected ready row lies at most 62 rows ahead of the head row (row H + 62 is
+the last that an op can be written to).
 
 Selection order. In each cycle each port takes the oldest ready op among the
 two head rows: row H first, then row H + 1, and within a row the lowest slot.

@@ -472,8 +472,10 @@ Dependences inside a group and between groups
 The RTT write of one group lands at the end of its ROW cycle, after the next
 group has read the RTT in RT. ROW therefore bypasses the previous group's
 destination stamps from its registers. RT finds, for each source, the
-youngest lane of the previous group with that destination (``row_gg_*``),
-which is used only when the source has no producer in its own group.
+youngest valid lane of the group in ROW in the same cycle with that
+destination (``row_gg_*``), which is used only when the source has no
+producer in its own group. Like the table's read ports, these compares and
+the in-group ones skip sources without ``src_v`` and registers above 191.
 
 Within a group, a source sees its youngest older producer in the group
 (``row_ig_*``), and a chain of such producers can run through every lane. A
@@ -482,7 +484,11 @@ its sources that have no producer in the group, raised to H + 6. Each older
 lane with an in-group path to it adds a term, which is that lane's own term
 plus the latencies along the path (the older lane's and those of every lane
 between). The terms stand for the whole chain, however deep it is, so ROW
-needs one compare of terms and no recursion.
+needs one compare of terms and no recursion. Every latency in these sums
+takes ``lat`` = 0 as 1, and the loads' ``HIT_LAT`` and ``MISS_DIST`` are the
+effective values of ``CONFIG``. A chain whose expected ready row lies more than
+62 rows ahead is capped at H + 62 like any other op, since the array has no
+row beyond it.
 
 RT finds the paths. For each pair of lanes it tries every set of the lanes
 between them (up to 16 for lanes 0 and 5) and keeps the sets in which each
@@ -490,8 +496,9 @@ lane produces a source of the next. Latencies are never negative, so the
 longest path is always a set that no other valid set contains. Each source
 has at most one producer in the group, so a lane has at most two, and
 between lanes up to four apart that leaves at most two such sets. RT keeps
-both, the highest by number and the lowest (a set numbers below every set
-that contains it, so the highest valid set is always one of them). The
+both: the highest valid set by number, which is always one of them because a
+set numbers below every set that contains it, and the lowest of the sets that
+no other valid set contains. The
 predictor's latencies are known only at the end of RT, so ROW adds up the
 latencies of both sets with the predictor's answers and takes the larger.
 Lanes one or two apart have only one such set.
@@ -554,10 +561,13 @@ after the producer, with no bump.
 A lane that moves to a spare column can leave its reserve unused while
 another lane of the same cycle is bumped and could have taken it. That op is
 bumped against the light-load rule of Cuatrix-IQ interface, Readiness and
-issue. A second round of the grid would take these columns, but it follows
-the first and does not fit the cycle. ``make alloc-rule`` drives the allocator
-alone with random traffic at every ``SLOTS`` from 6 to 16 and counts these
-ops (385 of 216,886 at ``SLOTS`` = 6).
+issue. Rounds of the grid over the reserves of lanes that moved would take
+these columns, but each round follows the one before, and the test's traffic
+needs up to four, so they do not fit the cycle. ``make alloc-rule`` drives
+the allocator alone with random traffic at every ``SLOTS`` from 6 to 16 and
+counts these ops (385 of 216,886 at ``SLOTS`` = 6), and the bench's
+``two_reader_rows`` (``make bench-misses``) shows the case with two readers of
+two producers in consecutive groups.
 
 Reinsertion. A reinserted op takes the column it came from. In that cycle the
 dealing starts at that column with a lane that owns two, and that lane keeps
