@@ -3,24 +3,27 @@ Cuatrix-IQ integration
 
 Cuatrix-IQ is the issue queue of one core, built as a flat hard block on
 ASAP7 that the parent places once for each core. The block is
-260.172 x 132.03 um, holds 136,957 placed cells in s10 and 20 SRAM macros
+260.172 x 132.03 um, holds 136,189 placed cells in s12 and 20 SRAM macros
 (12 ``fakeregfile_64x64`` in the array field and 8 ``fakeram7_256x32`` for
 the predictor), and runs ``clk`` at 952 ps at SS (0.63 V, 100 C). Rename
 sits beyond its north edge and register read beyond its east edge. The ports
 and their behaviour are given in Cuatrix-IQ interface, and the design in
 Cuatrix-IQ plan.
 
-The views handed over are those of release 1.4, built from run s10, a
-``make signoff`` of commit ad90c6d (run record "s10: release 1.4"). Release
-1.4 has new RTL and a new layout with the same outline, pins and macro
-placement as release 1.3. The base design ended in SIGNOFF PASS with 28
-checks of the sign-off command passed and 6 not applicable, and the ECO
-release with 29 passed and 5 not applicable. ``make handoff-base`` and
-``make handoff-eco`` wrote the views of both from s10's layouts and sign-off
-records, and their checks passed. The figures on this page are s10's.
-Earlier releases are described in their own run records, for example "s09:
-release 1.3 from a clean checkout", and the sign-off record that comes with
-each release gives that release's own figures.
+The views handed over are those of release 1.6, built from run s12, a
+``make signoff`` of commit df47aae (run record "s12: release 1.6"). Release
+1.6 has new RTL (RT's choice of in-group paths) and a new layout with the
+same outline, pins and macro placement as release 1.5. The base design
+ended in SIGNOFF PASS with 28 checks of the sign-off command passed and 6
+not applicable, and the ECO release with 29 passed and 5 not applicable.
+``make handoff-base`` wrote the base's views from s12's layout and sign-off
+record, and its check passed. ``make handoff-eco`` wrote the ECO's views in
+the same way, but its check failed, because the ECO's SS model states a
+minimum period of 952.4 ps for ``clk``, above the 952 ps of the sign-off
+limits (see `Estimates and limits`_). The figures on this page are s12's.
+Earlier releases are described in their own run records, for example "s11:
+release 1.5", and the sign-off record that comes with each release gives
+that release's own figures.
 
 Releases and files
 ------------------
@@ -131,7 +134,7 @@ place of each pin.
        (130.1 um), and the pairs ``scan_in[c]``, ``scan_out[c]`` of chains 0
        to 14 spread from 39 to 258 um
 
-In the LEF of s10 the 84 predictor bits lie between x = 3.0 and 56.2 um on
+In the LEF of s12 the 84 predictor bits lie between x = 3.0 and 56.2 um on
 the north edge, the 162 register bits between 61.2 and 128.0 um, and
 ``disp_valid`` and the other dispatch bits from 130.0 um to the east end.
 That LEF has 1,746 signal pins, 851 of them on the east edge, one about every
@@ -155,7 +158,7 @@ The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The parent must therefore balance the registers of
 rename and register read on the shared spine to that arrival, so that the
 block's insertion delay cancels at the boundary. The table gives the arrival
-at the ``clk`` registers of s10, counted from the ``clk`` pin, with the mean
+at the ``clk`` registers of s12, counted from the ``clk`` pin, with the mean
 taken midway between early and late arrival by the sign-off command, and the
 earliest and latest arrival at any register or macro clock pin from the own
 clock report.
@@ -170,30 +173,31 @@ clock report.
      - Spread
      - ``pclk`` mean
    * - SS
-     - 291.9 ps
-     - 294.6 ps
-     - 342.0 ps
-     - 47.4 ps
-     - 53.5 ps
+     - 285.6 ps
+     - 284.6 ps
+     - 332.1 ps
+     - 47.5 ps
+     - 55.5 ps
    * - TT
-     - 233.5 ps
-     - 233.2 ps
-     - 274.7 ps
-     - 41.5 ps
-     - 41.7 ps
+     - 227.5 ps
+     - 223.5 ps
+     - 270.1 ps
+     - 46.5 ps
+     - 43.2 ps
    * - FF
-     - 202.8 ps
-     - 199.6 ps
-     - 240.4 ps
-     - 40.8 ps
-     - 35.5 ps
+     - 196.8 ps
+     - 191.2 ps
+     - 237.7 ps
+     - 46.5 ps
+     - 36.5 ps
 
 The two sources count derates and sinks differently, so the sign-off mean
-can lie below the earliest arrival of the clock report, as it does at SS in
-s10. For balancing, use the mean. In s10 the 1,912 registers at the ``clk``
-ports stand within 17.5 ps of the mean at every corner (SS being the worst),
-against the 47.6 ps that sign-off allows in ``func``. The limits inside the
-block are 380 ps of insertion delay and 60 ps of skew.
+can lie close to the earliest arrival of the clock report or even below it.
+At SS in s12 it lies only 1.0 ps above it. For balancing, use the mean. In
+s12 the 1,909 registers at the ``clk`` ports stand within 15.7 ps of the
+mean at every corner (FF being the worst), against the 47.6 ps that sign-off
+allows in ``func``. The limits inside the block are 380 ps of insertion
+delay and 60 ps of skew.
 
 Port budgets
 ------------
@@ -251,13 +255,13 @@ output comes from a flop and every input ends at a register, most of them
 next to their pins. ``disp_valid`` and each lane's ``thread``, ``load`` and
 ``pc`` bits first pass the predictor's bank grant and word and tag select,
 whose results are registered at the end of the arrival cycle (Cuatrix-IQ
-interface lists these exceptions). Their worst class in s10 is
-``disp_valid`` to the predictor's word registers, +72.5 ps at SS (+38.5 ps
-in the ECO release), so the parent should keep them at or inside their
-380 ps. Note that the ``disp_valid`` pins stand at x = 130 um, east of the
-ready-time table and far from the predictors at the west end. The worst
-setup path of s10 lies inside the block, from a predictor bank's read data
-to the predictor's miss registers (+15.8 ps at SS).
+interface lists these exceptions). Their worst class in s12 is
+``disp_valid`` to the predictor's bank grant registers, +77.2 ps at SS
+(+63.6 ps in the ECO release), so the parent should keep them at or
+inside their 380 ps. Note that the ``disp_valid`` pins stand at x = 130 um,
+east of the ready-time table and far from the predictors at the west end.
+The worst setup path of s12 lies inside the block, from a predictor bank's
+read data to the predictor's miss registers (+10.6 ps at SS).
 
 Power
 -----
@@ -271,20 +275,20 @@ no signal router will reach them.
 .. list-table::
    :header-rows: 1
 
-   * - Figure of s10
+   * - Figure of s12
      - Value
    * - Power on the workload run, TT, ``clk`` at 952 ps
-     - 195.4 mW (717.4 nJ in 3,671 ns)
+     - 195.9 mW (719.4 nJ in 3,671 ns)
    * - of which the macros
-     - 142.6 mW
+     - 142.7 mW
    * - of which the clock tree
-     - 10.9 mW
+     - 11.0 mW
    * - Leakage at TT
      - 3.0 mW
    * - Static IR drop, ``VDD``
      - 2.13% (14.9 mV), at an array macro
    * - Static IR drop, ``VSS``
-     - 1.92% (13.4 mV)
+     - 1.91% (13.4 mV)
 
 The drop is budgeted at 3% of 0.63 V (18.9 mV) a rail inside the block,
 measured from its M9 pins. The parent's own drop to those pins adds to it, so
@@ -312,7 +316,7 @@ in shift mode.
 
    * - Chains
      - Clock
-     - Flops in s10
+     - Flops in s12
    * - 0 to 14
      - ``clk``
      - 723 or 724 each
@@ -321,7 +325,7 @@ in shift mode.
      - 84
 
 ASAP7 scan flops have only a QN output, so a chain inverts once for each
-flop. In s10 a chain of 723 flops inverts and one of 724 does not, and the
+flop. In s12 a chain of 723 flops inverts and one of 724 does not, and the
 own scan check shifted all 10,935 flops through their chains in 852 cycles
 at 10 ns. The chain lengths of a release are those of its netlist.
 
@@ -331,9 +335,9 @@ Estimates and limits
 The macros ship one typical Liberty view, which the block's timing uses at
 every corner with twice the cells' derate (10%). Every figure that passes
 through a macro is therefore an estimate: setup and hold at SS and FF on
-macro paths (the worst setup path of s10 starts at a predictor macro), the
+macro paths (the worst setup path of s12 starts at a predictor macro), the
 timing models' arcs from ``disp_valid`` and ``disp_uop`` to the predictors
-and so their minimum period at SS, the macro power of 142.6 mW in s10, and so
+and so their minimum period at SS, the macro power of 142.7 mW in s12, and so
 the total power and the IR drop.
 
 The timing models leave out path exceptions that use ``-to`` or
@@ -353,7 +357,7 @@ a slower edge lengthens the half-cycle paths. ``make handoff`` fails a view
 that states a minimum period above the clock's period in the sign-off
 limits.
 
-.. list-table:: Minimum period of ``clk`` in the views of s10 (ps)
+.. list-table:: Minimum period of ``clk`` in the views of s12 (ps)
    :header-rows: 1
 
    * - Release
@@ -361,26 +365,32 @@ limits.
      - TT
      - FF
    * - Base, as stated
-     - 926.5
-     - 836.2
-     - 791.2
+     - 938.7
+     - 847.0
+     - 801.5
    * - Base, model writer alone
-     - 970.4
-     - 886.3
-     - 840.4
+     - 982.5
+     - 897.2
+     - 850.8
    * - ECO, as stated
-     - 941.7
-     - 848.4
-     - 799.5
+     - 952.4
+     - 853.3
+     - 807.1
    * - ECO, model writer alone
-     - 983.6
-     - 898.5
-     - 848.8
+     - 996.3
+     - 903.5
+     - 856.3
 
-``pclk`` needs 606.8 ps at SS in the base and 619.8 ps in the ECO, far inside
-its 10 ns. The arcs of the ports carry no clock uncertainty (a model written
-without it has the same port arcs), so the parent adds its own at the
-boundary.
+The ECO's SS figure is 952 ps less twice the -0.2 ps that its period
+session reads on the half-cycle path from a predictor bank's read data to
+the predictor's miss registers, where sign-off reads +3.6 ps on the same
+path. The ECO's views of s12 therefore fail the hand-off check. In the base
+the same path keeps +6.7 ps in that session.
+
+``pclk`` needs 567.7 ps at SS in the base and 578.5 ps in the ECO, far
+inside its 10 ns. The arcs of the ports carry no clock uncertainty (a model
+written without it has the same port arcs), so the parent adds its own at
+the boundary.
 
 The hand-off sessions extract the wires themselves, and the model sessions
 also leave out the port driver, so their worst slacks differ from those of
@@ -389,89 +399,95 @@ sign-off. The figures of record are those of sign-off.
 .. list-table::
    :header-rows: 1
 
-   * - Session of s10
+   * - Session of s12
      - Base setup
      - Base hold
      - ECO setup
      - ECO hold
    * - Timing model, SS (no port driver)
-     - +13.8 ps
-     - +2.0 ps
-     - +7.1 ps
-     - -0.5 ps
+     - +7.7 ps
+     - -8.4 ps
+     - +0.8 ps
+     - -7.3 ps
    * - Timing model, TT (no port driver)
-     - +58.8 ps
-     - +2.4 ps
-     - +52.7 ps
-     - +0.4 ps
+     - +53.4 ps
+     - -3.3 ps
+     - +50.2 ps
+     - -3.4 ps
    * - Timing model, FF (no port driver)
-     - +81.2 ps
-     - +2.8 ps
-     - +77.1 ps
-     - +1.2 ps
+     - +76.1 ps
+     - -3.6 ps
+     - +73.3 ps
+     - -3.5 ps
    * - SDC of ``func``, SS
-     - +12.8 ps
-     - +17.8 ps
-     - +6.1 ps
-     - +19.2 ps
+     - +6.7 ps
+     - +8.5 ps
+     - -0.2 ps
+     - +11.5 ps
    * - SDC of ``shift``, SS
-     - +4,536.8 ps
-     - +17.8 ps
-     - +4,530.1 ps
-     - +19.2 ps
+     - +4,530.7 ps
+     - +8.5 ps
+     - +4,523.8 ps
+     - +11.5 ps
    * - Sign-off, ``func``, SS / TT / FF
-     - +15.8 / +59.8 / +81.3 ps
-     - +23.9 / +13.6 / +7.6 ps
-     - +8.1 / +52.5 / +76.3 ps
-     - +25.4 / +16.2 / +8.0 ps
+     - +10.6 / +55.5 / +77.6 ps
+     - +9.2 / +6.9 / +2.1 ps
+     - +3.6 / +52.1 / +74.4 ps
+     - +10.9 / +11.7 / +2.4 ps
 
-Without the port driver the ECO's SS model session misses hold by 0.5 ps,
-so the parent's own input driver and wire must add at least that much at the
-boundary. The path runs from ``disp_uop[671]`` through a delay cell and a
-hold buffer to a dispatch register of lane 5
-(``u_dispatch.g_payload[5].rt_op[31]``), whose clock arrives 55 ps after the
-port's reference. With no driver the 20 fF of the port's net adds only
-8.6 ps, where sign-off's ``BUFx4`` adds over 25 ps (a session on s10's ECO
-database with the model's constraints). The base's model sessions keep 2.0
-to 2.8 ps of hold.
+Without the port driver every model session of the base misses hold, by
+8.4 ps at SS, 3.3 ps at TT and 3.6 ps at FF, so the parent's own input
+driver and wire must add at least that much at the boundary. The misses
+are on five inputs of dispatch registers: ``disp_uop[147]``, ``[148]`` and
+``[153]`` (lane 1), ``[577]`` (lane 4) and ``[716]`` (lane 5). The worst, at
+SS, runs from ``disp_uop[148]`` through its input delay cell alone to a
+dispatch register of lane 1 (``u_dispatch.g_payload[1].rt_op[20]``), whose
+clock arrives 33 ps after the port's reference. With no driver the 10 fF of
+the port's net adds only 4.8 ps, where sign-off's ``BUFx4`` adds 17.4 ps,
+and with that driver the path keeps +8.5 ps (a session on s12's database
+with the model's constraints). The ECO's model sessions miss hold on the
+same five ports, by 7.3 ps at SS (``disp_uop[147]`` to
+``u_dispatch.g_payload[1].rt_op[19]``), 3.4 ps at TT and 3.5 ps at FF.
 
-The ECO release is built in s10 on the routed database of the base. Of the
-9,192 banned cells in it, the ECO swapped 9,188 for their nearest allowed
-cells and its repair resized the other 4. It gave 145 cells on paths under
-its 20 ps margin their SLVT twins, and the repair added 5 buffers, so 9,556
-instances changed in all (9,188 swapped, 363 resized, 5 added). No banned
-cell and no router marker is left. On the updated kit and the scaled
-extraction rules, the ECO's sign-off in s10 passed 29 checks with 5 not
-applicable (the ``record`` check among them), and its report is the one
-handed over with the ECO release. Figures on macro paths are estimates.
+The ECO release is built in s12 on the routed database of the base. The
+ECO swapped every one of the 8,659 banned cells in it for its nearest
+allowed cell. It then gave 114 cells on paths under its 20 ps margin their
+SLVT twins, one swapped buffer among them, and its repair resized 2 cells
+and added 1 hold buffer. A swapped cell that changed again counts as
+resized, so 8,774 instances changed in all (8,658 swapped, 115 resized,
+1 added). No banned cell and no router marker is left. On the updated kit
+and the scaled extraction rules, the ECO's sign-off in s12 passed 29 checks
+with 5 not applicable (the ``record`` check among them), and its report is
+the one handed over with the ECO release. Figures on macro paths are
+estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure of s10, ECO sign-off
+   * - Figure of s12, ECO sign-off
      - SS
      - TT
      - FF
    * - Setup slack, func
-     - +8.1 ps
-     - +52.5 ps
-     - +76.3 ps
+     - +3.6 ps
+     - +52.1 ps
+     - +74.4 ps
    * - Hold slack, func and shift
-     - +25.4 ps
-     - +16.2 ps
-     - +8.0 ps
+     - +10.9 ps
+     - +11.7 ps
+     - +2.4 ps
    * - Mean ``clk`` arrival at the registers
-     - 300.2 ps
-     - 240.4 ps
-     - 208.9 ps
+     - 292.0 ps
+     - 232.5 ps
+     - 201.1 ps
 
 Shift mode has +4.53 ns of setup at SS, and no pin breaks a slew or
 capacitance limit. Drop is 2.13% on VDD and 1.92% on VSS, and the power at
-the workload 197.3 mW at TT (142.7 mW in the macros). As in the base, the
+the workload 197.8 mW at TT (142.9 mW in the macros). As in the base, the
 worst setup path runs from a predictor bank's read data to the predictor's
 miss registers. The port budgets are those of the base, and the ``clk`` port
-registers stand within 19.8 ps of the mean in ``func`` (at SS). The ECO's
-own floorplan check reads 72.2% utilization of the routed core, above the
+registers stand within 16.4 ps of the mean in ``func`` (at SS). The ECO's
+own floorplan check reads 72.0% utilization of the routed core, above the
 70% that the check allows, and this miss is still open. It does not move the
 outline, the pins or the macros, and the ECO's own check finds the die, the
 20 macros and the 1,748 pins as in the base.

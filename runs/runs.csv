@@ -84,3 +84,11 @@ s10,ad90c6d,6,signoff,15.8,0,7.6,,0,17701,136957,19.61,release 1.4: make signoff
 s10e,ad90c6d,6,eco,8.1,0,8.0,,0,,136962,19.60,release 1.4 ECO level in s10: SIGNOFF PASS cuatrix_iq_eco (29 passed); 9556 changed instances (9188 swapped 363 resized 5 added) and 0 banned; ECO floorplan check misses on utilization 72.2% against 70%, so make signoff ended with status 2
 s11,c975709,6,signoff,15.8,0,7.6,,0,17701,136957,19.61,release 1.5: make signoff on s10's layout kept by its stamps; new bench cases for mutants 15 and 23; SIGNOFF PASS cuatrix_iq (28 passed); mutants 28 of 30 and 18 of 20; every other figure s10's
 s11e,c975709,6,eco,8.1,0,8.0,,0,,136962,19.60,release 1.5 ECO level in s11 on s10's ECO database: SIGNOFF PASS cuatrix_iq_eco (29 passed); ECO floorplan check misses on utilization 72.2% against 70% as in s10, so make signoff ended with status 2
+u1,trial on 2ef6c4b,6,synth,,,,,,,102140,,every chain that no other contains (four for lanes 0 and 5) with RT's sums at HIT_LAT; ROW compares bases; synthesis only: ROW -120.7 ps against -68.8 ps for 2ef6c4b (ideal clocks and unbuffered fanout)
+u2,trial on 2ef6c4b,6,place,-279.6,,,,,,105700,,u1 with the sources' offsets from the head formed in RT; at placement ROW -221.7 and table reads -260.7 ps against -114.9 and -181.9 ps for 2ef6c4b
+u3,trial on 2ef6c4b,6,place,-316.6,,,,,,106192,,u2 with a local head copy and the previous group's offsets from ROW's sums; ROW -316.6 ps at placement
+u4,trial on 2ef6c4b,6,cts,-179.7,,,,,,104562,,offsets back in ROW and early operands summed first; after the tree (ideal clock) ROW -179.7 ps against -26.4 ps for 2ef6c4b; rejected
+u5,trial on 2ef6c4b,6,cts,-52.9,,,,,,107984,,ROW's leaf-pair compares kept with four chains for lanes 0 and 5 and RT's sums; exact; after the tree ROW -51.2 ps and 3200 cells more than 2ef6c4b; rejected
+u6,5d9d454,6,cts,-10.7,,,,,,105385,,RT keeps the two chains that no other contains for lanes up to four apart; ROW unchanged; after the tree ROW -10.7 ps; taken for release 1.6
+s12,df47aae,6,signoff,10.6,0,2.1,,0,17643,136189,19.97,release 1.6: make signoff from a clean checkout; RT keeps the two chains that no other contains; SIGNOFF PASS cuatrix_iq (28 passed); ROW +51.9 ps and every class but the bank reads +48 ps or more; bank tap 312.3 ps against its aim of 303.0; mutants 28 of 30 and 18 of 20; coverage 99.7/98.9%
+s12e,df47aae,6,eco,3.6,0,2.4,,0,17702,136190,19.96,release 1.6 ECO level in s12: SIGNOFF PASS cuatrix_iq_eco (29 passed); 8774 changed instances (8658 swapped 115 resized 1 added) and 0 banned; ECO floorplan check misses on utilization 72.0% against 70% so make signoff ended with status 2

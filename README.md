@@ -9,83 +9,61 @@ and up to six ops a cycle leave on six issue ports. The block is laid out
 flat on ASAP7 at 1.05 GHz with `SLOTS` = 6 slots a row, so 12 array macros
 (`fakeregfile_64x64`) and 8 predictor macros (`fakeram7_256x32`).
 
-![Placed cells, macros and pins of release 1.4's routed layout (run s10)](doc/layout.png)
+![Placed cells, macros and pins of release 1.6's routed layout (run s12)](doc/layout.png)
 
-**Release 1.5** is run s11, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
-of commit c975709 (record `runs/s11-release-1.5.rst`). It has release 1.4's
-RTL, layout and ECO database, which s11 kept by their stamps, and a bench
-with two more cases that catch mutants release 1.4's bench let through: the
-predictor's tag compare in every bank (end of the `loads` run) and timed
-sets beside waiting registers (end of the `latency` run). The allocator's
-random test is now part of the repository (`make alloc-rule`), and the
-integration guide gives release 1.4's layout figures. Every figure of s11
-equals s10's but the mutants'.
+**Release 1.6** is run s12, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
+of commit df47aae from a clean checkout (record `runs/s12-release-1.6.rst`).
+Its RTL is release 1.5's with one change in RT: for two lanes up to four
+apart, RT keeps the two in-group paths that no other path contains, and
+ROW's compare of them with the predictor's answers is exact (commit
+5d9d454). A chain through loads that the predictor answers differently is
+now placed by its expected ready time, which the `chains` run checks
+(`mixed_chains`, and `mixed_next_group` with a consumer in the next group;
+both fail on release 1.5). The block went through a new layout, the
+kit-update ECO on the new frozen database and sign-off of both levels at the
+same limits.
 
-The verdicts of s11:
+The verdicts of s12:
 
 - `cuatrix_iq`, the base design: SIGNOFF PASS, 28 checks passed and 6 not
   applicable, and every own check and self-test passes.
 - `cuatrix_iq_eco`, the same routed database after the late kit update:
-  SIGNOFF PASS, 29 checks passed, with +8.1 ps of setup at SS and +8.0 ps
-  of hold at FF. As in s10, the floorplan check on the routed ECO DEF fails
-  on utilization (72.2% against the check's 50 to 70%, `eco_floorplan` in
+  SIGNOFF PASS, 29 checks passed, with +3.6 ps of setup at SS and +2.4 ps
+  of hold at FF. As in s11, the floorplan check on the routed ECO DEF fails
+  on utilization (72.0% against the check's 50 to 70%, `eco_floorplan` in
   `signoff/pending`), so `make signoff` ended with status 2; every other
   own check of the ECO passes.
-- `make handoff-base` and `make handoff-eco` pass on s11's records (`clk`
-  926.5 ps and 941.7 ps at SS).
+- `make handoff-base` passes (`clk` 938.7 ps at SS). `make handoff-eco`
+  fails its own check: the ECO's SS model states 952.4 ps for `clk`, 0.4
+  ps above the limits' 952 ps (`handoff_eco_period` in `signoff/pending`).
 
-Mutants are now 28 of 30 and 18 of 20 in control. The four that survive
-(draws 2, 19, 94 and 99 of sign-off's list) cannot be told apart from the
-design at the block's ports, by the arguments in the run record; those
-arguments were made by hand and backed by simulation, and no formal tool
-proved them.
+What this release still misses, each listed in `signoff/pending` with its
+attempts:
 
-**Release 1.4** is run s10, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
-of commit ad90c6d (record `runs/s10-release-1.4.rst`). It repairs the two
-ways in which release 1.3 missed the light-load rule of Cuatrix-IQ
-interface, Readiness and issue, as far as a one-cycle ROW and allocator
-allow, and takes the block through a new layout, the kit-update ECO and
-sign-off of both levels at the same limits:
+- The light-load rule of Cuatrix-IQ interface, Readiness and issue, for
+  lanes 0 and 5 of a group joined by three or more in-group paths through
+  loads that the predictor answers differently (`make bench-misses`, run
+  `mixed_chains_five`: lane 5 placed early, lanes 3 and 4 two cycles late),
+  and for a reserve column that a lane moving to a spare column leaves to a
+  bumped lane (run `two_reader_rows`, 24 cases at `SLOTS` = 6, and `make
+  alloc-rule`: 385 ops in 216,886). The trials of this release, u1 to u6 on
+  ROW and RT and a1 to a5 on the allocator, are in
+  `runs/u1-u6-in-group-paths-and-allocator-rounds.rst`.
+- The kit update's setup margin of 48 ps at SS on the predictor's bank
+  reads: +10.6 ps in the base, 5.2 ps less than release 1.5, lost by the
+  banks' clock tap in the new tree. Every other class of the base keeps
+  48 ps or more (ROW +51.9 ps, against +38.2 ps in release 1.5).
+- The floorplan check's 70% on the routed ECO DEF: 72.0% (72.2% in release
+  1.5).
+- The ECO release's SS timing model: `clk` 952.4 ps, above the 952 ps of the
+  limits, on the same bank reads (release 1.5: 941.7 ps).
 
-- In-group chains. ROW's terms are the lane itself and every older lane
-  with an in-group path to it, plus the latencies along the path, so a chain
-  of any depth in one group is placed by its producers' expected ready
-  times (lat 9, 1, 1, 1 now appear in d+8, d+17, d+18, d+19). RT chooses
-  the paths, once with every load at `HIT_LAT` and once at `MISS_DIST`.
-  Still missed: two paths between the same lanes through loads that the
-  predictor answers differently (`make bench-misses`, run `mixed_chains`).
-- Slot allocation. A lane whose own columns are full in its target row
-  takes a spare column of that row, so at `SLOTS` = 6 the shared-row cases
-  no longer bump an op. Still missed: a lane that moves to a spare column
-  can leave its reserve unused while another lane of the cycle is bumped.
-- The predictor registers one miss bit a lane on the plain clock and ROW
-  selects the latency, which keeps the bank reads at release 1.3's slack
-  with the larger ROW.
-
-The testbench's `latency` and `chains` runs now end with the shared-row and
-deep-chain cases, with the model's full promise, and fail on release 1.3's
-RTL. The misses that remain are listed in `signoff/pending`
-(`light_load_rows`, `light_load_chains`) with their attempts, and the trials
-r3 to r6 are recorded in `runs/r3-r6-in-group-paths-and-spare-columns.rst`.
-
-The verdicts of s10:
-
-- `cuatrix_iq`, the base design: SIGNOFF PASS, 28 checks passed and 6 not
-  applicable, and every own check and self-test passes.
-- `cuatrix_iq_eco`, the same routed database after the late kit update:
-  SIGNOFF PASS, 29 checks passed, with +8.1 ps of setup at SS and +8.0 ps
-  of hold at FF. Of its own checks, the floorplan check on the routed ECO DEF fails
-  on utilization (72.2% against the check's 50 to 70%, `eco_floorplan` in
-  `signoff/pending`), so `make signoff` ended with status 2; every other
-  own check of the ECO passes, 0 banned cells among them.
-
-The base keeps +15.8 ps of setup at SS on the predictor's bank reads and
-+38.2 ps on ROW's worst class, where 48 ps are aimed at for the kit update
-(`eco_setup_margin` in `signoff/pending`). Coverage is 99.6% of lines and
-99.4% of branches: three lines of the allocator that join columns of one
-lane are never reached at `SLOTS` = 6, where a lane owns one column.
-Mutants are 26 of 30 and 18 of 20 in control, one more survivor than in
-release 1.3 (a window bit of the allocator stuck at 1).
+Release 1.5 (run s11, commit c975709, record `runs/s11-release-1.5.rst`)
+had release 1.4's RTL, layout and ECO database and a bench that catches two
+more mutants; both levels passed sign-off. Release 1.4 (run s10, commit
+ad90c6d, record `runs/s10-release-1.4.rst`) brought the in-group terms of
+ROW and the spare-column allocator; its figures, which s11 repeats, are
+kept below.
 
 Release 1.3 is tag `release-1.3` (commit a306f38, run s09, record
 `runs/s09-release-1.3.rst`), with release 1.2's RTL, layout and sign-off
@@ -105,22 +83,54 @@ figures of 1.3, 1.1 and 1.0 are kept below.
 
 ## RTL freeze
 
-Release 1.4's RTL is release 1.3's with the repairs of the light-load rule:
-the in-group paths chosen in RT and summed in ROW (commit 145cfbf), the
-predictor's miss bits on the plain clock with the latency selected in ROW
-(2a43c8e), and the spare-column allocator (109d53c). The RTL of releases 1.1
-to 1.3 is frozen from commit 25cc13e: the predictor's bank grant, words and
-tags registered at the ports with the banks read on the falling edge, the
-scoreboard set from predecoded tags, and one-hot producer lanes in ROW
-(design review rows DR-20 to DR-27). Release 1.0's RTL was frozen from
-commit 8294eda. The outline, a 260.172 x 132.03 um die, stays frozen.
+Release 1.6's RTL is release 1.4's with RT's choice of in-group paths
+(commit 5d9d454). Release 1.4's RTL is release 1.3's with the repairs of the
+light-load rule: the in-group paths chosen in RT and summed in ROW (commit
+145cfbf), the predictor's miss bits on the plain clock with the latency
+selected in ROW (2a43c8e), and the spare-column allocator (109d53c). The RTL
+of releases 1.1 to 1.3 is frozen from commit 25cc13e: the predictor's bank
+grant, words and tags registered at the ports with the banks read on the
+falling edge, the scoreboard set from predecoded tags, and one-hot producer
+lanes in ROW (design review rows DR-20 to DR-27). Release 1.0's RTL was
+frozen from commit 8294eda. The outline, a 260.172 x 132.03 um die, stays
+frozen.
 
 ## Targets and results
 
-Figures of release 1.5 are those of s11: the sign-off command's, and those of
-the own checks where it measures nothing. They equal s10's, release 1.4's,
-apart from the mutants. Figures that rest on the
-macros' typical-only Liberty are estimates.
+Figures of release 1.6 are those of s12: the sign-off command's, and those of
+the own checks where it measures nothing. Figures that rest on the macros'
+typical-only Liberty are estimates.
+
+| Target | Required | Base, s12 | ECO, s12 | Status |
+|---|---|---|---|---|
+| Setup, `clk` at SS 0.63 V 100 C | 952 ps, 30 ps setup uncertainty, 5% OCV | +10.6 ps, from a predictor bank's read data to `u_lpred.row_pred_miss`; +55.5 ps TT, +77.6 ps FF; shift mode +4.53 ns | +3.6 ps on the same path; +52.1 ps TT, +74.4 ps FF; shift mode +4.53 ns | met |
+| Setup margin for the kit-update ECO | about 5% (48 ps) at SS | +10.6 ps on the bank reads; +51.9 ps or more on every other class (ROW's worst, to `u_rtt.write_stamp`) | +3.6 ps on the bank reads, +21.6 ps on ROW, +19.3 ps on the allocator after the ECO's repair | open (pending) |
+| Hold | 8 ps uncertainty, every corner and mode | +9.2 ps SS, +6.9 ps TT, +2.1 ps FF, in both modes | +10.9 ps SS, +11.7 ps TT, +2.4 ps FF, in both modes | met |
+| Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6 and 6 (workload run) | same RTL; gate-level simulation of the ECO netlist passes | met |
+| Dispatch to issue, independent op, idle queue | 8 cycles | 8 cycles (bench) | same RTL | met |
+| Light-load rule of the interface | a consumer in its producer's group or the next appears exactly L cycles after it | the shared-row, deep-chain and mixed-chain cases pass (in the `latency` and `chains` runs); missed for lanes 0 and 5 joined by three or more in-group paths through loads that the predictor answers differently (`make bench-misses`, `mixed_chains_five`: lane 5 in d+48 against d+46) and for a reserve column that a lane moving to a spare column leaves to a bumped lane (`two_reader_rows`: 24 cases at `SLOTS` = 6; `make alloc-rule`: 385 ops in 216,886 at `SLOTS` = 6) | same RTL | open (pending) |
+| Clock insertion delay (own clock report) | at most 380 ps | 332.1 ps SS, 270.1 TT, 237.7 FF | 341.0 ps SS, 277.6 TT, 244.5 FF | met |
+| Clock skew (own clock report) | at most 60 ps | 47.5 ps SS, 46.5 TT, 46.5 FF | 50.9 ps SS, 49.9 TT, 49.8 FF | met |
+| Clock-pin slew (own clock report) | at most 60 ps at TT | 28.5 ps TT (38.8 SS) | 28.7 ps TT (40.8 SS) | met |
+| SLVT share | at most 32% of instances | 19.97% | 19.96% | met |
+| Routing | M2 to M7 signals, 0 violations | 0 violations, routing check passes | 0 router markers; routing check passes | met |
+| DRC and LVS | no class beyond a stock block's; LVS clean | drc and lvs pass | drc and lvs pass | met |
+| Static IR drop | 3% per rail | 2.13% VDD, 1.91% VSS | 2.13% VDD, 1.92% VSS | met |
+| Power on the workload, TT | estimate | 196.0 mW (142.7 mW in the macros) | 197.8 mW (142.9 mW in the macros) | estimate |
+| Outline and utilization | about 2:1, 56% at the start | 260.172 x 132.03 um die; 66.3% of the core in the placed design, 71.8% routed | unchanged (frozen check); 72.0% routed, over the floorplan check's 70% | ECO open (pending) |
+| Pin sides and layers | as specified | floorplan check: 0 misses | floorplan check on the routed ECO DEF: no other miss; die, 20 macros and 1,748 pins as in the frozen layout; frozen check of the sign-off command passes | met |
+| Size | below 110,000 synthesized cells | 105,385 synthesized cells and 136,189 placed at `SLOTS` = 6, the bottom of its range, with 20 macros where the planned 12 slots would have 32 | same netlist with 8,774 changed instances (8,658 banned cells swapped, 115 resized, 1 added); 0 banned cells left (own check) | met |
+| Coverage | 90% lines and branches | 99.7% and 98.9% (three allocator lines unreachable at `SLOTS` = 6; RT's fall-back for lanes 0 and 5 with more than two paths is reached only by `mixed_chains_five`, outside sign-off) | same RTL | met |
+| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; the four survivors, draws 2, 19, 94 and 99 as in release 1.5, are argued equivalent at the ports (`runs/s11-release-1.5.rst`), not proved | same RTL | met |
+| Equivalence and RTL match | proved | equiv and rtl pass; own proof RTL to final netlist passes | equiv, rtl and frozen pass | met |
+| Scan | 16 chains shift | all 10,935 flops shift through their chains, ordered by clock leaf | all 10,935 flops on their chains (floorplan check) | met |
+| Hand-off timing models | minimum period within the `clk` period of the limits | `clk` 938.7 ps SS, 847.0 TT, 801.5 FF; `make handoff-base` passes | `clk` 952.4 ps SS, 853.3 TT, 807.1 FF; `make handoff-eco` fails on the SS model, whose session reads +0.8 ps of setup at SS where sign-off reads +3.6 ps | ECO open (pending) |
+| Other sign-off checks | pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing pass | crossings, clocks, sdc, constrained, exceptions, electrical, corners, parasitics, gatesim, bench, power, ir, drc, lvs, routing, frozen pass | met |
+
+## Release 1.5 figures
+
+Release 1.5 as run s11 gave these figures, which equal s10's, release 1.4's,
+apart from the mutants.
 
 | Target | Required | Base, s11 | ECO, s11 | Status |
 |---|---|---|---|---|
@@ -275,7 +285,7 @@ is the project's sign-off.
 |---|---|
 | `make test` | The test command (CI): lock, design, bench, coverage and mutants by `signoff`, the flow at full size through detailed routing with its checks, the floorplan check, `signoff --early` on the placed design, and equivalence of the last netlist with the RTL |
 | `scripts/bench.sh` | The bench runs in Verilator, as sign-off runs them |
-| `make bench-misses` | The cases of the light-load rule that this release misses: the bench's `mixed_chains` run with the model's full promise, and `make alloc-rule`; fails while the misses stand |
+| `make bench-misses` | The cases of the light-load rule that this release misses: the bench's `two_reader_rows` and `mixed_chains_five` runs with the model's full promise, at 6 and 12 slots a row, and `make alloc-rule`; fails while the misses stand |
 | `make alloc-rule` | Random traffic on the slot allocator alone at every `SLOTS` from 6 to 16, checked every cycle for taken or closed slots, columns written twice and ops bumped past a free column of their row |
 | `make gds` | Synthesis to GDS in `build/flow/` |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cuatrix_iq.toml` and the own checks, then the ECO (`make eco`), its sign-off and its own checks |
