@@ -2084,9 +2084,8 @@ module automatic cuatrix_iq_tb;
   // Four chains from lane 0 meet in lane 5, through a load that the predictor calls a miss
   // (lane 1) or one that it calls a hit (lane 2), then through lane 3 (lat 5) or lane 4 (lat 1).
   // With every load at HIT_LAT, and again at MISS_DIST, the chains through lane 3 tie, and
-  // only the predictor's answers make the one through the miss the longer. RT of this release
-  // keeps the chain through the hit twice, so lane 5 is placed 19 cycles after lane 0 and
-  // holds the head. This runs outside the sign-off bench (make bench-misses).
+  // only the predictor's answers make the one through the miss the longer. Placed by the
+  // chain through the hit, lane 5 would be 19 cycles after lane 0 and hold the head.
   task automatic mixed_chains_five();
     longint unsigned stream = rng_state;
     int miss_pc = 12'h5D0;
@@ -2125,6 +2124,64 @@ module automatic cuatrix_iq_tb;
     L[5].src1_kind = S_LANE;
     L[5].src1_arg = 4;
     void'(case_op(5, "lane 5 (lanes 3 and 4, the miss expected 24 later, port 5)", 0, 46, 46));
+    push_group(-1);
+    case_end(0);
+    set_config(CONFIG_RESET);
+    rng_state = stream;
+  endtask
+
+  // P feeds a load that the predictor calls a miss (A) and one that it calls a hit (B). C and E
+  // each read both loads, and Z reads C and E, so four in-group paths join lanes 0 and 5, and
+  // they tie with every load at HIT_LAT and again at MISS_DIST. In the next group F reads P,
+  // G reads F and J reads G. Z's expected ready cycle comes through the miss; placed earlier,
+  // Z would hold the head while C and E wait, and J with them. J must follow G by G's latency.
+  task automatic mixed_four_paths();
+    longint unsigned stream = rng_state;
+    int miss_pc = 12'h2A5;
+    int p;
+    while (cycle <= model.pred_train_from) wait_cycles(1);
+
+    // MISS_DIST 24, HEAD_WAIT 15, HIT_LAT 5
+    set_config(32'h0001_5F18);
+    train_miss(0, miss_pc);
+    case_begin("chain_mixed_four_paths");
+    clear_lanes();
+    L[0] = lane_op(0, 0, 9);
+    p = case_op(0, "P (lat 9, port 0)", 0, 8, 8);
+    for (int k = 1; k <= 2; k++) begin
+      case_reader(k, -1, 0, 0, k, 1);
+      L[k].ext = 1;
+      L[k].load = 1;
+      L[k].pc = (k == 1) ? miss_pc : 12'h1B6;
+      L[k].tag_only = 1;
+      L[k].tag_delay = (k == 1) ? 21 : 2;
+      L[k].dst_kind = D_NEW;
+    end
+    void'(case_op(1, "A (load of P, a miss, port 1)", 0, 17, 17));
+    void'(case_op(2, "B (load of P, a hit, port 2)", 0, 17, 17));
+    for (int k = 3; k <= 4; k++) begin
+      case_reader(k, -1, 1, 0, k, 5);
+      L[k].src1_kind = S_LANE;
+      L[k].src1_arg = 2;
+      L[k].dst_kind = D_NEW;
+    end
+    void'(case_op(3, "C (A and B, lat 5, port 3)", 0, 41, 41));
+    void'(case_op(4, "E (A and B, lat 5, port 4)", 0, 41, 41));
+    case_reader(5, -1, 3, 0, 5, 1);
+    L[5].src1_kind = S_LANE;
+    L[5].src1_arg = 4;
+    void'(case_op(5, "Z (C and E, port 5)", 0, 46, 46));
+    push_group(-1);
+
+    clear_lanes();
+    case_reader(0, p, 0, 0, 3, 15);
+    L[0].dst_kind = D_NEW;
+    void'(case_op(0, "F (next group, P, lat 15, port 3)", 1, 17, 17));
+    case_reader(1, -1, 0, 0, 4, 8);
+    L[1].dst_kind = D_NEW;
+    void'(case_op(1, "G (next group, F, lat 8, port 4)", 1, 32, 32));
+    case_reader(2, -1, 1, 0, 0, 1);
+    void'(case_op(2, "J (next group, G, port 0)", 1, 40, 40));
     push_group(-1);
     case_end(0);
     set_config(CONFIG_RESET);
@@ -2368,6 +2425,8 @@ module automatic cuatrix_iq_tb;
     deep_chains();
     mixed_chains();
     mixed_next_group();
+    mixed_chains_five();
+    mixed_four_paths();
   endtask
 
   task automatic set_config(logic [31:0] v);
@@ -3360,6 +3419,7 @@ module automatic cuatrix_iq_tb;
       "mixed_chains": mixed_chains();
       "mixed_chains_five": mixed_chains_five();
       "mixed_next_group": mixed_next_group();
+      "mixed_four_paths": mixed_four_paths();
       "loads": run_loads();
       "flush": run_flush();
       "full": run_full();
