@@ -126,8 +126,8 @@ export CTS_MACRO_CELL = BUFx16f_ASAP7_75t_SL
 # The predictor banks take the falling edge, through an inverting leaf cell
 # each and one buffer at their middle (115 ps for both at SS in t06, where a
 # BUFx16f tapped within 100 um left the banks 7 ps after the flops; the
-# delay from a tap depends on its place, so the nearest twelve are tried),
-# clocked
+# delay from a tap depends on its place, 137 to 162 ps in s12, so twelve taps
+# are tried, each ranked by the delays measured on the ones before), clocked
 # up to 30 ps ahead of the predictor's flops but no more than 24 ps ahead of
 # the latest register, as estimated after the tree. In t07 the routed banks
 # were clocked 12 ps earlier than that estimate (278 against 290 ps) and the
@@ -135,7 +135,7 @@ export CTS_MACRO_CELL = BUFx16f_ASAP7_75t_SL
 # before it, over the skew limit of 60 ps. The 24 ps leave those 31 ps and 5.
 export CTS_MACRO_INV_CELL = INVx13_ASAP7_75t_SL
 export BANK_DRIVER_CELL = BUFx24_ASAP7_75t_SL
-export BANK_DRIVER_DELAY = 110
+export BANK_DRIVER_DELAY = 140
 export BANK_CLOCK_LEAD = 30
 export BANK_SKEW_ROOM = 24
 export BANK_TAP_REACH = 160

@@ -300,13 +300,17 @@ proc hang_falling_macros {} {
     [$buffer findITerm Y] connect $bank_net
 
     # The delay from the tap to the banks depends on the tap's place (t09:
-    # 117 ps from one net, 147 from the next), so the nearest candidates by
-    # the estimated delay are each tried and the banks' arrival measured.
+    # 117 ps from one net, 147 from the next), and BANK_DRIVER_DELAY is only
+    # the first guess of it (s12: every tap came 27 to 52 ps later than
+    # guessed). Each try connects the untried tap nearest the aim by the mean
+    # delay measured so far, so the later tries rank the taps by measured
+    # arrival, taps ahead of the aim among them, and the tap whose banks come
+    # nearest the aim is kept.
     set candidates {}
     foreach tap $taps {
         lassign $tap net x y arrival
         if {abs($x - $centre_x) + abs($y - $centre_y) > $reach} continue
-        lappend candidates [list [expr {abs($arrival + $::env(BANK_DRIVER_DELAY) - $target)}] $tap]
+        lappend candidates $tap
     }
     if {![llength $candidates]} {
         error "cts: no clock net within reach of the predictor banks"
@@ -314,17 +318,33 @@ proc hang_falling_macros {} {
     set input [$buffer findITerm A]
     set best ""
     set best_miss 0
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::env(BANK_TAP_TRIES) - 1}]] {
-        lassign [lindex $candidate 1] feed x y arrival
+    set delay_sum 0.0
+    set delays 0
+    for {set try 0} {$try < $::env(BANK_TAP_TRIES) && [llength $candidates]} {incr try} {
+        set delay [expr {$delays ? $delay_sum / $delays : $::env(BANK_DRIVER_DELAY)}]
+        set pick 0
+        set pick_miss -1
+        for {set k 0} {$k < [llength $candidates]} {incr k} {
+            set arrival [lindex $candidates $k 3]
+            set guess [expr {abs($arrival + $delay - $target)}]
+            if {$pick_miss < 0 || $guess < $pick_miss} {
+                set pick $k
+                set pick_miss $guess
+            }
+        }
+        lassign [lindex $candidates $pick] feed x y arrival
+        set candidates [lreplace $candidates $pick $pick]
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
         $input connect $feed
         estimate_parasitics -placement
         set banks_at [mean_arrival */clk 1]
+        set delay_sum [expr {$delay_sum + $banks_at - $arrival}]
+        incr delays
         set miss [expr {abs($banks_at - $target)}]
-        puts [format "cts: bank buffer on %s (%.1f ps): banks clocked at %.1f ps, aim %.1f ps" \
-            [$feed getName] $arrival $banks_at $target]
+        puts [format "cts: bank buffer on %s (%.1f ps, guessed %.1f ps on): banks clocked at %.1f ps, aim %.1f ps" \
+            [$feed getName] $arrival $delay $banks_at $target]
         if {$best eq "" || $miss < $best_miss} {
             set best $feed
             set best_miss $miss
