@@ -226,21 +226,32 @@ proc hang_falling_macros {} {
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {$::env(BANK_TAP_REACH) * $dbu}]
     set inverter [[ord::get_db] findMaster $::env(CTS_MACRO_INV_CELL)]
-    set driver [[ord::get_db] findMaster $::env(BANK_DRIVER_CELL)]
+    set drivers {}
+    foreach cell $::env(BANK_DRIVER_CELLS) {
+        lappend drivers [[ord::get_db] findMaster $cell]
+    }
+    set driver [lindex $drivers 0]
 
     # The lead stops where the banks would stand more than BANK_SKEW_ROOM ps
     # before the latest register (t07: a lead of 30 ps from the mean put them
-    # 70 ps before it after routing).
+    # 70 ps before it after routing), and the banks are never aimed before
+    # the earliest register, so that they do not widen the skew.
     set latest 0.0
+    set earliest ""
     foreach pin [get_pins -hierarchical */CLK] {
         if {![get_property $pin is_register_clock]} continue
         set arrival [clock_arrival $pin]
-        if {$arrival ne "" && $arrival > $latest} {
+        if {$arrival eq ""} continue
+        if {$arrival > $latest} {
             set latest $arrival
         }
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
     }
-    set target [expr {max([mean_arrival */CLK 0] - $::env(BANK_CLOCK_LEAD), $latest - $::env(BANK_SKEW_ROOM))}]
-    puts [format "cts: latest register clocked at %.1f ps" $latest]
+    set target [expr {max([mean_arrival */CLK 0] - $::env(BANK_CLOCK_LEAD), $latest - $::env(BANK_SKEW_ROOM), $earliest)}]
+    puts [format "cts: registers clocked from %.1f to %.1f ps, predictor's mean %.1f ps" \
+        $earliest $latest [mean_arrival */CLK 0]]
 
     # Clock nets that could feed the banks' buffer, with their arrival: the
     # outputs of the tree's buffers reached from the clock pin through
@@ -338,22 +349,31 @@ proc hang_falling_macros {} {
             $input disconnect
         }
         $input connect $feed
-        estimate_parasitics -placement
-        set banks_at [mean_arrival */clk 1]
-        set delay_sum [expr {$delay_sum + $banks_at - $arrival}]
-        incr delays
-        set miss [expr {abs($banks_at - $target)}]
-        puts [format "cts: bank buffer on %s (%.1f ps, guessed %.1f ps on): banks clocked at %.1f ps, aim %.1f ps" \
-            [$feed getName] $arrival $delay $banks_at $target]
-        if {$best eq "" || $miss < $best_miss} {
-            set best $feed
-            set best_miss $miss
+        # The tap is ranked by the delay of the first driver size; the
+        # smaller sizes, a few ps slower each, fill the steps between taps.
+        foreach master $drivers {
+            $buffer swapMaster $master
+            estimate_parasitics -placement
+            set banks_at [mean_arrival */clk 1]
+            if {$master eq [lindex $drivers 0]} {
+                set delay_sum [expr {$delay_sum + $banks_at - $arrival}]
+                incr delays
+            }
+            set miss [expr {abs($banks_at - $target)}]
+            puts [format "cts: bank buffer %s on %s (%.1f ps, guessed %.1f ps on): banks clocked at %.1f ps, aim %.1f ps" \
+                [$master getName] [$feed getName] $arrival $delay $banks_at $target]
+            if {$best eq "" || $miss < $best_miss} {
+                set best $feed
+                set best_master $master
+                set best_miss $miss
+            }
         }
     }
     $input disconnect
     $input connect $best
+    $buffer swapMaster $best_master
     estimate_parasitics -placement
-    puts [format "cts: bank buffer tapped from %s, banks clocked at %.1f ps" [$best getName] [mean_arrival */clk 1]]
+    puts [format "cts: bank buffer %s tapped from %s, banks clocked at %.1f ps" [$best_master getName] [$best getName] [mean_arrival */clk 1]]
 }
 
 hang_falling_macros
