@@ -338,11 +338,10 @@ against the exact longest path.
        choices of RT can name the same set, and lane 5 is placed early and
        holds the head.
      - medium
-     - Fixed: every path from lane 0 to lane 5 ends in a producer of one of
-       lane 5's sources, so RT gives lane 5 the two sets of each producer
-       with the producer added, and ROW compares all four with the
-       predictor's answers.
-     - ``chains`` run (``mixed_chains_five``, ``mixed_four_paths``).
+     - Not fixed: keeping all four sets puts two more chains on ROW's worst
+       class (trial u5). The miss is listed in ``signoff/pending``
+       (``light_load_chains``).
+     - ``mixed_chains_five`` in ``make bench-misses`` (fails).
    * - DR-30
      - Lanes 2 and 3 read lane 1, lane 4 reads lanes 2 and 3, and lane 5
        reads lanes 1 and 4. Taken as the lowest valid set, RT's second choice
@@ -361,15 +360,5 @@ against the exact longest path.
      - low
      - No fault: the plan now states each of these.
      - ``latency`` and ``random`` runs.
-   * - DR-32
-     - Both sources of lane 5 can have the same producer, or lane 0 itself,
-       and a source can have no producer in the group or one that lane 0
-       does not reach.
-     - low
-     - No fault: the same producer gives the same two sets twice, lane 0
-       gives the set of lane 0 alone, and a producer that lane 0 does not
-       reach gives empty sets, whose sum of zero is never the longest of a
-       term that has a path.
-     - ``chains`` and ``random`` runs.
 
 Later work that changes the architecture gets the same review.

@@ -490,9 +490,9 @@ effective values of ``CONFIG``. A chain whose expected ready row lies more than
 62 rows ahead is capped at H + 62 like any other op, since the array has no
 row beyond it.
 
-RT finds the paths. For each pair of lanes up to four apart it tries every
-set of the lanes between them (up to 8 for lanes four apart) and keeps the
-sets in which each lane produces a source of the next. Latencies are never negative, so the
+RT finds the paths. For each pair of lanes it tries every set of the lanes
+between them (up to 16 for lanes 0 and 5) and keeps the sets in which each
+lane produces a source of the next. Latencies are never negative, so the
 longest path is always a set that no other valid set contains. Each source
 has at most one producer in the group, so a lane has at most two, and
 between lanes up to four apart that leaves at most two such sets. RT keeps
@@ -505,19 +505,22 @@ Lanes one or two apart have only one such set.
 
 Lanes 0 and 5 can be joined by up to four such sets (lanes 1 and 2 both
 reading lane 0, lanes 3 and 4 both reading lanes 1 and 2, and lane 5 reading
-lanes 3 and 4). Every path from lane 0 to lane 5 ends in the producer of one
-of lane 5's two sources, and lane 0 has at most two such sets to that
-producer, which RT keeps for that pair. RT gives lane 5 the two sets of each
-source's producer with the producer added (lane 0 alone where lane 0 is that
-producer), four in all, and ROW compares lane
-0's term of lane 5 by both of lane 0's leaves and each of the four sets with
-the predictor's answers, so the longest path is found however the loads on
-them are answered.
+lanes 3 and 4). Where there are more than two, RT keeps instead the longest
+set with every load at ``HIT_LAT`` and the longest with every load at
+``MISS_DIST``. One table compares the sums of every two disjoint sets of lanes
+1 to 4 for this choice.
 
 For example, with lanes 0, 1, 2 and 3 each feeding the next and ``lat`` = 9,
 1, 1 and 1 on ports 0 to 3, lane 3 has the terms of lane 0 (its row plus 11),
 lane 1 (plus 2), lane 2 (plus 1) and its own. Lane 0's term is the largest,
 and the four ops appear in d + 8, d + 17, d + 18 and d + 19.
+
+The choice of lanes 0 and 5 misses a path only when three or more sets join
+them and the predictor answers two loads on them differently. Lane 5 can then
+be placed early, and the head holds it for ``HEAD_WAIT`` cycles and reinserts
+it at H + 5. Selection still checks the scoreboard, so this costs latency but
+not correctness, and it misses the light-load rule of Cuatrix-IQ interface,
+Readiness and issue (``make bench-misses``, run ``mixed_chains_five``).
 
 Allocation
 ----------

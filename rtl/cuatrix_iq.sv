@@ -94,7 +94,6 @@ module cuatrix_iq #(
   logic [767:0] row_uop;
   logic [11:0]  row_ig_hit;
   logic [179:0] row_path;
-  logic [11:0]  row_path_far;
   logic [11:0]  row_gg_hit;
   logic [71:0]  row_gg_lane;
   logic [11:0]  row_src_now;
@@ -149,6 +148,8 @@ module cuatrix_iq #(
     .disp_valid    (disp_valid),
     .disp_uop      (disp_uop),
     .disp_ready    (disp_ready),
+    .cfg_hit_lat   (cfg_hit_lat),
+    .cfg_miss_dist (cfg_miss_dist),
     .fl_valid      (fl_valid),
     .fl_thread     (fl_thread),
     .flush_valid   (flush_valid),
@@ -159,7 +160,6 @@ module cuatrix_iq #(
     .row_uop       (row_uop),
     .row_ig_hit    (row_ig_hit),
     .row_path      (row_path),
-    .row_path_far  (row_path_far),
     .row_gg_hit    (row_gg_hit),
     .row_gg_lane   (row_gg_lane),
     .alloc_valid   (alloc_valid),
@@ -219,7 +219,6 @@ module cuatrix_iq #(
     .row_src_stamp (row_src_stamp),
     .row_ig_hit    (row_ig_hit),
     .row_path      (row_path),
-    .row_path_far  (row_path_far),
     .row_gg_hit    (row_gg_hit),
     .row_gg_lane   (row_gg_lane),
     .row_pred_miss (row_pred_miss),

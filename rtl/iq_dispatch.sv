@@ -14,6 +14,9 @@ module iq_dispatch (
   input  logic [5:0]   disp_valid,
   input  logic [767:0] disp_uop,
   input  logic         disp_ready,
+  input  logic [3:0]   cfg_hit_lat,
+  input  logic [5:0]   cfg_miss_dist,
+
   input  logic         fl_valid,
   input  logic         fl_thread,
   output logic         flush_valid,
@@ -25,7 +28,6 @@ module iq_dispatch (
   output logic [767:0] row_uop,
   output logic [11:0]  row_ig_hit,
   output logic [179:0] row_path,
-  output logic [11:0]  row_path_far,
   output logic [11:0]  row_gg_hit,
   output logic [71:0]  row_gg_lane,
   output logic [5:0]   alloc_valid,
@@ -157,18 +159,51 @@ module iq_dispatch (
 
   // In-group paths
   // A path from lane i to lane j runs through in-group producers only, and
-  // its latency is that of i and of every lane between. For each pair up to
-  // four lanes apart we try every set of lanes between them and keep two
-  // valid chains, and lanes 0 and 5 get four from those (g_far). The
+  // its latency is that of i and of every lane between. For each pair we try
+  // every set of lanes between them and keep two valid chains. The
   // predictor's answers come only at the end of RT, so ROW adds up the
-  // latencies of the chains as they are then and takes the longest. Pair
+  // latencies of both chains as they are then and takes the larger. Pair
   // (i, j) is entry j*(j-1)/2 + i.
   logic [5:0][5:0]       produces;
+  logic [4:1][1:0][5:0]  guess_lat;
   logic [14:0][1:0][5:0] path;
-  logic [1:0][5:0]       path_far;
 
   for (genvar lane = 0; lane < 6; lane++) begin : g_edges
     assign produces[lane] = ig_lane[2*lane] | ig_lane[2*lane+1];
+
+    // Only lanes 1 to 4 can stand between two others
+    if (lane >= 1 && lane <= 4) begin : g_inner
+      logic [3:0] lat;
+      logic [5:0] own;
+
+      assign lat = rt_uop[128*lane+31 +: 4];
+      assign own = {2'b00, (lat == 4'd0) ? 4'd1 : lat};
+      assign guess_lat[lane][0] = rt_uop[128*lane+36] ? {2'b00, cfg_hit_lat} : own;
+      assign guess_lat[lane][1] = rt_uop[128*lane+36] ? cfg_miss_dist : own;
+    end
+  end
+
+  // Two chains between lanes 0 and 5 differ only in the lanes between them,
+  // so one table compares the latency sums of every two disjoint sets of
+  // lanes 1 to 4, with every load at the hit latency and at the miss distance.
+  logic [1:0][15:0][15:0] sum_at_least;
+
+  always_comb begin
+    for (int guess = 0; guess < 2; guess++) begin
+      for (int mine = 0; mine < 16; mine++) begin
+        for (int theirs = 0; theirs < 16; theirs++) begin
+          logic [7:0] mine_sum;
+          logic [7:0] their_sum;
+          mine_sum  = '0;
+          their_sum = '0;
+          for (int k = 0; k < 4; k++) begin
+            if (((mine >> k) & 1) == 1) mine_sum = mine_sum + 8'(guess_lat[k+1][guess]);
+            if (((theirs >> k) & 1) == 1) their_sum = their_sum + 8'(guess_lat[k+1][guess]);
+          end
+          sum_at_least[guess][mine][theirs] = ((mine & theirs) == 0) && (mine_sum >= their_sum);
+        end
+      end
+    end
   end
 
   for (genvar j = 1; j < 6; j++) begin : g_path_end
@@ -176,83 +211,93 @@ module iq_dispatch (
       localparam int INNER = j - i - 1;
       localparam int CHOICES = 1 << INNER;
 
-      if (j - i == 5) begin : g_far
-        // Every path from lane 0 to lane 5 ends in a producer of one of lane
-        // 5's sources, and lane 0 has at most two chains to that producer
-        // that no other contains. The chains of lane 5 are therefore those
-        // two of each source's producer with the producer added, four in
-        // all: the first two in this entry, the others in path_far.
-        logic [1:0][1:0][5:0] via;
+      logic [CHOICES-1:0]      chain;
+      logic [CHOICES-1:0][5:0] lanes;
 
-        always_comb begin
-          for (int src = 0; src < 2; src++) begin
-            for (int k = 0; k < 2; k++) begin
-              via[src][k] = 6'b000001 & {6{ig_lane[10+src][0]}};
-              for (int s = 1; s < 5; s++) begin
-                via[src][k] = via[src][k]
-                            | ((path[s*(s-1)/2][k] | 6'(1 << s)) & {6{ig_lane[10+src][s] & path[s*(s-1)/2][k][0]}});
+      // Candidate c takes lane i + 1 + s when bit s of c is set. Each lane of
+      // the chain must produce a source of the next one, and the last one of lane j.
+      always_comb begin
+        for (int c = 0; c < CHOICES; c++) begin
+          int members;
+          members = (1 << i) | (c << (i + 1));
+          lanes[c] = 6'(members);
+          chain[c] = 1'b1;
+          for (int b = i + 1; b <= j; b++) begin
+            for (int a = i; a < b; a++) begin
+              if ((b == j || ((members >> b) & 1) == 1) && ((members >> a) & 1) == 1
+                  && ((members >> (a + 1)) & ((1 << (b - a - 1)) - 1)) == 0) begin
+                chain[c] = chain[c] & produces[b][a];
               end
             end
           end
         end
+      end
 
-        assign path[10] = via[0];
-        assign path_far = via[1];
-      end else begin : g_near
-        logic [CHOICES-1:0]      chain;
-        logic [CHOICES-1:0][5:0] lanes;
+      // Candidates that no other valid candidate contains. Latencies are not
+      // negative, so the longest path is one of them. A candidate numbers
+      // below every candidate that contains it, so the highest valid one is
+      // always among them. Each lane has at most two in-group producers,
+      // which leaves at most two such candidates for lanes up to four apart,
+      // the highest and the lowest, and ROW compares both.
+      logic [CHOICES-1:0]      maximal;
+      logic [1:0][CHOICES-1:0] pick;
 
-        // Candidate c takes lane i + 1 + s when bit s of c is set. Each lane of
-        // the chain must produce a source of the next one, and the last one of lane j.
+      always_comb begin
+        for (int c = 0; c < CHOICES; c++) begin
+          maximal[c] = chain[c];
+          for (int other = c + 1; other < CHOICES; other++) begin
+            if ((other & c) == c) maximal[c] = maximal[c] & ~chain[other];
+          end
+        end
+        for (int c = 0; c < CHOICES; c++) begin
+          pick[0][c] = chain[c];
+          pick[1][c] = maximal[c];
+          for (int other = 0; other < CHOICES; other++) begin
+            if (other > c) pick[0][c] = pick[0][c] & ~chain[other];
+            if (other < c) pick[1][c] = pick[1][c] & ~maximal[other];
+          end
+        end
+      end
+
+      // Lanes 0 and 5 can have up to four such candidates. With more than
+      // two, RT keeps the longest with every load at the hit latency and the
+      // longest at the miss distance instead, ties to the higher candidate.
+      logic [1:0][CHOICES-1:0] kept;
+
+      if (j - i == 5) begin : g_guess
+        logic [1:0][CHOICES-1:0] longest;
+        logic                    several;
+
         always_comb begin
-          for (int c = 0; c < CHOICES; c++) begin
-            int members;
-            members = (1 << i) | (c << (i + 1));
-            lanes[c] = 6'(members);
-            chain[c] = 1'b1;
-            for (int b = i + 1; b <= j; b++) begin
-              for (int a = i; a < b; a++) begin
-                if ((b == j || ((members >> b) & 1) == 1) && ((members >> a) & 1) == 1
-                    && ((members >> (a + 1)) & ((1 << (b - a - 1)) - 1)) == 0) begin
-                  chain[c] = chain[c] & produces[b][a];
+          for (int guess = 0; guess < 2; guess++) begin
+            for (int c = 0; c < CHOICES; c++) begin
+              longest[guess][c] = chain[c];
+              for (int other = 0; other < CHOICES; other++) begin
+                int only_mine;
+                int only_theirs;
+                only_mine   = ((c & ~other) << i) & 15;
+                only_theirs = ((other & ~c) << i) & 15;
+                if (other > c) begin
+                  longest[guess][c] = longest[guess][c] & ~(chain[other] & sum_at_least[guess][only_theirs][only_mine]);
+                end else if (other < c) begin
+                  longest[guess][c] = longest[guess][c] & ~(chain[other] & ~sum_at_least[guess][only_mine][only_theirs]);
                 end
               end
             end
           end
         end
 
-        // Candidates that no other valid candidate contains. Latencies are not
-        // negative, so the longest path is one of them. A candidate numbers
-        // below every candidate that contains it, so the highest valid one is
-        // always among them. Each lane has at most two in-group producers,
-        // which leaves at most two such candidates for lanes up to four apart,
-        // the highest and the lowest, and ROW compares both.
-        logic [CHOICES-1:0]      maximal;
-        logic [1:0][CHOICES-1:0] pick;
+        assign several = |(maximal & ~pick[0] & ~pick[1]);
+        assign kept    = several ? longest : pick;
+      end else begin : g_exact
+        assign kept = pick;
+      end
 
-        always_comb begin
+      always_comb begin
+        path[j*(j-1)/2 + i] = '0;
+        for (int k = 0; k < 2; k++) begin
           for (int c = 0; c < CHOICES; c++) begin
-            maximal[c] = chain[c];
-            for (int other = c + 1; other < CHOICES; other++) begin
-              if ((other & c) == c) maximal[c] = maximal[c] & ~chain[other];
-            end
-          end
-          for (int c = 0; c < CHOICES; c++) begin
-            pick[0][c] = chain[c];
-            pick[1][c] = maximal[c];
-            for (int other = 0; other < CHOICES; other++) begin
-              if (other > c) pick[0][c] = pick[0][c] & ~chain[other];
-              if (other < c) pick[1][c] = pick[1][c] & ~maximal[other];
-            end
-          end
-        end
-
-        always_comb begin
-          path[j*(j-1)/2 + i] = '0;
-          for (int k = 0; k < 2; k++) begin
-            for (int c = 0; c < CHOICES; c++) begin
-              path[j*(j-1)/2 + i][k] = path[j*(j-1)/2 + i][k] | (lanes[c] & {6{pick[k][c]}});
-            end
+            path[j*(j-1)/2 + i][k] = path[j*(j-1)/2 + i][k] | (lanes[c] & {6{kept[k][c]}});
           end
         end
       end
@@ -315,16 +360,6 @@ module iq_dispatch (
       end
 
       assign row_path[12*(lane*(lane-1)/2) +: 12*lane] = path_q;
-    end
-
-    if (lane == 5) begin : g_path_far
-      logic [1:0][5:0] path_far_q;
-
-      always_ff @(posedge row_clk) begin
-        path_far_q <= path_far;
-      end
-
-      assign row_path_far = path_far_q;
     end
 
     assign rt_uop[128*lane +: 128]    = rt_op;

@@ -2,9 +2,9 @@
 // the ready-time table and registered for ALLOC. Rows are handled as offsets
 // from the head. A lane's row is the largest of its terms: its own leaves, and
 // the leaves of each older lane with an in-group path to it, plus the latencies
-// along that path. An older lane three or four lanes away has two chains from
-// RT, lane 0 has four to lane 5, and the term takes the longest of them with
-// this cycle's load latencies. The largest term is found by pairwise compares of leaves and chains, which take
+// along that path. An older lane three or more lanes away has two chains from
+// RT, and its term is the longer of them with this cycle's load latencies. The
+// largest term is found by pairwise compares of leaves and chains, which take
 // the latency difference as a third operand.
 module iq_rowcalc (
   input  logic         clk,
@@ -22,7 +22,6 @@ module iq_rowcalc (
   input  logic [71:0]  row_src_stamp,
   input  logic [11:0]  row_ig_hit,
   input  logic [179:0] row_path,
-  input  logic [11:0]  row_path_far,
   input  logic [11:0]  row_gg_hit,
   input  logic [71:0]  row_gg_lane,
   input  logic [5:0]   row_pred_miss,
@@ -136,17 +135,6 @@ module iq_rowcalc (
     assign first_larger[lane] = ~leaf_live[2*lane+1] | (leaf_live[2*lane] & later);
   end
 
-  // Chains of each term
-  // Lanes one or two apart have one chain, since the longer of two candidates
-  // then holds every lane of the other, lanes three or four apart two, and
-  // lanes 0 and 5 four.
-  function automatic int chains(input int lane, input int m);
-    if (m == lane) return 1;
-    if (lane - m == 5) return 4;
-    return (lane - m >= 3) ? 2 : 1;
-  endfunction
-
-
   // Terms of each lane
   // Term m < lane is older lane m, with the latencies of the lanes on its
   // paths (RT's masks, empty when m has no path here), and term lane is the
@@ -157,9 +145,9 @@ module iq_rowcalc (
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane
     localparam int TERMS = lane + 1;
 
-    logic [TERMS-1:0][3:0][5:0] lanes;
+    logic [TERMS-1:0][1:0][5:0] lanes;
     logic [TERMS-1:0]           live;
-    logic [TERMS-1:0][3:0][8:0] chain_lat;
+    logic [TERMS-1:0][1:0][8:0] chain_lat;
     logic [TERMS-1:0][1:0][5:0] term_offset;
     logic [TERMS-1:0][5:0]      base_offset;
     logic [TERMS-1:0][5:0]      dst_choice;
@@ -167,16 +155,11 @@ module iq_rowcalc (
     logic [TERMS-1:0]           largest;
 
     for (genvar m = 0; m < TERMS; m++) begin : g_term
-      localparam int CHAINS = chains(lane, m);
+      logic [5:0] base_stamp;
+      logic       miss_longer;
 
-      logic [5:0]        base_stamp;
-      logic [CHAINS-1:0] longest;
-
-      if (lane - m == 5) begin : g_far
-        assign lanes[m] = {row_path_far, row_path[12*(lane*(lane-1)/2 + m) +: 12]};
-        assign live[m]  = lanes[m][0][m] | lanes[m][2][m];
-      end else if (m < lane) begin : g_older
-        assign lanes[m] = {12'd0, row_path[12*(lane*(lane-1)/2 + m) +: 12]};
+      if (m < lane) begin : g_older
+        assign lanes[m] = row_path[12*(lane*(lane-1)/2 + m) +: 12];
         assign live[m]  = lanes[m][0][m];
       end else begin : g_self
         assign lanes[m] = '0;
@@ -184,55 +167,41 @@ module iq_rowcalc (
       end
 
       always_comb begin
-        for (int k = 0; k < 4; k++) begin
-          chain_lat[m][k] = '0;
+        for (int guess = 0; guess < 2; guess++) begin
+          chain_lat[m][guess] = '0;
           for (int other = 0; other < lane; other++) begin
-            chain_lat[m][k] = chain_lat[m][k] + (9'(latency[other]) & {9{lanes[m][k][other]}});
+            chain_lat[m][guess] = chain_lat[m][guess] + (9'(latency[other]) & {9{lanes[m][guess][other]}});
           end
         end
       end
 
-      // The longest chain, ties to the lower
-      if (CHAINS == 2) begin : g_two
-        assign longest[1] = chain_lat[m][1] > chain_lat[m][0];
-        assign longest[0] = ~longest[1];
-      end else begin : g_any
-        always_comb begin
-          for (int k = 0; k < CHAINS; k++) begin
-            longest[k] = 1'b1;
-            for (int other = 0; other < CHAINS; other++) begin
-              if (other < k) longest[k] = longest[k] & (chain_lat[m][k] > chain_lat[m][other]);
-              if (other > k) longest[k] = longest[k] & (chain_lat[m][k] >= chain_lat[m][other]);
-            end
-          end
-        end
+      // Lanes one or two apart have one chain, since the longer of two
+      // candidates then holds every lane of the other.
+      if (lane - m >= 3) begin : g_two
+        assign miss_longer = chain_lat[m][1] > chain_lat[m][0];
+      end else begin : g_one
+        assign miss_longer = 1'b0;
       end
 
-      assign base_offset[m]    = first_larger[m] ? leaf_offset[2*m] : leaf_offset[2*m+1];
-      assign base_stamp        = first_larger[m] ? leaf_stamp[2*m] : leaf_stamp[2*m+1];
       assign term_offset[m][0] = leaf_offset[2*m];
       assign term_offset[m][1] = leaf_offset[2*m+1];
+      assign base_offset[m]    = first_larger[m] ? leaf_offset[2*m] : leaf_offset[2*m+1];
+      assign base_stamp        = first_larger[m] ? leaf_stamp[2*m] : leaf_stamp[2*m+1];
 
-      // Rows and stamps are capped at 62 rows ahead of the head. Every
-      // chain's sums are formed beside the compares that pick one.
-      logic [CHAINS-1:0][5:0] chain_dst;
-      logic [CHAINS-1:0][5:0] chain_target;
+      // Rows and stamps are capped at 62 rows ahead of the head. Both chains'
+      // sums are formed beside the compare that picks one.
+      logic [1:0][5:0] chain_dst;
+      logic [1:0][5:0] chain_target;
 
-      for (genvar k = 0; k < CHAINS; k++) begin : g_chain
-        assign chain_dst[k]    = sum_negative(base_offset[m], 6'd0, 11'(chain_lat[m][k]) + 11'(latency[lane]) - 11'd62)
-                               ? base_stamp + 6'(chain_lat[m][k]) + latency[lane] : head_cap;
-        assign chain_target[k] = sum_negative(base_offset[m], 6'd0, 11'(chain_lat[m][k]) - 11'd62)
-                               ? base_stamp + 6'(chain_lat[m][k]) : head_cap;
+      for (genvar guess = 0; guess < 2; guess++) begin : g_chain
+        assign chain_dst[guess]    = sum_negative(base_offset[m], 6'd0, 11'(chain_lat[m][guess]) + 11'(latency[lane]) - 11'd62)
+                                   ? base_stamp + 6'(chain_lat[m][guess]) + latency[lane] : head_cap;
+        assign chain_target[guess] = sum_negative(base_offset[m], 6'd0, 11'(chain_lat[m][guess]) - 11'd62)
+                                   ? base_stamp + 6'(chain_lat[m][guess]) : head_cap;
       end
 
-      always_comb begin
-        dst_choice[m]    = '0;
-        target_choice[m] = '0;
-        for (int k = 0; k < CHAINS; k++) begin
-          dst_choice[m]    = dst_choice[m] | (chain_dst[k] & {6{longest[k]}});
-          target_choice[m] = target_choice[m] | (chain_target[k] & {6{longest[k]}});
-        end
-      end
+      assign dst_choice[m]    = miss_longer ? chain_dst[1] : chain_dst[0];
+      assign target_choice[m] = miss_longer ? chain_target[1] : chain_target[0];
     end
 
     // Pairwise compares by leaves and chains: a term is at least another when
@@ -248,10 +217,10 @@ module iq_rowcalc (
       for (int m = 0; m < TERMS; m++) begin
         for (int n = m + 1; n < TERMS; n++) begin
           at_least[m][n] = live[m];
-          for (int their_chain = 0; their_chain < chains(lane, n); their_chain++) begin
+          for (int their_chain = 0; their_chain < ((lane - n >= 3) ? 2 : 1); their_chain++) begin
             for (int theirs = 0; theirs < 2; theirs++) begin
               matched = 1'b0;
-              for (int my_chain = 0; my_chain < chains(lane, m); my_chain++) begin
+              for (int my_chain = 0; my_chain < ((lane - m >= 3) ? 2 : 1); my_chain++) begin
                 difference = 11'(chain_lat[m][my_chain]) - 11'(chain_lat[n][their_chain]);
                 for (int mine = 0; mine < 2; mine++) begin
                   matched = matched | ~sum_negative(term_offset[m][mine], term_offset[n][theirs], difference);
@@ -290,18 +259,15 @@ module iq_rowcalc (
     assign rtt_wr_stamp[6*lane +: 6] = dst_stamp[lane];
 
     // Paths end below the lane, so the upper bits of each mask are zero, and
-    // every chain of a term starts at its lane. Chains that a term does not
-    // have are zero.
+    // both chains of a term start at its lane. Terms one or two lanes away
+    // use only the first chain.
     logic unused_lanes;
 
     always_comb begin
       unused_lanes = 1'b0;
       for (int m = 0; m < TERMS; m++) begin
-        for (int k = 0; k < 4; k++) begin
-          unused_lanes = unused_lanes ^ (^lanes[m][k][5:lane]);
-          if (k >= chains(lane, m)) unused_lanes = unused_lanes ^ (^lanes[m][k]);
-          else if (k != 0 && !(lane - m == 5 && k == 2)) unused_lanes = unused_lanes ^ lanes[m][k][m];
-        end
+        unused_lanes = unused_lanes ^ (^lanes[m][0][5:lane]) ^ (^lanes[m][1][5:lane]) ^ lanes[m][1][m];
+        if (lane - m < 3) unused_lanes = unused_lanes ^ (^lanes[m][1]);
       end
     end
   end
