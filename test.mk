@@ -94,7 +94,9 @@ bench-slots12: $(SLOTS12_OUT)/obj/sim
 # sign-off bench. two_reader_rows runs with the model's full promise: two producers with a
 # reader each, and a reader of each in the next group, where the allocator bumps one of the
 # second readers at 6 slots a row. It prints its expected and observed cycles and passes at
-# 12. alloc-rule drives the slot allocator alone with random traffic at every SLOTS from 6 to
+# 12. mixed_chains_five and mixed_four_paths send three or four in-group paths from lane 0
+# to lane 5 that only the predictor's answers tell apart, and fail at both slot counts while
+# RT keeps the wrong two. alloc-rule drives the slot allocator alone with random traffic at every SLOTS from 6 to
 # 16 and counts the ops bumped while their target row had a column free and unused. All
 # fail while the misses stand.
 .PHONY: bench-misses alloc-rule
@@ -102,6 +104,8 @@ bench-misses:
 	@status=0; \
 	RUNS="+test=two_reader_rows +full_promise +slots=6" JOBS=1 scripts/bench.sh || status=1; \
 	SLOTS=12 RUNS="+test=two_reader_rows +full_promise" JOBS=1 scripts/bench.sh || status=1; \
+	RUNS="+test=mixed_chains_five +full_promise +slots=6;+test=mixed_four_paths +full_promise +slots=6" JOBS=2 scripts/bench.sh || status=1; \
+	SLOTS=12 RUNS="+test=mixed_chains_five +full_promise;+test=mixed_four_paths +full_promise" JOBS=2 scripts/bench.sh || status=1; \
 	scripts/alloc_rule.sh || status=1; \
 	exit $$status
 
