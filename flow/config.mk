@@ -144,6 +144,12 @@ export BANK_CLOCK_LEAD = 30
 export BANK_SKEW_ROOM = 44
 export BANK_TAP_REACH = 160
 export BANK_TAP_TRIES = 12
+# Where the kept tap comes more than 6 ps after the aim, the latest tap ahead
+# of it is tried through a chain of up to six tree buffers (s13: the leaf taps
+# gave 309 ps and the next tap up 222 ps, around an aim of 283 ps).
+export BANK_DELAY_CELL = BUFx12f_ASAP7_75t_SL
+export BANK_DELAY_AFTER = 6
+export BANK_DELAY_MAX = 6
 # Two trunk buffers, one at the clock pin and one at the load centre, since
 # the wide M6 and M7 wire between them costs less than a third buffer did.
 export TRUNK_STEP = 240

@@ -331,6 +331,7 @@ proc hang_falling_macros {} {
     set best_miss 0
     set delay_sum 0.0
     set delays 0
+    set measured {}
     for {set try 0} {$try < $::env(BANK_TAP_TRIES) && [llength $candidates]} {incr try} {
         set delay [expr {$delays ? $delay_sum / $delays : $::env(BANK_DRIVER_DELAY)}]
         set pick 0
@@ -360,12 +361,14 @@ proc hang_falling_macros {} {
                 incr delays
             }
             set miss [expr {abs($banks_at - $target)}]
+            lappend measured [list $feed $master $banks_at]
             puts [format "cts: bank buffer %s on %s (%.1f ps, guessed %.1f ps on): banks clocked at %.1f ps, aim %.1f ps" \
                 [$master getName] [$feed getName] $arrival $delay $banks_at $target]
             if {$best eq "" || $miss < $best_miss} {
                 set best $feed
                 set best_master $master
                 set best_miss $miss
+                set banks_late_of_best [expr {$banks_at - $target}]
             }
         }
     }
@@ -374,6 +377,75 @@ proc hang_falling_macros {} {
     $buffer swapMaster $best_master
     estimate_parasitics -placement
     puts [format "cts: bank buffer %s tapped from %s, banks clocked at %.1f ps" [$best_master getName] [$best getName] [mean_arrival */clk 1]]
+
+    # Taps of the upper tree can lie far ahead of the aim where the leaf
+    # taps lie after it (s13: 222 and 309 ps around an aim of 283 ps). When
+    # the kept tap misses the aim by more than BANK_DELAY_AFTER ps late, the
+    # latest tap measured ahead of the aim feeds the banks' buffer through a
+    # chain of BANK_DELAY_CELL buffers beside it, one more a try up to
+    # BANK_DELAY_MAX, and the chain whose banks come nearest the aim is kept
+    # if it beats the tap.
+    if {$best_miss <= $::env(BANK_DELAY_AFTER) || $banks_late_of_best <= 0} {
+        return
+    }
+    set early ""
+    set early_at 0.0
+    foreach entry $measured {
+        lassign $entry feed master banks_at
+        if {$master ne [lindex $drivers 0] || $banks_at >= $target} continue
+        if {$early eq "" || $banks_at > $early_at} {
+            set early $feed
+            set early_at $banks_at
+        }
+    }
+    if {$early eq ""} {
+        return
+    }
+    set delay_master [[ord::get_db] findMaster $::env(BANK_DELAY_CELL)]
+    $buffer swapMaster [lindex $drivers 0]
+    set chain {}
+    set chain_best 0
+    set chain_miss $best_miss
+    set previous $early
+    lassign [$buffer getLocation] buffer_x buffer_y
+    for {set k 1} {$k <= $::env(BANK_DELAY_MAX)} {incr k} {
+        set stage [odb::dbInst_create $block $delay_master "clkbuf_banks_delay_$k"]
+        $stage setLocation [expr {$buffer_x - round(2.0 * $k * $dbu)}] $buffer_y
+        $stage setPlacementStatus PLACED
+        [$stage findITerm A] connect $previous
+        set stage_net [odb::dbNet_create $block "clk_banks_delay_$k"]
+        $stage_net setSigType CLOCK
+        [$stage findITerm Y] connect $stage_net
+        lappend chain $stage $stage_net
+        $input disconnect
+        $input connect $stage_net
+        estimate_parasitics -placement
+        set banks_at [mean_arrival */clk 1]
+        puts [format "cts: bank buffer on %s through %d delay buffers: banks clocked at %.1f ps, aim %.1f ps" \
+            [$early getName] $k $banks_at $target]
+        if {abs($banks_at - $target) < $chain_miss} {
+            set chain_best $k
+            set chain_miss [expr {abs($banks_at - $target)}]
+        }
+        if {$banks_at >= $target} break
+        set previous $stage_net
+    }
+
+    # Cells after the kept length go, and without a kept length the tap stays
+    $input disconnect
+    for {set k [expr {[llength $chain] / 2}]} {$k > $chain_best} {incr k -1} {
+        lassign [lrange $chain [expr {2 * ($k - 1)}] [expr {2 * $k - 1}]] stage stage_net
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $stage_net
+    }
+    if {$chain_best == 0} {
+        $input connect $best
+        $buffer swapMaster $best_master
+    } else {
+        $input connect [lindex $chain [expr {2 * $chain_best - 1}]]
+    }
+    estimate_parasitics -placement
+    puts [format "cts: banks clocked at %.1f ps through %d delay buffers" [mean_arrival */clk 1] $chain_best]
 }
 
 hang_falling_macros
