@@ -39,9 +39,19 @@ $(ECO_KIT)/config.mk: eco/kit_update.tcl
 	tclsh eco/kit_update.tcl $(PLATFORM_DIR) $(ECO_KIT) > $(ECO_LOGS)/kit_update.log 2>&1 \
 	    || { tail -5 $(ECO_LOGS)/kit_update.log; exit 1; }
 
+# The base database counts by its content: make signoff gives make -o for it,
+# so a date would never start the ECO again on a new base (s13: the ECO of
+# the run before was kept for a new base, and taken again by hand).
+ECO_BASE_STAMP := $(ECO_BUILD)/stamps/base
+
+$(ECO_BASE_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_START) $(RESULTS)/6_final.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: ECO base changed"; fi
+
 # Swaps, repair and reroute of the changed nets (the base database must exist:
 # make gds)
-$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(ECO_KIT)/config.mk eco/eco.tcl $(ECO_REPAIR_HOOK) $(ECO_ROUTE_FINISH_HOOK) flow/scripts/grt_setup.tcl \
+$(ECO_RESULTS)/6_final.odb: $(ECO_BASE_STAMP) $(ECO_KIT)/config.mk eco/eco.tcl $(ECO_REPAIR_HOOK) $(ECO_ROUTE_FINISH_HOOK) flow/scripts/grt_setup.tcl \
         flow/scripts/vt_margin.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_final.*
