@@ -126,30 +126,20 @@ export CTS_MACRO_CELL = BUFx16f_ASAP7_75t_SL
 # The predictor banks take the falling edge, through an inverting leaf cell
 # each and one buffer at their middle (115 ps for both at SS in t06, where a
 # BUFx16f tapped within 100 um left the banks 7 ps after the flops; the
-# delay from a tap depends on its place, 137 to 162 ps in s12, so twelve taps
-# are tried, each ranked by the delays measured on the ones before, and each
-# with three sizes of the buffer, which fill the 15 to 25 ps steps between
-# taps), clocked up to 30 ps ahead of the predictor's flops, but no earlier
-# than the earliest register and no more than 44 ps ahead of the latest, as
-# estimated after the tree. In t07 the routed banks were clocked 12 ps
-# earlier than that estimate and the latest register 19 ps later, when the
-# banks were the earliest sinks; in s13a the banks and the latest register
-# came 2.4 and 3.9 ps later than estimated, and with the banks 24 ps ahead of
-# the latest register (340.5 against 357.5 ps) their reads missed setup by
-# 13.3 ps at SS while the capturing flops stood at 278 ps.
+# delay from a tap depends on its place, so the nearest twelve are tried),
+# clocked
+# up to 30 ps ahead of the predictor's flops but no more than 24 ps ahead of
+# the latest register, as estimated after the tree. In t07 the routed banks
+# were clocked 12 ps earlier than that estimate (278 against 290 ps) and the
+# latest register 19 ps later (345 against 327 ps), so the banks stood 70 ps
+# before it, over the skew limit of 60 ps. The 24 ps leave those 31 ps and 5.
 export CTS_MACRO_INV_CELL = INVx13_ASAP7_75t_SL
-export BANK_DRIVER_CELLS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-export BANK_DRIVER_DELAY = 140
+export BANK_DRIVER_CELL = BUFx24_ASAP7_75t_SL
+export BANK_DRIVER_DELAY = 110
 export BANK_CLOCK_LEAD = 30
-export BANK_SKEW_ROOM = 44
+export BANK_SKEW_ROOM = 24
 export BANK_TAP_REACH = 160
 export BANK_TAP_TRIES = 12
-# Where the kept tap comes more than 6 ps after the aim, the latest tap ahead
-# of it is tried through a chain of up to six tree buffers (s13: the leaf taps
-# gave 309 ps and the next tap up 222 ps, around an aim of 283 ps).
-export BANK_DELAY_CELL = BUFx12f_ASAP7_75t_SL
-export BANK_DELAY_AFTER = 6
-export BANK_DELAY_MAX = 6
 # Two trunk buffers, one at the clock pin and one at the load centre, since
 # the wide M6 and M7 wire between them costs less than a third buffer did.
 export TRUNK_STEP = 240

@@ -226,32 +226,21 @@ proc hang_falling_macros {} {
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {$::env(BANK_TAP_REACH) * $dbu}]
     set inverter [[ord::get_db] findMaster $::env(CTS_MACRO_INV_CELL)]
-    set drivers {}
-    foreach cell $::env(BANK_DRIVER_CELLS) {
-        lappend drivers [[ord::get_db] findMaster $cell]
-    }
-    set driver [lindex $drivers 0]
+    set driver [[ord::get_db] findMaster $::env(BANK_DRIVER_CELL)]
 
     # The lead stops where the banks would stand more than BANK_SKEW_ROOM ps
     # before the latest register (t07: a lead of 30 ps from the mean put them
-    # 70 ps before it after routing), and the banks are never aimed before
-    # the earliest register, so that they do not widen the skew.
+    # 70 ps before it after routing).
     set latest 0.0
-    set earliest ""
     foreach pin [get_pins -hierarchical */CLK] {
         if {![get_property $pin is_register_clock]} continue
         set arrival [clock_arrival $pin]
-        if {$arrival eq ""} continue
-        if {$arrival > $latest} {
+        if {$arrival ne "" && $arrival > $latest} {
             set latest $arrival
         }
-        if {$earliest eq "" || $arrival < $earliest} {
-            set earliest $arrival
-        }
     }
-    set target [expr {max([mean_arrival */CLK 0] - $::env(BANK_CLOCK_LEAD), $latest - $::env(BANK_SKEW_ROOM), $earliest)}]
-    puts [format "cts: registers clocked from %.1f to %.1f ps, predictor's mean %.1f ps" \
-        $earliest $latest [mean_arrival */CLK 0]]
+    set target [expr {max([mean_arrival */CLK 0] - $::env(BANK_CLOCK_LEAD), $latest - $::env(BANK_SKEW_ROOM))}]
+    puts [format "cts: latest register clocked at %.1f ps" $latest]
 
     # Clock nets that could feed the banks' buffer, with their arrival: the
     # outputs of the tree's buffers reached from the clock pin through
@@ -311,17 +300,13 @@ proc hang_falling_macros {} {
     [$buffer findITerm Y] connect $bank_net
 
     # The delay from the tap to the banks depends on the tap's place (t09:
-    # 117 ps from one net, 147 from the next), and BANK_DRIVER_DELAY is only
-    # the first guess of it (s12: every tap came 27 to 52 ps later than
-    # guessed). Each try connects the untried tap nearest the aim by the mean
-    # delay measured so far, so the later tries rank the taps by measured
-    # arrival, taps ahead of the aim among them, and the tap whose banks come
-    # nearest the aim is kept.
+    # 117 ps from one net, 147 from the next), so the nearest candidates by
+    # the estimated delay are each tried and the banks' arrival measured.
     set candidates {}
     foreach tap $taps {
         lassign $tap net x y arrival
         if {abs($x - $centre_x) + abs($y - $centre_y) > $reach} continue
-        lappend candidates $tap
+        lappend candidates [list [expr {abs($arrival + $::env(BANK_DRIVER_DELAY) - $target)}] $tap]
     }
     if {![llength $candidates]} {
         error "cts: no clock net within reach of the predictor banks"
@@ -329,123 +314,26 @@ proc hang_falling_macros {} {
     set input [$buffer findITerm A]
     set best ""
     set best_miss 0
-    set delay_sum 0.0
-    set delays 0
-    set measured {}
-    for {set try 0} {$try < $::env(BANK_TAP_TRIES) && [llength $candidates]} {incr try} {
-        set delay [expr {$delays ? $delay_sum / $delays : $::env(BANK_DRIVER_DELAY)}]
-        set pick 0
-        set pick_miss -1
-        for {set k 0} {$k < [llength $candidates]} {incr k} {
-            set arrival [lindex $candidates $k 3]
-            set guess [expr {abs($arrival + $delay - $target)}]
-            if {$pick_miss < 0 || $guess < $pick_miss} {
-                set pick $k
-                set pick_miss $guess
-            }
-        }
-        lassign [lindex $candidates $pick] feed x y arrival
-        set candidates [lreplace $candidates $pick $pick]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::env(BANK_TAP_TRIES) - 1}]] {
+        lassign [lindex $candidate 1] feed x y arrival
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
         $input connect $feed
-        # The tap is ranked by the delay of the first driver size; the
-        # smaller sizes, a few ps slower each, fill the steps between taps.
-        foreach master $drivers {
-            $buffer swapMaster $master
-            estimate_parasitics -placement
-            set banks_at [mean_arrival */clk 1]
-            if {$master eq [lindex $drivers 0]} {
-                set delay_sum [expr {$delay_sum + $banks_at - $arrival}]
-                incr delays
-            }
-            set miss [expr {abs($banks_at - $target)}]
-            lappend measured [list $feed $master $banks_at]
-            puts [format "cts: bank buffer %s on %s (%.1f ps, guessed %.1f ps on): banks clocked at %.1f ps, aim %.1f ps" \
-                [$master getName] [$feed getName] $arrival $delay $banks_at $target]
-            if {$best eq "" || $miss < $best_miss} {
-                set best $feed
-                set best_master $master
-                set best_miss $miss
-                set banks_late_of_best [expr {$banks_at - $target}]
-            }
+        estimate_parasitics -placement
+        set banks_at [mean_arrival */clk 1]
+        set miss [expr {abs($banks_at - $target)}]
+        puts [format "cts: bank buffer on %s (%.1f ps): banks clocked at %.1f ps, aim %.1f ps" \
+            [$feed getName] $arrival $banks_at $target]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $feed
+            set best_miss $miss
         }
     }
     $input disconnect
     $input connect $best
-    $buffer swapMaster $best_master
     estimate_parasitics -placement
-    puts [format "cts: bank buffer %s tapped from %s, banks clocked at %.1f ps" [$best_master getName] [$best getName] [mean_arrival */clk 1]]
-
-    # Taps of the upper tree can lie far ahead of the aim where the leaf
-    # taps lie after it (s13: 222 and 309 ps around an aim of 283 ps). When
-    # the kept tap misses the aim by more than BANK_DELAY_AFTER ps late, the
-    # latest tap measured ahead of the aim feeds the banks' buffer through a
-    # chain of BANK_DELAY_CELL buffers beside it, one more a try up to
-    # BANK_DELAY_MAX, and the chain whose banks come nearest the aim is kept
-    # if it beats the tap.
-    if {$best_miss <= $::env(BANK_DELAY_AFTER) || $banks_late_of_best <= 0} {
-        return
-    }
-    set early ""
-    set early_at 0.0
-    foreach entry $measured {
-        lassign $entry feed master banks_at
-        if {$master ne [lindex $drivers 0] || $banks_at >= $target} continue
-        if {$early eq "" || $banks_at > $early_at} {
-            set early $feed
-            set early_at $banks_at
-        }
-    }
-    if {$early eq ""} {
-        return
-    }
-    set delay_master [[ord::get_db] findMaster $::env(BANK_DELAY_CELL)]
-    $buffer swapMaster [lindex $drivers 0]
-    set chain {}
-    set chain_best 0
-    set chain_miss $best_miss
-    set previous $early
-    lassign [$buffer getLocation] buffer_x buffer_y
-    for {set k 1} {$k <= $::env(BANK_DELAY_MAX)} {incr k} {
-        set stage [odb::dbInst_create $block $delay_master "clkbuf_banks_delay_$k"]
-        $stage setLocation [expr {$buffer_x - round(2.0 * $k * $dbu)}] $buffer_y
-        $stage setPlacementStatus PLACED
-        [$stage findITerm A] connect $previous
-        set stage_net [odb::dbNet_create $block "clk_banks_delay_$k"]
-        $stage_net setSigType CLOCK
-        [$stage findITerm Y] connect $stage_net
-        lappend chain $stage $stage_net
-        $input disconnect
-        $input connect $stage_net
-        estimate_parasitics -placement
-        set banks_at [mean_arrival */clk 1]
-        puts [format "cts: bank buffer on %s through %d delay buffers: banks clocked at %.1f ps, aim %.1f ps" \
-            [$early getName] $k $banks_at $target]
-        if {abs($banks_at - $target) < $chain_miss} {
-            set chain_best $k
-            set chain_miss [expr {abs($banks_at - $target)}]
-        }
-        if {$banks_at >= $target} break
-        set previous $stage_net
-    }
-
-    # Cells after the kept length go, and without a kept length the tap stays
-    $input disconnect
-    for {set k [expr {[llength $chain] / 2}]} {$k > $chain_best} {incr k -1} {
-        lassign [lrange $chain [expr {2 * ($k - 1)}] [expr {2 * $k - 1}]] stage stage_net
-        odb::dbInst_destroy $stage
-        odb::dbNet_destroy $stage_net
-    }
-    if {$chain_best == 0} {
-        $input connect $best
-        $buffer swapMaster $best_master
-    } else {
-        $input connect [lindex $chain [expr {2 * $chain_best - 1}]]
-    }
-    estimate_parasitics -placement
-    puts [format "cts: banks clocked at %.1f ps through %d delay buffers" [mean_arrival */clk 1] $chain_best]
+    puts [format "cts: bank buffer tapped from %s, banks clocked at %.1f ps" [$best getName] [mean_arrival */clk 1]]
 }
 
 hang_falling_macros
