@@ -92,3 +92,9 @@ u5,trial on 2ef6c4b,6,cts,-52.9,,,,,,107984,,ROW's leaf-pair compares kept with 
 u6,5d9d454,6,cts,-10.7,,,,,,105385,,RT keeps the two chains that no other contains for lanes up to four apart; ROW unchanged; after the tree ROW -10.7 ps; taken for release 1.6
 s12,df47aae,6,signoff,10.6,0,2.1,,0,17643,136189,19.97,release 1.6: make signoff from a clean checkout; RT keeps the two chains that no other contains; SIGNOFF PASS cuatrix_iq (28 passed); ROW +51.9 ps and every class but the bank reads +48 ps or more; bank tap 312.3 ps against its aim of 303.0; mutants 28 of 30 and 18 of 20; coverage 99.7/98.9%
 s12e,df47aae,6,eco,3.6,0,2.4,,0,17702,136190,19.96,release 1.6 ECO level in s12: SIGNOFF PASS cuatrix_iq_eco (29 passed); 8774 changed instances (8658 swapped 115 resized 1 added) and 0 banned; ECO floorplan check misses on utilization 72.0% against 70% so make signoff ended with status 2
+trA,trial on 4325698,6,cts,-92.8,,,,,,103265,,RT gives lane 5 four chains from its producers' two; ROW compares lane 0's term of lane 5 by its larger leaf; after the tree (propagated clocks) ROW -92.8 ps against -42.2 ps for s12's database at the same stage; rejected
+trB,trial on 4325698,6,cts,-55.4,,,,,,99216,,as trA with every term of ROW compared by its larger leaf; 6169 cells fewer than s12 but ROW -55.4 ps and every other class 6 to 15 ps behind s12 at the same stage; rejected
+trD,trial on 4325698,6,cts,-66.1,,,,,,106118,,as trA with both leaves of lane 0 compared against the four chains (exact); after the tree ROW -66.1 ps against -42.2 ps for s12; taken for s13a
+s13a,9af2219,6,signoff,-13.3,,,,,,,,make signoff of trial D's RTL: FAIL slack (setup SS -13.3 ps on the bank reads with the banks at 342.9 ps routed against capture flops at 278 ps); ROW +21.8 ps; stopped during sdc; the four-chain RTL reverted in 6d145d5
+s13,b7231e7,6,signoff,33.8,0,5.7,,0,17708,,21.06,make signoff with release 1.6's RTL and the banks' clock through four buffers from the trunk (banks 287.4 ps at the tree against 312.3 in s12): SIGNOFF PASS cuatrix_iq (28 passed); bank reads +33.8 ps but ROW +42.7 and allocator +46.6; own clock report 64.5 ps skew at SS over 60; not released
+s13e,b7231e7,6,eco,28.5,0,6.2,,0,17761,,21.21,ECO level of s13 (ECO stage made again by hand on s13's base): SIGNOFF PASS cuatrix_iq_eco (29 passed); 8752 changed instances; ECO floorplan check 72.2% over 70%; ECO clock report 70.0 ps skew at SS over 60; make handoff-eco passes (clk 932.7 ps SS)

@@ -42,8 +42,9 @@ attempts:
 
 - The light-load rule of Cuatrix-IQ interface, Readiness and issue, for
   lanes 0 and 5 of a group joined by three or more in-group paths through
-  loads that the predictor answers differently (`make bench-misses`, run
-  `mixed_chains_five`: lane 5 placed early, lanes 3 and 4 two cycles late),
+  loads that the predictor answers differently (`make bench-misses`, runs
+  `mixed_chains_five`: lane 5 placed early, lanes 3 and 4 two cycles late,
+  and `mixed_four_paths`: a consumer in the next group held behind lane 5),
   and for a reserve column that a lane moving to a spare column leaves to a
   bumped lane (run `two_reader_rows`, 24 cases at `SLOTS` = 6, and `make
   alloc-rule`: 385 ops in 216,886). The trials of this release, u1 to u6 on
@@ -57,6 +58,22 @@ attempts:
   1.5).
 - The ECO release's SS timing model: `clk` 952.4 ps, above the 952 ps of the
   limits, on the same bank reads (release 1.5: 941.7 ps).
+
+Two runs after release 1.6 were not released; main's RTL and flow are
+release 1.6's:
+
+- s13a (commit 9af2219, record `runs/s13a-four-chains-of-lanes-0-and-5.rst`)
+  gave lanes 0 and 5 the four chains built from the two chains of each of
+  lane 5's producers. Both four-path cases passed, but base setup at SS
+  failed on the bank reads (-13.3 ps in a tree 30 ps later) and ROW read
+  +21.8 ps; the repair is reverted.
+- s13 (commit b7231e7, record `runs/s13-banks-through-a-delay-chain.rst`),
+  release 1.6's RTL with the banks' clock taken through a chain of four
+  buffers from the trunk: both levels at SIGNOFF PASS, base setup at SS
+  +33.8 ps on the bank reads and ECO +28.5 ps, and both hand-off checks
+  pass (ECO `clk` 932.7 ps at SS), but the clock report reads 64.5 ps of
+  skew at SS (ECO 70.0 ps), over the 60 ps of the requirements, and ROW and
+  the allocator fall to +42.7 and +46.6 ps.
 
 Release 1.5 (run s11, commit c975709, record `runs/s11-release-1.5.rst`)
 had release 1.4's RTL, layout and ECO database and a bench that catches two
@@ -108,7 +125,7 @@ typical-only Liberty are estimates.
 | Hold | 8 ps uncertainty, every corner and mode | +9.2 ps SS, +6.9 ps TT, +2.1 ps FF, in both modes | +10.9 ps SS, +11.7 ps TT, +2.4 ps FF, in both modes | met |
 | Throughput on independent ops | 6 dispatched and 6 issued a cycle | 6 and 6 (workload run) | same RTL; gate-level simulation of the ECO netlist passes | met |
 | Dispatch to issue, independent op, idle queue | 8 cycles | 8 cycles (bench) | same RTL | met |
-| Light-load rule of the interface | a consumer in its producer's group or the next appears exactly L cycles after it | the shared-row, deep-chain and mixed-chain cases pass (in the `latency` and `chains` runs); missed for lanes 0 and 5 joined by three or more in-group paths through loads that the predictor answers differently (`make bench-misses`, `mixed_chains_five`: lane 5 in d+48 against d+46) and for a reserve column that a lane moving to a spare column leaves to a bumped lane (`two_reader_rows`: 24 cases at `SLOTS` = 6; `make alloc-rule`: 385 ops in 216,886 at `SLOTS` = 6) | same RTL | open (pending) |
+| Light-load rule of the interface | a consumer in its producer's group or the next appears exactly L cycles after it | the shared-row, deep-chain and mixed-chain cases pass (in the `latency` and `chains` runs); missed for lanes 0 and 5 joined by three or more in-group paths through loads that the predictor answers differently (`make bench-misses`, `mixed_chains_five`: lane 5 in d+48 against d+46; `mixed_four_paths`: the next group's consumer late behind lane 5) and for a reserve column that a lane moving to a spare column leaves to a bumped lane (`two_reader_rows`: 24 cases at `SLOTS` = 6; `make alloc-rule`: 385 ops in 216,886 at `SLOTS` = 6) | same RTL | open (pending) |
 | Clock insertion delay (own clock report) | at most 380 ps | 332.1 ps SS, 270.1 TT, 237.7 FF | 341.0 ps SS, 277.6 TT, 244.5 FF | met |
 | Clock skew (own clock report) | at most 60 ps | 47.5 ps SS, 46.5 TT, 46.5 FF | 50.9 ps SS, 49.9 TT, 49.8 FF | met |
 | Clock-pin slew (own clock report) | at most 60 ps at TT | 28.5 ps TT (38.8 SS) | 28.7 ps TT (40.8 SS) | met |
@@ -285,7 +302,7 @@ is the project's sign-off.
 |---|---|
 | `make test` | The test command (CI): lock, design, bench, coverage and mutants by `signoff`, the flow at full size through detailed routing with its checks, the floorplan check, `signoff --early` on the placed design, and equivalence of the last netlist with the RTL |
 | `scripts/bench.sh` | The bench runs in Verilator, as sign-off runs them |
-| `make bench-misses` | The cases of the light-load rule that this release misses: the bench's `two_reader_rows` and `mixed_chains_five` runs with the model's full promise, at 6 and 12 slots a row, and `make alloc-rule`; fails while the misses stand |
+| `make bench-misses` | The cases of the light-load rule that this release misses: the bench's `two_reader_rows`, `mixed_chains_five` and `mixed_four_paths` runs with the model's full promise, at 6 and 12 slots a row, and `make alloc-rule`; fails while the misses stand |
 | `make alloc-rule` | Random traffic on the slot allocator alone at every `SLOTS` from 6 to 16, checked every cycle for taken or closed slots, columns written twice and ops bumped past a free column of their row |
 | `make gds` | Synthesis to GDS in `build/flow/` |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/cuatrix_iq.toml` and the own checks, then the ECO (`make eco`), its sign-off and its own checks |
