@@ -146,9 +146,11 @@ which release 1.6 meets, and ROW and the allocator fall below the 48 ps that
 release 1.6 kept on every class but the bank reads. Release 1.6 stays the
 release, and the flow of main goes back to release 1.6's tap (the commits of
 s13's flow stay in history; ``git checkout b7231e7`` runs it). The next step
-is the same chain with a room of about 34 ps from the latest register, which
-would have put the banks near 297 ps in this tree, 10 ps later than s13's,
-for a skew of about 55 ps.
+is the same chain aimed about 34 ps ahead of the latest register, near 293
+to 297 ps in this tree, for a skew of about 55 ps. Its steps of 16 ps (271.1
+and 287.4 ps for three and four buffers) are too coarse for that aim, so
+the chain's last buffer would need the three sizes that the banks' buffer
+is tried with, or a slower cell.
 
 s13a's ECO
 ----------
